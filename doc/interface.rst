@@ -1,0 +1,434 @@
+Pakse-FLE interface
+===================
+
+This manual gives what is seen at the ports and registers of the block ``fle`` and of its
+slice ``fle_slice``. Timing at the ports is in the specification, under Clocks and Ports.
+``STAGES`` is a constant of the package ``fle_pkg`` (4 in this design), ``RW`` is
+max(64, 16 x ``STAGES``) (64) and ``CHAINS`` is the number of scan chains (56).
+
+Ports of the block
+------------------
+
+Slice k of the eight takes bits ``[k*W +: W]`` of each bus, where W is the width given
+for one slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width (one slice)
+     - Clock
+     - Function
+   * - ``key_valid``
+     - in
+     - 8 (1)
+     - clk
+     - key beat offered by the parser
+   * - ``key_header``
+     - in
+     - 2048 (256)
+     - clk
+     - header vector
+   * - ``key_tag``
+     - in
+     - 128 (16)
+     - clk
+     - packet tag, returned with the result
+   * - ``key_ready``
+     - out
+     - 8 (1)
+     - clk
+     - key beat can be taken
+   * - ``res_valid``
+     - out
+     - 8 (1)
+     - clk
+     - result beat offered to the action stage
+   * - ``res_vector``
+     - out
+     - 512 (``RW``)
+     - clk
+     - result vector, or 64 bits of read-back data
+   * - ``res_tag``
+     - out
+     - 128 (16)
+     - clk
+     - tag of the key beat or configuration packet
+   * - ``res_ready``
+     - in
+     - 8 (1)
+     - clk
+     - result beat can be taken
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz (100 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test; bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - ``CHAINS``
+     - clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``CHAINS``
+     - clk
+     - scan chain outputs
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 50 MHz at most, asynchronous to clk
+   * - ``tms``
+     - in
+     - 1
+     - tck
+     - TAP mode select
+   * - ``tdi``
+     - in
+     - 1
+     - tck
+     - TAP data in
+   * - ``tdo``
+     - out
+     - 1
+     - tck
+     - TAP data out, driven after the falling edge of tck
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+
+Both streams use valid and ready. A beat is transferred in each cycle in which valid and
+ready are both high at the port. The sender may raise valid without waiting for ready and
+may drop it without a transfer. Every output (``key_ready``, ``res_valid``, ``res_vector``,
+``res_tag``) is driven from a register. The action stage must not make ``res_ready``
+depend on ``res_valid`` in the same cycle.
+
+Ports of the slice
+------------------
+
+The slice has one slice's share of the key and result ports, with the same protocol, and
+the ports below. All are in the clk domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and core reset
+   * - ``cfg_valid``
+     - in
+     - 1
+     - a command is on the command bus this cycle
+   * - ``cfg_read``
+     - in
+     - 1
+     - the command is a read
+   * - ``cfg_table``
+     - in
+     - 2
+     - 0 exact-match row, 1 range row, 2 field selects
+   * - ``cfg_stage``
+     - in
+     - 3
+     - stage, 0 to ``STAGES`` - 1
+   * - ``cfg_row``
+     - in
+     - 8
+     - table row
+   * - ``cfg_way``
+     - in
+     - 1
+     - way returned by an exact-match read
+   * - ``cfg_data``
+     - in
+     - 128
+     - write data, laid out as in the table row
+   * - ``cfg_tag``
+     - in
+     - 16
+     - tag returned with read-back data
+   * - ``cfg_readback_en``
+     - in
+     - 1
+     - the slice executes reads (tied high on slice 0 only)
+   * - ``cfg_applied``
+     - out
+     - 1
+     - one-cycle pulse as a command leaves the slice's queue
+   * - ``mbist_hold``
+     - in
+     - 1
+     - stops admission of lookups and commands
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a BIST run
+   * - ``mbist_idle``
+     - out
+     - 1
+     - hold is seen and the cascade holds no lookup or command
+   * - ``mbist_done``
+     - out
+     - 1
+     - the last run has ended
+   * - ``mbist_fail``
+     - out
+     - 2 x ``STAGES``
+     - a fail bit for each macro of the last run
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the block
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 7
+     - the slice's scan chains
+
+Lookups
+-------
+
+A key beat carries a 256-bit header and a 16-bit tag. Each stage s has three field
+selects A, B and C, each a 5-bit byte offset. A field at offset o is header bits
+``[8*o+15 : 8*o]``. Offset 31 gives ``{8'h00, header[255:248]}``.
+
+Stage s forms the 48-bit key {A, B, P}, with A in bits 47:32 and P the result of stage
+s - 1, or 16'h0000 at stage 0. The exact-match row is the CRC-8 of the key, with the
+polynomial x^8 + x^2 + x + 1 (8'h07), initial value 0, no reflection and no final
+inversion, taken over key bit 47 first. The range row is bits 15:8 of field C.
+
+.. list-table:: Table rows
+   :header-rows: 1
+
+   * - Table
+     - Bits
+     - Contents
+   * - exact match, 128 bits
+     - 127:64
+     - way 1, laid out as way 0
+   * -
+     - 63:16
+     - way 0 key
+   * -
+     - 15:0
+     - way 0 result; 16'hFFFF marks the way empty
+   * - range, 64 bits
+     - 63:48
+     - base
+   * -
+     - 47:32, 31:16, 15:0
+     - bound2, bound1, bound0
+   * - field selects, 15 bits
+     - 14:10, 9:5, 4:0
+     - C, B, A
+
+A way hits when its key equals the stage key and its result is not 16'hFFFF. When both
+ways hit, way 0 wins. The range result is base plus the number of bounds that are at most
+field C, modulo 2^16. The stage result is the hitting way's result, or the range result
+when no way hits.
+
+The result vector holds the result of stage s in bits ``[16*s +: 16]``. Bits above
+``16*STAGES`` are zero. Results leave a slice in the order in which their key beats were
+taken. With ``res_ready`` held high, a slice takes a key beat in every cycle, and a
+result appears 17 cycles after its key beat was taken at the block's port (13 + 4 at
+four stages). The slice alone adds 15 cycles.
+
+Configuration packets
+---------------------
+
+A key beat on slice 0 whose header bits 255:248 are 8'hFF is a configuration packet. It
+is taken from slice 0's key bus like a lookup, is not looked up, and becomes one command
+for every slice. On slices 1 to 7 the value 8'hFF is an ordinary lookup.
+
+.. list-table:: Configuration packet
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+     - Values
+   * - 255:248
+     - type
+     - 8'hFF
+   * - 247:246
+     - operation
+     - 0 write, 1 read, 2 and 3 reserved
+   * - 245:244
+     - table
+     - 0 exact match, 1 range, 2 field selects, 3 reserved
+   * - 243:240
+     - stage
+     - 0 to ``STAGES`` - 1
+   * - 239:232
+     - row
+     - 0 to 255, ignored for field selects
+   * - 231
+     - way
+     - exact-match read only
+   * - 230:128
+     - unused
+     - ignored
+   * - 127:0
+     - data
+     - a whole row as laid out above, in the low bits for range rows and field selects
+
+A packet with a reserved operation or table, or a stage of ``STAGES`` or more, is taken
+and dropped. It writes nothing and returns nothing.
+
+A write replaces a whole row (both ways of an exact-match row) or all three field selects
+of one stage. A read returns 64 bits on slice 0's result bus, with the packet's tag, in
+``res_vector[63:0]``: the named way of an exact-match row, the range row, or the field
+selects in bits 14:0 with zeros above. The action stage tells read-back data from lookup
+results by the tags that software chooses.
+
+Commands and ordering
+---------------------
+
+The decoder takes packets into a two-entry buffer and issues one command at a time on the
+command bus, which has one register stage at each slice. It holds two credits for each
+slice's two-entry command queue, spends one of each on every command, and issues only
+while every slice has a credit. A slice returns a credit with each ``cfg_applied`` pulse.
+``key_ready[0]`` is low while the decoder's buffer is full.
+
+A slice applies the command at the head of its queue in its next idle input slot, a cycle
+in which it admits no lookup. A read also needs an output credit. A command that has
+waited 16 cycles at the head stops the admission of lookups until it is applied. The
+command then travels down the cascade in that slot. A table write is performed in the
+cycle in which a lookup in that slot would have read the macro, and a field-select write
+in the slot's key-select cycle. A slice that does not execute reads drops a read at the
+head of its queue and pulses ``cfg_applied``.
+
+The outcomes where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a command against lookups in flight on the same slice
+     - lookups admitted to the cascade before the command's slot see the old contents, and
+       those admitted after it see the new ones
+   * - the same, as seen at the ports
+     - free for lookups taken within 48 cycles after the packet, when the packet found the
+       decoder's buffer empty and every credit home; lookups taken later see the new
+       contents
+   * - commands against each other
+     - applied in packet order in every slice
+   * - a read-back behind a write
+     - returns the written data
+   * - a read-back under result back-pressure
+     - the read waits for an output credit, and completes within 16 cycles plus the
+       time for one result to leave slice 0
+   * - two ways hitting
+     - way 0 wins
+   * - BIST against traffic
+     - lookups and commands admitted before the hold complete against the old contents;
+       those held back are admitted after the run, against undefined contents
+   * - a core reset against a TAP capture of MBIST_STATUS
+     - the capture shows the done flag and fail map of the last completed run, or done
+       low; never done with a map cleared by the reset
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a reset synchronizer in each
+slice (two stages) and in the top (four stages), so the top always leaves reset after
+every slice. ``test_mode`` bypasses the synchronizers. A core reset empties every pipeline,
+queue, buffer and FIFO, returns every credit, aborts a BIST run and clears the done flag.
+It keeps the tables, the field selects and the BIST fail map. While the core is in reset,
+``key_ready`` and ``res_valid`` are low. The core reset must be held low for at least four
+clk cycles.
+
+Any row or field select named by a configuration packet taken in the 48 cycles before a
+core reset, or still waiting in the decoder, is undefined in every slice after the reset
+and must be rewritten, whatever a read-back shows. Slice 0 may hold the new row while
+other slices hold the old one.
+
+``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction register to
+IDCODE and the MBIST_CTRL register to zero. It leaves the core running and does not abort
+a BIST run. It must be held low for at least one tck period. Five tck cycles with ``tms``
+high have the same effect on the TAP.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Unused codes
+select BYPASS. The instruction register captures 4'b0001.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length
+   * - 4'b0001
+     - IDCODE
+     - device identification, 32'h1F1E_0001
+     - 32
+   * - 4'b0010
+     - MBIST_CTRL
+     - bit 0 start
+     - 1
+   * - 4'b0011
+     - MBIST_STATUS
+     - bit 0 done, bits 64:1 fail map
+     - 65
+   * - 4'b1111
+     - BYPASS
+     - bypass
+     - 1
+
+IDCODE holds version 4'h1, part number 16'hF1E0, manufacturer 11'h000 and the fixed
+bit 1. The manufacturer field is set at chip integration.
+
+Data registers shift least significant bit first, from ``tdi`` towards ``tdo``. MBIST_CTRL
+captures its current value and updates on Update-DR. MBIST_STATUS is read-only. Fail map
+bit 8k + m belongs to macro m of slice k, where macro 2s is the exact-match macro of
+stage s and macro 2s + 1 its range macro.
+
+BIST
+----
+
+A run starts when the synchronized start bit rises, after the scheduler has seen it low
+since the last core reset. The scheduler clears done, raises ``mbist_hold`` on every slice,
+waits until every slice reports ``mbist_idle``, pulses ``mbist_start``, and waits until
+every slice reports ``mbist_done``. It then sets done and releases the hold. Each slice
+runs March C- on its eight macros in parallel, first with a solid background and then
+with a checkerboard, in 5,120 cycles, and sets a macro's fail bit on the first read that
+differs from the expected word. The fail bits are cleared when a run starts.
+
+The TAP samples the fail map when its synchronized copy of done rises, so MBIST_STATUS
+shows a map that was stable for the whole capture. A core reset clears done and keeps the
+map. A start bit left high across a core reset does not restart the run. After a run every
+table row and field select is undefined.
+
+Scan
+----
+
+``CHAINS`` chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain i passes slice
+i / 7, chain i mod 7 of that slice, then the slice's output lockup latch, then a segment
+of top flops beside that slice. Chain definitions are written by the flow. The TCK domain
+and the reset synchronizers are not scanned.
