@@ -2,7 +2,7 @@ Pakse-FLE interface
 ===================
 
 This manual gives what is seen at the ports and registers of the block ``fle`` and of its
-slice ``fle_slice``. Timing at the ports is in the specification, under Clocks and Ports.
+slice ``fle_slice``. Port timing is in the integration notes, section Port budgets.
 ``STAGES`` is a constant of the package ``fle_pkg`` (4 in this design), ``RW`` is
 max(64, 16 x ``STAGES``) (64) and ``CHAINS`` is the number of scan chains (56).
 
@@ -119,7 +119,8 @@ for one slice.
 Both streams use valid and ready. A beat is transferred in each cycle in which valid and
 ready are both high at the port. The sender may raise valid without waiting for ready and
 may drop it without a transfer. Every output (``key_ready``, ``res_valid``, ``res_vector``,
-``res_tag``) is driven from a register. The action stage must not make ``res_ready``
+``res_tag``) is driven from a register, and ``key_ready`` and ``res_valid`` are also gated
+by the synchronized core reset, so they fall as soon as ``rst_n`` is asserted. The action stage must not make ``res_ready``
 depend on ``res_valid`` in the same cycle.
 
 Ports of the slice
@@ -253,8 +254,8 @@ when no way hits.
 The result vector holds the result of stage s in bits ``[16*s +: 16]``. Bits above
 ``16*STAGES`` are zero. Results leave a slice in the order in which their key beats were
 taken. With ``res_ready`` held high, a slice takes a key beat in every cycle, and a
-result appears 17 cycles after its key beat was taken at the block's port (13 + 4 at
-four stages). The slice alone adds 15 cycles.
+result appears 3 x ``STAGES`` + 5 cycles after its key beat was taken at the block's port
+(17 at four stages). The slice alone adds 3 x ``STAGES`` + 3 cycles.
 
 Configuration packets
 ---------------------
@@ -358,7 +359,7 @@ slice (two stages) and in the top (four stages), so the top always leaves reset 
 every slice. ``test_mode`` bypasses the synchronizers. A core reset empties every pipeline,
 queue, buffer and FIFO, returns every credit, aborts a BIST run and clears the done flag.
 It keeps the tables, the field selects and the BIST fail map. While the core is in reset,
-``key_ready`` and ``res_valid`` are low. The core reset must be held low for at least four
+``key_ready`` and ``res_valid`` are low, from the moment ``rst_n`` falls. The core reset must be held low for at least four
 clk cycles.
 
 Any row or field select named by a configuration packet taken in the 48 cycles before a
@@ -422,7 +423,10 @@ differs from the expected word. The fail bits are cleared when a run starts.
 
 The TAP samples the fail map when its synchronized copy of done rises, so MBIST_STATUS
 shows a map that was stable for the whole capture. A core reset clears done and keeps the
-map. A start bit left high across a core reset does not restart the run. After a run every
+map. The start synchronizer resets to one, so the scheduler arms only after it has seen the
+start bit itself low, and a start bit left high across a core reset does not restart the
+run. A TAP reset clears the TAP's synchronized done and its copy of the fail map, which are
+taken again from the core two tck cycles later. After a run every
 table row and field select is undefined.
 
 Scan

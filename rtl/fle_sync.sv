@@ -1,5 +1,6 @@
 module fle_sync #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic clk,
   input  logic reset,
@@ -11,7 +12,7 @@ module fle_sync #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage <= '0;
+      stage <= {DEPTH{RESET_VALUE}};
     end else begin
       stage <= {stage[DEPTH-2:0], d};
     end

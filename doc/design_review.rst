@@ -1,0 +1,196 @@
+Pakse-FLE design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it,
+recomputing its budgets and keeping only faults that could be shown with a failing case.
+The plan was then fixed, and the specification and the interface state the result. Each
+fault below has its failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Testbench runs are named by their ``test`` plusarg.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A burst of writes overflows slice 7's command queue behind the broadcast pipeline
+     - serious
+     - Two credits for each slice's queue, returned by ``cfg_applied``, and a two-entry
+       decoder buffer
+     - ``test=r1_burst``, not yet run
+   * - R2
+     - A BIST start meets lookups and commands in flight on a single-port macro
+     - serious
+     - The scheduler starts the controllers only when every slice's cascade is empty
+     - ``test=r2_bist_traffic`` and ``test=bist``, not yet run
+   * - R3
+     - Port widths do not follow ``STAGES``
+     - serious
+     - Result vector of max(64, 16 x ``STAGES``) bits, 2 x ``STAGES`` fail bits, FIFO
+       depth from the credit loop
+     - ``test=config`` and tests/run_faulty_macro, not yet run
+   * - R4
+     - A core reset makes a failing die read as passing, and a held start bit restarts
+       an aborted run
+     - serious
+     - The fail map is kept across a core reset, and the start detector is armed only
+       after it sees the start bit low
+     - ``test=r4_reset``, not yet run
+   * - R5
+     - Far chains miss the ``scan_out`` budget through the slice's output latch
+     - serious
+     - Each chain leaves through top flops beside its slice
+     - shift-mode port timing at SS in sign-off and the shift simulation, not yet run
+   * - R6
+     - The checkerboard bumps break the top's share of the IR drop
+     - serious
+     - Shares of 0.4% in the slice and 2.0% in the top, M8 and M9 straps sized from the
+       first power figure
+     - sign-off ir at the top and the slice, not yet run
+   * - R7
+     - The north band cannot hold the output FIFO
+     - minor
+     - The FIFO stands in stage 3's channel, the result register alone in the north band
+     - the placed density map of the first slice floorplan, not yet run
+   * - R8
+     - West-column flops break the 2% chain balance
+     - minor
+     - Top flops are dealt to the chains in west-to-east placement order
+     - the chain length report on the final netlist, not yet run
+
+**R1.** Slices 1 to 7 run at full rate, so each gets an idle slot only when its waiting
+command forces one. Software sends five writes back to back. With one broadcast register
+for each slice, the first two commands fill slice 7's two-entry queue in cycles 8 and 9,
+while the next three left the decoder in cycles 2 to 4, before any queue was full. They
+are lost in slice 7, whose table then differs from slice 0's, and since reads run on
+slice 0 alone, software never sees it. The test sends a write burst while slices 1 to 7
+run at full rate, then lookups on every slice that hit the new rows, checked against the
+model.
+
+**R2.** A slice runs at full rate when the BIST start reaches it. Beats admitted up to two
+cycles later reach stage 3's macros about 13 cycles on, while March C- writes every macro
+from its first cycle. A stage then sees a lookup read and a BIST write in one cycle.
+Either the lookup returns a BIST word marked valid, or a skipped write makes a good macro
+fail. A command in flight collides in the same way. The test starts BIST with
+``key_valid`` high on every slice and checks every result delivered before the run, and
+the pass.
+
+**R3.** If the first synthesis sets ``STAGES`` to 3, a 48-bit result vector cannot carry
+a 64-bit read-back. At 5 the vector becomes 80 bits, against the specification's 64, and
+a fixed 8-bit fail map leaves two of ten macros without a fail bit. Five stages are now
+chosen only with a stated interface change. The tests read back every row type at the
+chosen ``STAGES`` and run BIST with a faulty macro model, which must set exactly that
+macro's fail bit.
+
+**R4.** A run has ended with done high and a fail bit set. A core reset 10 ns before the
+tck edge that captures ``MBIST_STATUS`` clears the fail map at once, while the
+synchronized done still reads 1 for up to 40 ns, so a failing die reads as passing. A
+start bit left high across a core reset looks like a new rising edge and restarts the
+aborted run. The test applies a core reset in each tck phase around Capture-DR of
+``MBIST_STATUS``, and a core reset in the middle of a run with the start bit held high.
+
+**R5.** With each chain ending at the slice's output lockup latch, the latch opens at
+5.0 ns of the 10 ns shift period, and ``scan_out`` must settle by 5.47 ns. From slice 7,
+about 1,060 um from the west edge, repeated wire at SS takes 0.36 to 0.66 ns, so slices 5
+to 7 miss the port budget. A chain that leaves from a rising-edge flop has most of the
+period in hand.
+
+**R6.** VDD and VSS alternating on one 50 um grid give each rail one bump per 5,000 um2,
+half the density of a lattice for each rail. That at least doubles the top's drop, from
+about 1.3% to at least 2.6% at the expected power density, against the top's first share
+of 1.9%. M8 and M9 carry only power, so their straps can be widened until the top holds
+2.0%.
+
+**R7.** About 20 entries of 81 bits, the depth first estimated, need about 680 um2 with
+the read mux, while an 8 um band over stage 3 offers about 290 um2. The depth counted from
+the credit loop is 16 results (the specification, section Output FIFO and credits), about
+520 um2, which still does not fit the band.
+
+**R8.** With seven chains in each slice, putting W west-column flops on slice 0's chains
+lifts them W/8 above the mean. The 2% of a mean of about 915 flops is 18, while the
+decoder alone holds about 145 flops.
+
+Checked and found sound: the latency (17 cycles at four stages, 20 at five), the
+compare-to-key path (about 0.8 ns at SS with derates), the CRC-to-address path with the
+macros clocked 60 ps early, macro hold at FF, the outline (7.0:1) and the slice
+utilization (52.6%), tracks for the south pins and the buses, the BIST length
+(5,120 cycles), the conversion from 3% to 2.4% IR drop, the TAP budgets, the bypass of the
+reset synchronizers, and both resets together.
+
+Further cases
+-------------
+
+Four more faults were found by working cases through the plan after it was fixed. Each
+changed the plan, and the interface and the specification state the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - A slice admits a lookup or a command after it reports idle, and it meets a BIST
+       access
+     - serious
+     - A ``mbist_hold`` input stops admission, and idle is reported only while the hold
+       is seen and the cascade is empty
+     - ``test=r2_bist_traffic``, not yet run
+   * - R10
+     - A read-back starves under steady result back-pressure, and all configuration
+       stops
+     - serious
+     - After 16 cycles at the head of the queue, a command stops lookup admission until
+       it has its slot and, for a read, the next output credit
+     - ``test=readback_starve``, not yet run
+   * - R11
+     - Port budgets leave out a clock insertion delay of about 500 ps
+     - serious
+     - Budgets count from the mean clock arrival at the port registers, and the
+       insertion delay is a budget for each corner handed to the neighbours
+     - sign-off port timing with ``at_mean_arrival``, and the insertion delay measured
+       after clock tree synthesis, not yet run
+   * - R12
+     - A core reset during a broadcast leaves slices with different tables, and
+       read-back hides it
+     - serious
+     - None in hardware. Rows named by a packet taken in the 48 cycles before a core
+       reset are undefined in every slice and must be rewritten
+     - ``test=reset_broadcast``, not yet run
+
+**R9.** In the plan the scheduler lowers ``key_ready`` at the top and waits for every
+slice to report an empty cascade. The slice still absorbs the beat that was in flight
+when ready fell, and still applies the command at the head of its queue in the next idle
+slot. Either can enter the cascade in the cycle after the slice reported idle, just as
+the start pulse arrives. With the hold, the slice itself stops admission before it
+reports idle, and the held lookups and commands are admitted after the run.
+
+**R10.** Under steady back-pressure slice 0's output FIFO stays full, and each output
+credit that comes back is spent on a waiting lookup in the next cycle. A forced idle slot
+gives a read its slot but not a credit, so the read never executes. Slice 0's queue stays
+full, its credits never return to the decoder, and no command reaches any slice again.
+Stopping admission until the read has both bounds its wait (the interface, section
+Commands and ordering).
+
+**R11.** The insertion delay from the ``clk`` port to the port registers is about 500 ps
+at SS over a tree of about 1.1 mm. If the budgets counted from the ``clk`` port, result
+outputs would launch about 500 ps late, more than the action stage's share of the cycle,
+and key inputs would need about 500 ps of hold at the parser. The derivation is in the
+specification, section Clocks, and the budget table in the integration notes, section
+Clock insertion delay.
+
+**R12.** A write has been applied in slices 0 to 3 when ``rst_n`` falls. The reset empties
+the command bus and the queues, so slices 4 to 7 keep the old row, and a read-back, which
+runs on slice 0 alone, shows the new one. Making the broadcast survive a reset would need
+state kept across it in every slice. The interface, section Resets, instead makes such
+rows undefined until software rewrites them, and the model gives them undefined contents.

@@ -1,0 +1,13 @@
+Pakse-FLE documents
+===================
+
+Pakse-FLE is the filter lookup engine of a 32-port 400GbE packet broker, built in ASAP7
+at 1.0 GHz as a block of eight hardened slices.
+
+- `Pakse-FLE specification <specification.rst>`_, the design with its floorplan,
+  clocking, test, power grid and targets
+- `Pakse-FLE interface <interface.rst>`_, what is seen at the ports and registers
+- `Pakse-FLE integration notes <integration.rst>`_, the hand-off views, pin orders, port
+  budgets and what the chip provides
+- `Pakse-FLE design review <design_review.rst>`_, the faults found in the plan, their
+  fixes and the tests that cover them

@@ -1,0 +1,234 @@
+Pakse-FLE integration notes
+===========================
+
+The block ``fle`` is the filter lookup engine of one group of eight 400GbE ports, and the
+chip holds four of them. Each block sits between the parser, which abuts its south edge,
+and the action stage, which abuts its north edge, and its outline is given in the
+specification, section Block floorplan. Key buses enter on
+the south edge, results leave on the north edge, and clock, reset, scan and TAP pins are
+on the west edge. What is seen at the ports and registers is given in the interface, and
+the design, floorplan and clocking in the specification.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. None of them is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - One for each
+     - Notes
+   * - GDS
+     - ``fle`` with the slices merged, ``fle_slice``
+     -
+     -
+   * - LEF abstract
+     - ``fle``, ``fle_slice``
+     -
+     - slice supply pins on M6, block supply pins on M9
+   * - Liberty timing model
+     - ``fle``, ``fle_slice``
+     - corner (SS at 0.63 V and 100 C, TT, FF)
+     - macro paths rest on the typical-only SRAM view with a 10% derate, so their
+       timing at SS and FF is an estimate
+   * - netlist
+     - ``fle``, ``fle_slice``
+     -
+     - final, with scan chains and lockup latches
+   * - SPEF
+     - ``fle``, ``fle_slice``
+     - extraction set (the kit has one)
+     -
+   * - SDC
+     - ``fle``, ``fle_slice``
+     - mode (func, shift, capture, mbist, and tap at the top only)
+     - port delays counted from the mean clock arrival at the port registers
+
+Pin orders
+----------
+
+The flow writes the pin order of each long edge as a file for the neighbour that faces
+it, the south edge (key bus) for the parser and the north edge (result bus) for the
+action stage. Each file lists the pins from west to east, with each pin's offset from the
+block's south-west corner and its layer. The key pins of slice k lie between
+x = 16 + 150 x k and x = 162 + 150 x k, directly below the slice's own key pins and in
+their order, and its result pins lie in the same span directly above the slice's result
+pins. The files are written from the placed design, so the neighbours take them from the
+same run as the views.
+
+Port budgets
+------------
+
+Port delays are counted from the mean arrival of the port's clock at the block's port
+registers, not from the ``clk`` port (the specification, section Ports). A neighbour's
+launch or capture is therefore timed against the clock at the block's port registers,
+which the chip's clock tree must line up with its own registers (section Clock insertion
+delay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Modes
+     - Minimum
+     - Maximum
+   * - ``key_valid``, ``key_header``, ``key_tag``
+     - in
+     - clk
+     - every mode
+     - 0 ps
+     - 400 ps
+   * - ``key_ready``
+     - out
+     - clk
+     - every mode
+     - 0 ps
+     - 450 ps
+   * - ``res_valid``, ``res_vector``, ``res_tag``
+     - out
+     - clk
+     - every mode
+     - 0 ps
+     - 450 ps
+   * - ``res_ready``
+     - in
+     - clk
+     - every mode
+     - 0 ps
+     - 400 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - clk at 10 ns
+     - shift
+     - 0 ns
+     - 4.5 ns
+   * - ``scan_out``
+     - out
+     - clk at 10 ns
+     - shift
+     - 0 ns
+     - 4.5 ns
+   * - ``tms``, ``tdi``, ``trst_n``
+     - in
+     - tck
+     - every mode
+     - 0 ns
+     - 9 ns
+   * - ``tdo``
+     - out
+     - tck
+     - every mode
+     - 0 ns
+     - 9 ns
+
+An input delay is the time after the clock edge at which the neighbour's data reaches the
+port, and an output delay the time before the next edge that the neighbour needs for its
+own logic. ``rst_n`` is asynchronous and has no budget. It is released through the
+block's reset synchronizers.
+
+The action stage must not make ``res_ready`` depend on ``res_valid`` in the same cycle
+(the interface, section Ports of the block). Both budgets are set for registered signals,
+so a path from ``res_valid`` through the action stage back to ``res_ready`` would have to
+fit both budgets and its own logic into one cycle, and neither side's timing would see it.
+
+Clock insertion delay
+---------------------
+
+``clk`` enters on the west edge and reaches the slices through a tree of about 1.1 mm.
+The insertion delay from the ``clk`` port to the registers is a budget for each corner.
+The chip's clock tree must deliver ``clk`` to the block's port earlier than to the
+parser's and the action stage's registers by this delay, or the port budgets above shift
+by it (the specification, section Clocks).
+
+The insertion delay is not yet measured. It is measured after clock tree synthesis and
+entered here for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Estimate
+     - Measured
+   * - SS, 0.63 V, 100 C
+     - about 500 ps (the specification, section Clocks)
+     - not yet measured
+   * - TT
+     - none
+     - not yet measured
+   * - FF
+     - none
+     - not yet measured
+
+Resets and clocks at the chip
+-----------------------------
+
+``clk`` must run while ``rst_n`` is low, since the core's registers clear on clock edges,
+and ``rst_n`` must be held for the minimum given in the interface, section Resets. The TAP
+must be reset at power-up by ``trst_n`` or by five tck cycles with ``tms`` high. ``tck``
+runs at 50 MHz at most and is asynchronous to ``clk``. In scan shift, ``clk`` runs at
+100 MHz on the core tree.
+
+Test
+----
+
+The block has full scan, a TAP and a memory BIST. The mode settings are given in the
+specification, section Modes.
+
+Scan chain definitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block has ``CHAINS`` scan chains (the interface, section Scan). The flow writes the
+chain definitions from the final netlist, one chain at a time, with its ``scan_in`` port,
+its flops and lockup latches in shift order, its ``scan_out`` port and its length. Chains
+shift with ``scan_en`` and ``test_mode`` high at 100 MHz, and capture at speed with
+``scan_en`` low and ``test_mode`` high. The chain rules are given in the specification,
+section Scan.
+
+TAP and BIST register map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The instructions, the data registers and the fail map are given in the interface, sections
+TAP and BIST. The manufacturer field of the IDCODE is set at chip integration.
+
+A BIST run is started by writing 0 and then 1 to ``MBIST_CTRL``, since the scheduler
+starts a run only on a start bit that it has seen low. A run takes about 5,200 clk cycles
+(the specification, section BIST). ``MBIST_STATUS`` is then read until done is set, and
+its fail map names each failing macro. Every table row is undefined after a run, so
+software writes every row before lookups resume.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Basis
+   * - macros of one slice
+     - 23.2 mW
+     - the specification, section Power grid and IR drop
+   * - one slice
+     - about 36 mW
+     - about 1.6 W/mm2 over 22,484 um2
+   * - one block
+     - about 0.3 W
+     - eight slices and the top
+   * - four blocks
+     - about 1.2 W
+     -
+
+Every figure in this table is an estimate at 1 GHz with full-rate random-key lookups on
+every slice. The power of the workload run has not yet been analysed.
+
+The block's power grid is drawn for bumps on a 50 um grid at 25 um from its south-west
+corner, VDD and VSS alternating in a checkerboard, over the whole block. The block must be
+placed with its south-west corner at a multiple of 50 um from the die's south-west
+corner, so that every bump of the die's grid lands on the block's M9 straps. The block's static drop is held within 2.4% of the supply at the
+workload's power, and the chip's own grid and package come on top of it.
