@@ -3,8 +3,9 @@ Pakse-FLE interface
 
 This manual gives what is seen at the ports and registers of the block ``fle`` and of its
 slice ``fle_slice``. Port timing is in the integration notes, section Port budgets.
-``STAGES`` is a constant of the package ``fle_pkg`` (4 in this design), ``RW`` is
-max(64, 16 x ``STAGES``) (64) and ``CHAINS`` is the number of scan chains (56).
+``STAGES`` is a constant of the package ``fle_pkg`` (5 in this design), ``RW`` is
+max(64, 16 x ``STAGES``) (80), ``MACROS`` is 2 x ``STAGES`` (10 a slice) and ``CHAINS`` is
+the number of scan chains (72, nine a slice). Figures below are given for five stages.
 
 Ports of the block
 ------------------
@@ -47,7 +48,7 @@ for one slice.
      - result beat offered to the action stage
    * - ``res_vector``
      - out
-     - 512 (``RW``)
+     - 640 (``RW``)
      - clk
      - result vector, or 64 bits of read-back data
    * - ``res_tag``
@@ -206,7 +207,7 @@ the ports below. All are in the clk domain.
      - as at the block
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 7
+     - 9
      - the slice's scan chains
 
 Lookups
@@ -255,7 +256,7 @@ The result vector holds the result of stage s in bits ``[16*s +: 16]``. Bits abo
 ``16*STAGES`` are zero. Results leave a slice in the order in which their key beats were
 taken. With ``res_ready`` held high, a slice takes a key beat in every cycle, and a
 result appears 3 x ``STAGES`` + 5 cycles after its key beat was taken at the block's port
-(17 at four stages). The slice alone adds 3 x ``STAGES`` + 3 cycles.
+(20 at five stages). The slice alone adds 3 x ``STAGES`` + 3 cycles.
 
 Configuration packets
 ---------------------
@@ -395,8 +396,8 @@ select BYPASS. The instruction register captures 4'b0001.
      - 1
    * - 4'b0011
      - MBIST_STATUS
-     - bit 0 done, bits 64:1 fail map
-     - 65
+     - bit 0 done, bits 80:1 fail map
+     - 81
    * - 4'b1111
      - BYPASS
      - bypass
@@ -406,9 +407,9 @@ IDCODE holds version 4'h1, part number 16'hF1E0, manufacturer 11'h000 and the fi
 bit 1. The manufacturer field is set at chip integration.
 
 Data registers shift least significant bit first, from ``tdi`` towards ``tdo``. MBIST_CTRL
-captures its current value and updates on Update-DR. MBIST_STATUS is read-only. Fail map
-bit 8k + m belongs to macro m of slice k, where macro 2s is the exact-match macro of
-stage s and macro 2s + 1 its range macro.
+captures its current value and updates on Update-DR. MBIST_STATUS is read-only. Bit
+10k + m + 1 of MBIST_STATUS belongs to macro m of slice k, where macro 2s is the
+exact-match macro of stage s and macro 2s + 1 its range macro.
 
 BIST
 ----
@@ -417,8 +418,8 @@ A run starts when the synchronized start bit rises, after the scheduler has seen
 since the last core reset. The scheduler clears done, raises ``mbist_hold`` on every slice,
 waits until every slice reports ``mbist_idle``, pulses ``mbist_start``, and waits until
 every slice reports ``mbist_done``. It then sets done and releases the hold. Each slice
-runs March C- on its eight macros in parallel, first with a solid background and then
-with a checkerboard, in 5,120 cycles, and sets a macro's fail bit on the first read that
+runs March C- on its ten macros in parallel, first with a solid background and then
+with a checkerboard, in 5,120 cycles and a few more for the pipelined compare, and sets a macro's fail bit on the first read that
 differs from the expected word. The fail bits are cleared when a run starts.
 
 The TAP samples the fail map when its synchronized copy of done rises, so MBIST_STATUS
@@ -433,6 +434,6 @@ Scan
 ----
 
 ``CHAINS`` chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain i passes slice
-i / 7, chain i mod 7 of that slice, then the slice's output lockup latch, then a segment
+i / 9, chain i mod 9 of that slice, then the slice's output lockup latch, then a segment
 of top flops beside that slice. Chain definitions are written by the flow. The TCK domain
 and the reset synchronizers are not scanned.

@@ -1,7 +1,7 @@
 package fle_pkg;
 
   // cascade depth, set from the first synthesis
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   localparam int SLICES = 8;
   localparam int HEADER_BITS = 256;
@@ -20,7 +20,7 @@ package fle_pkg;
   localparam int STAGE_BITS = 3;
 
   // scan chains a slice, from the first synthesis' flop counts
-  localparam int SLICE_CHAINS = 7;
+  localparam int SLICE_CHAINS = 9;
   localparam int CHAINS = SLICES * SLICE_CHAINS;
 
   // configuration packet
