@@ -332,6 +332,9 @@ The outcomes where requests meet:
    * - a command against lookups in flight on the same slice
      - lookups admitted to the cascade before the command's slot see the old contents, and
        those admitted after it see the new ones
+   * - a command against lookups taken before the packet
+     - old contents, except for a lookup still waiting in the slice's input buffer for an
+       output credit when the command reaches the slice, which may see either
    * - the same, as seen at the ports
      - free for lookups taken within 48 cycles after the packet, when the packet found the
        decoder's buffer empty and every credit home; lookups taken later see the new
@@ -415,7 +418,9 @@ BIST
 ----
 
 A run starts when the synchronized start bit rises, after the scheduler has seen it low
-since the last core reset. The scheduler clears done, raises ``mbist_hold`` on every slice,
+since the last core reset and since the last run ended. A start bit taken low and high
+again during a run therefore starts nothing, and software must write it low and then high
+after done to start the next run. The scheduler clears done, raises ``mbist_hold`` on every slice,
 waits until every slice reports ``mbist_idle``, pulses ``mbist_start``, and waits until
 every slice reports ``mbist_done``. It then sets done and releases the hold. Each slice
 runs March C- on its ten macros in parallel, first with a solid background and then
