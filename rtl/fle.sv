@@ -47,7 +47,7 @@ module fle
   logic                     mbist_done;
   logic [SLICES*MACROS-1:0] mbist_fail;
 
-  // core reset, released after every slice's
+  // core reset of the west column, released after every slice's
   fle_reset_sync #(
     .DEPTH (4)
   ) u_reset_sync (
@@ -112,6 +112,8 @@ module fle
 
   // slices
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    logic                     region_reset;
+    logic                     key_reset;
     logic                     lookup_valid;
     logic                     key_ready_register;
     logic                     res_valid_register;
@@ -127,6 +129,21 @@ module fle
     logic                     slice_idle;
     logic                     slice_done;
 
+    // Core reset of the strips beside this slice. One synchronizer for each slice keeps the
+    // reset net local, since one from the west column cannot reach 1.5 mm in a cycle.
+    fle_reset_sync #(
+      .DEPTH (4)
+    ) u_reset_sync (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .reset     (region_reset)
+    );
+
+    // Slice 0's packets also need the west column's decoder out of reset, which may leave
+    // it a cycle after this strip.
+    assign key_reset = (k == 0) ? region_reset || reset : region_reset;
+
     // slice 0 sees an idle slot in place of a configuration packet
     assign lookup_valid = (k == 0) ? key_valid[k] && !is_config : key_valid[k];
 
@@ -137,7 +154,7 @@ module fle
       .WIDTH (KEY_BEAT_BITS)
     ) u_key_skid (
       .clk       (clk),
-      .reset     (reset),
+      .reset     (key_reset),
       .scan_en   (scan_en),
       .in_valid  (lookup_valid),
       .in_data   ({key_header[k*HEADER_BITS +: HEADER_BITS], key_tag[k*TAG_BITS +: TAG_BITS]}),
@@ -152,7 +169,7 @@ module fle
       .WIDTH (RESULT_BEAT_BITS)
     ) u_result_skid (
       .clk       (clk),
-      .reset     (reset),
+      .reset     (region_reset),
       .scan_en   (scan_en),
       .in_valid  (slice_res_valid),
       .in_data   ({slice_res_vector, slice_res_tag}),
@@ -163,17 +180,15 @@ module fle
       .out_ready (res_ready[k])
     );
 
-    // Ready and valid fall as soon as rst_n does, through the synchronizer's asynchronous
-    // clear. When the reset ends their registers are still clear, so the gate passes no
-    // change on a clock edge and its reset input needs no timing.
-    assign key_ready[k] = key_ready_register && !reset;
-    assign res_valid[k] = res_valid_register && !reset;
+    // ready and valid fall as soon as rst_n does, through the synchronizers' asynchronous clear
+    assign key_ready[k] = key_ready_register && !key_reset;
+    assign res_valid[k] = res_valid_register && !region_reset;
 
     fle_cfg_broadcast #(
       .INDEX (k)
     ) u_cfg_broadcast (
       .clk           (clk),
-      .reset         (reset),
+      .reset         (region_reset),
       .west_valid    (command_valid[k]),
       .west_read     (command_read[k]),
       .west_table    (command_table[k]),
@@ -197,7 +212,7 @@ module fle
 
     fle_bist_broadcast u_bist_broadcast (
       .clk        (clk),
-      .reset      (reset),
+      .reset      (region_reset),
       .west_hold  (bist_hold[k]),
       .west_start (bist_launch[k]),
       .east_hold  (bist_hold[k+1]),

@@ -8,6 +8,7 @@ module fle_reset_sync #(
 );
 
   logic [DEPTH-1:0] stage;
+  logic             functional;
 
   // asserted at once, released on the clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -18,7 +19,19 @@ module fle_reset_sync #(
     end
   end
 
-  // scan test drives the reset straight from its port
-  assign reset = test_mode ? !rst_n : !stage[DEPTH-1];
+  // Scan test drives the reset straight from its port. The bypass is built from kit cells
+  // so that case analysis on test_mode cuts the unused input; a mapped mux kept rst_n live.
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AOI22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage[DEPTH-1]),
+    .A2 (functional),
+    .B1 (rst_n),
+    .B2 (test_mode),
+    .Y  (reset)
+  );
 
 endmodule
