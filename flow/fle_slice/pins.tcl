@@ -1,0 +1,26 @@
+source $::env(FLE_GEOMETRY)
+lassign [dict get $::fle_geometry die] die_x0 die_y0 die_x1 die_y1
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# clock at the middle of the south edge
+place_pin -pin_name clk -layer M5 -location [list [expr {($die_x0 + $die_x1) / 2}] $die_y0] -force_to_die_boundary
+
+# key and command buses from the south, results to the north
+set_io_pin_constraint -pin_names [ports_matching {key_* cfg_* rst_n}] -region bottom:*
+
+# scan and memory test at the west end of the north edge, results east of them
+set test_end 20
+set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode mbist_*}] -region top:$die_x0-$test_end
+set_io_pin_constraint -pin_names [ports_matching {res_*}] -region top:$test_end-$die_x1

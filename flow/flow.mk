@@ -1,0 +1,159 @@
+FLE_ROOT ?= $(CURDIR)
+FLE_BUILD ?= $(FLE_ROOT)/build
+FLE_FLOW = $(FLE_ROOT)/flow
+FLE_CORES ?= 8
+FLE_PYTHON ?= python3
+
+include $(FLE_ROOT)/tools/flow.mk
+
+# the platform's list, and no flop without a scan twin
+FLE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# the slice reads its own modules and the shared wrappers; the top reads all
+FLE_RTL = $(FLE_ROOT)/rtl/fle_pkg.sv $(filter-out %/fle_pkg.sv,$(sort $(wildcard $(FLE_ROOT)/rtl/*.sv)))
+SLICE_RTL = $(FLE_ROOT)/rtl/fle_pkg.sv \
+            $(sort $(wildcard $(foreach name,fle_slice* fle_sram_* fle_clock_gate fle_lockup fle_reset_sync fle_sync,$(FLE_ROOT)/rtl/$(name).sv)))
+FLE_MACRO_LIBS = $(FLE_ASAP7)/lib/NLDM/fakeram_256x128.lib $(FLE_ASAP7)/lib/NLDM/fakeram_256x64.lib
+FLE_MACRO_LEFS = $(FLE_ASAP7)/lef/fakeram_256x128.lef $(FLE_ASAP7)/lef/fakeram_256x64.lef
+FLE_TAP_CELL = TAPCELL_ASAP7_75t_L
+
+fle_sdc = $(FLE_ROOT)/constraints/$(1).sdc
+
+# $(call fle_run,orfs,script,log,variables): a script of ours in the flow's environment
+fle_run = $(1) run RUN_SCRIPT=$(FLE_FLOW)/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+
+# $(call fle_timing,orfs,stage folder,constraints,modes): slack by mode, worst paths with their depth
+define fle_timing
+$(foreach mode,$(4),$(call fle_run,$(1),report_timing.tcl,timing_$(mode),FLE_DB=$(2)/$(notdir $(2:/place=)).odb \
+  FLE_SDC=$(3) FLE_MODE=$(mode) FLE_REPORT=$(2)/timing_$(mode)) && \
+  $(FLE_PYTHON) $(FLE_FLOW)/paths.py $(2)/timing_$(mode).setup > $(2)/timing_$(mode).paths && \
+  $(FLE_PYTHON) $(FLE_FLOW)/paths.py $(2)/timing_$(mode).internal > $(2)/timing_$(mode).internal_paths &&) \
+cat $(foreach mode,$(4),$(2)/timing_$(mode).summary)
+endef
+
+# $(call fle_picture,def,image,lefs,microns a pixel)
+fle_picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLE_ASAP7)/lef/asap7_tech_1x_201209.lef \
+  SC_LEF='$(filter-out %tech_1x_201209.lef,$(FLE_SYNTH_LEFS))' ADDITIONAL_LEFS='$(3)' \
+  FLE_DEF=$(1) FLE_IMAGE=$(2) FLE_RESOLUTION=$(4) openroad -exit -no_splash $(FLE_FLOW)/picture.tcl
+
+SLICE = $(FLE_BUILD)/fle_slice
+SLICE_SDC = $(call fle_sdc,fle_slice)
+SLICE_ORFS = $(FLE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/config.mk WORK_HOME=$(SLICE)/orfs \
+             FLE_BUILD=$(FLE_BUILD) FLE_FLOW=$(FLE_FLOW) NUM_CORES=$(FLE_CORES) \
+             DONT_USE_CELLS='$(FLE_DONT_USE)'
+SLICE_RESULTS = $(SLICE)/orfs/results/asap7/fle_slice/base
+SLICE_HOOKS = $(FLE_FLOW)/fle_slice/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
+SLICE_FLOORPLAN_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
+                        $(FLE_FLOW)/fle_slice/macro_place.tcl $(FLE_FLOW)/fle_slice/pdn.tcl \
+                        $(FLE_FLOW)/fle_slice/pins.tcl
+SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/scan_stitch.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
+                    $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
+
+TOP = $(FLE_BUILD)/fle
+TOP_SDC = $(call fle_sdc,fle)
+TOP_ORFS = $(FLE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle/config.mk WORK_HOME=$(TOP)/orfs \
+           FLE_BUILD=$(FLE_BUILD) FLE_FLOW=$(FLE_FLOW) NUM_CORES=$(FLE_CORES) \
+           DONT_USE_CELLS='$(FLE_DONT_USE)'
+TOP_RESULTS = $(TOP)/orfs/results/asap7/fle/base
+TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
+TOP_FLOORPLAN_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
+                      $(FLE_FLOW)/fle/macro_place.tcl $(FLE_FLOW)/fle/pdn.tcl $(FLE_FLOW)/fle/pins.tcl
+TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
+                  $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
+SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef $(SLICE)/abstract/fle_slice_slow.lib $(SLICE)/abstract/fle_slice_fast.lib
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place slice-ci
+
+slice-synth: $(SLICE)/synth/fle_slice.v
+slice-floorplan: $(SLICE)/floorplan/fle_slice.odb
+slice-place: $(SLICE)/place/fle_slice.odb
+slice-abstract: $(SLICE_VIEWS)
+slice-ci: $(SLICE)/equivalence/pass
+top-synth: $(TOP)/synth/fle.v
+top-floorplan: $(TOP)/floorplan/fle.odb
+top-place: $(TOP)/place/fle.odb
+
+# slice
+
+$(SLICE)/synth/fle_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk
+	mkdir -p $(@D)
+	cp $(SLICE_SDC) $(@D)/fle_slice.sdc
+	$(call fle_synthesize,fle_slice,$@,$(@D)/fle_slice.sdc,$(@D),,$(SLICE_RTL),$(FLE_MACRO_LIBS),$(FLE_MACRO_LEFS))
+
+# outline from the netlist, then the stock floorplan steps with the hooks
+$(SLICE)/floorplan/fle_slice.odb: $(SLICE)/synth/fle_slice.v $(SLICE_FLOORPLAN_HOOKS)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	$(FLE_PYTHON) $(FLE_FLOW)/floorplan.py slice --netlist $< --out $(@D) \
+	  $(foreach lef,$(FLE_SYNTH_LEFS) $(FLE_MACRO_LEFS),--lef $(lef)) --tap-cell $(FLE_TAP_CELL)
+	cp $< $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE)/synth/fle_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) do-1_synth do-floorplan
+	cp $(SLICE_RESULTS)/2_floorplan.odb $@
+	cp $(SLICE_RESULTS)/2_floorplan.sdc $(@D)/fle_slice.sdc
+	$(call fle_run,$(SLICE_ORFS),write_def.tcl,2_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
+	$(call fle_run,$(SLICE_ORFS),check_stage.tcl,2_check,FLE_STAGE=floorplan FLE_DB=$@ \
+	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
+
+# the stock placement from the saved floorplan; chains are stitched after the first global placement
+$(SLICE)/place/fle_slice.odb: $(SLICE)/floorplan/fle_slice.odb $(SLICE_PLACE_HOOKS)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	cp $< $(SLICE_RESULTS)/2_floorplan.odb
+	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/2_floorplan.sdc
+	$(SLICE_ORFS) FLE_CHAINS=$(@D)/scan_chains.txt do-place
+	cp $(SLICE_RESULTS)/3_place.odb $@
+	cp $(SLICE_RESULTS)/3_place.sdc $(@D)/fle_slice.sdc
+	$(call fle_run,$(SLICE_ORFS),write_def.tcl,3_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
+	$(call fle_run,$(SLICE_ORFS),write_netlist.tcl,3_netlist,FLE_DB=$@ FLE_NETLIST=$(@D)/fle_slice.v)
+	$(call fle_picture,$(@D)/fle_slice.def,$(@D)/layout.png,$(FLE_MACRO_LEFS),0.25)
+	$(call fle_timing,$(SLICE_ORFS),$(@D),$(SLICE_SDC),func capture mbist)
+	$(call fle_run,$(SLICE_ORFS),check_stage.tcl,3_check,FLE_STAGE=place FLE_DB=$@ \
+	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
+
+# the placed netlist, chains stitched, proved equal to the RTL
+$(SLICE)/equivalence/pass: $(SLICE)/place/fle_slice.odb
+	$(call fle_equivalence,fle_slice,$(SLICE)/place/fle_slice.v,$(@D),$(SLICE_RTL),$(SLICE)/synth/stages,scan_out,clk)
+	touch $@
+
+# the slice as a block of the top: its LEF and one timing view a corner
+$(SLICE)/abstract/fle_slice_%.lib: $(SLICE)/place/fle_slice.odb $(FLE_FLOW)/abstract.tcl
+	mkdir -p $(@D)
+	$(call fle_run,$(SLICE_ORFS),abstract.tcl,abstract_$*,FLE_CORNER=$* FLE_DB=$< \
+	  FLE_SDC=$(SLICE_SDC) FLE_VIEW=$(@D)/fle_slice_$*)
+
+$(SLICE)/abstract/fle_slice_slow.lef: $(SLICE)/abstract/fle_slice_slow.lib
+
+# top
+
+$(TOP)/synth/fle.v: $(FLE_RTL) $(TOP_SDC) $(SLICE_VIEWS) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk
+	mkdir -p $(@D)
+	cp $(TOP_SDC) $(@D)/fle.sdc
+	$(call fle_synthesize,fle,$@,$(@D)/fle.sdc,$(@D),fle_slice,$(FLE_RTL),$(SLICE)/abstract/fle_slice_slow.lib,$(SLICE)/abstract/fle_slice_slow.lef)
+
+$(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(TOP_FLOORPLAN_HOOKS)
+	mkdir -p $(@D) $(TOP_RESULTS)
+	$(FLE_PYTHON) $(FLE_FLOW)/floorplan.py top --netlist $< --out $(@D) \
+	  $(foreach lef,$(FLE_SYNTH_LEFS) $(SLICE)/abstract/fle_slice_slow.lef,--lef $(lef)) --tap-cell $(FLE_TAP_CELL)
+	cp $< $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP)/synth/fle.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(@D)/fle.sdc
+	$(call fle_run,$(TOP_ORFS),write_def.tcl,2_def,FLE_DB=$@ FLE_DEF=$(@D)/fle.def)
+	$(call fle_run,$(TOP_ORFS),check_stage.tcl,2_check,FLE_STAGE=floorplan FLE_DB=$@ \
+	  FLE_SDC=$(TOP_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
+
+$(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(TOP_PLACE_HOOKS)
+	mkdir -p $(@D) $(TOP_RESULTS)
+	cp $< $(TOP_RESULTS)/2_floorplan.odb
+	cp $(<D)/fle.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_ORFS) FLE_CHAINS=$(@D)/scan_chains.txt FLE_SLICE_CHAINS=$(SLICE)/place/scan_chains.txt do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(@D)/fle.sdc
+	$(call fle_run,$(TOP_ORFS),write_def.tcl,3_def,FLE_DB=$@ FLE_DEF=$(@D)/fle.def)
+	$(call fle_run,$(TOP_ORFS),write_netlist.tcl,3_netlist,FLE_DB=$@ FLE_NETLIST=$(@D)/fle.v)
+	$(call fle_picture,$(@D)/fle.def,$(@D)/layout.png,$(SLICE)/abstract/fle_slice_slow.lef,1.0)
+	$(call fle_timing,$(TOP_ORFS),$(@D),$(TOP_SDC),func capture mbist tap)
+	$(call fle_run,$(TOP_ORFS),check_stage.tcl,3_check,FLE_STAGE=place FLE_DB=$@ \
+	  FLE_SDC=$(TOP_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
+
+$(SLICE)/place/scan_chains.txt: $(SLICE)/place/fle_slice.odb
