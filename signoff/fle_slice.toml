@@ -1,0 +1,80 @@
+include = "signoff/fle_slice.limits.toml"
+design = "designs/fle_slice.json"
+
+[files]
+synth = "build/fle_slice/synth/fle_slice.v"
+def = "build/fle_slice/place/fle_slice.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fle_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fle_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fle_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fle_slice.sdc"]
+
+# slice port budgets, derived from the top's floorplan in the SDC
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["key_*", "res_*", "cfg_*", "mbist_*"]
+modes = ["func", "shift", "capture", "mbist"]
+input_ns = [-0.025, 0.15]
+output_ns = [-0.05, 0.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift", "capture", "mbist"]
+output_ns = [-0.05, 0.15]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [-0.05, 0.15]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [-0.05, 5.25]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "core reset, released through the slice's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every register's synchronous reset from the port and holds it through each capture"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the chains after placement, and until then each scan_in feeds its chain's lockup latch straight"
+
+[[allow]]
+what = "latch"
+names = ["g_chain*.u_scan_lockup.u_latch"]
+reason = "lockup latch at the end of each chain, open while clk is low, so that it holds the last bit across the rising edge for top flops on a later branch of the tree"
