@@ -1,0 +1,98 @@
+{
+  "top": "fle",
+  "files": [
+    "rtl/fle_pkg.sv",
+    "rtl/fle.sv",
+    "rtl/fle_bist_broadcast.sv",
+    "rtl/fle_bist_scheduler.sv",
+    "rtl/fle_cfg_broadcast.sv",
+    "rtl/fle_cfg_decoder.sv",
+    "rtl/fle_clock_gate.sv",
+    "rtl/fle_lockup.sv",
+    "rtl/fle_reset_sync.sv",
+    "rtl/fle_skid_register.sv",
+    "rtl/fle_slice.sv",
+    "rtl/fle_slice_bist.sv",
+    "rtl/fle_slice_command.sv",
+    "rtl/fle_slice_input.sv",
+    "rtl/fle_slice_output.sv",
+    "rtl/fle_slice_select.sv",
+    "rtl/fle_slice_stage.sv",
+    "rtl/fle_sram_256x128.sv",
+    "rtl/fle_sram_256x64.sv",
+    "rtl/fle_sync.sv",
+    "rtl/fle_tap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fle_tb",
+    "files": [
+      "tb/fle_ref_pkg.sv",
+      "tb/fle_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=backpressure",
+      "+test=r1_burst",
+      "+test=bist",
+      "+test=r2_bist_traffic",
+      "+test=r4_reset",
+      "+test=resets",
+      "+test=readback_starve",
+      "+test=reset_broadcast"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fle_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fle_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fle/config.mk",
+    "sdc": [
+      "constraints/fle.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

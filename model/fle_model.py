@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+"""Reference model of the filter lookup engine, written from the interface manual."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+HEADER_BITS = 256
+KEY_BITS = 48
+ROWS = 256
+EMPTY_RESULT = 0xFFFF
+CONFIG_TYPE = 0xFF
+SETTLE_CYCLES = 48
+
+OP_WRITE = 0
+OP_READ = 1
+TABLE_EXACT = 0
+TABLE_RANGE = 1
+TABLE_SELECT = 2
+
+MASK16 = 0xFFFF
+MASK64 = (1 << 64) - 1
+
+
+def read_stages(package=None):
+    if package is None:
+        package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "fle_pkg.sv"
+    text = pathlib.Path(package).read_text()
+    match = re.search(r"localparam\s+int\s+STAGES\s*=\s*(\d+)\s*;", text)
+    if match is None:
+        raise ValueError(f"no STAGES in {package}")
+    return int(match.group(1))
+
+
+def result_width(stages):
+    return max(64, 16 * stages)
+
+
+def crc8(value, bits=KEY_BITS):
+    crc = 0
+    for position in range(bits - 1, -1, -1):
+        feedback = ((crc >> 7) & 1) ^ ((value >> position) & 1)
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x07
+    return crc
+
+
+def crc8_by_division(value, bits=KEY_BITS):
+    # remainder of value * x^8 divided by x^8 + x^2 + x + 1, done independently of crc8
+    remainder = value << 8
+    for position in range(bits + 7, 7, -1):
+        if (remainder >> position) & 1:
+            remainder ^= 0x107 << (position - 8)
+    return remainder
+
+
+def field(header, offset):
+    if offset == 31:
+        return (header >> 248) & 0xFF
+    return (header >> (8 * offset)) & MASK16
+
+
+def pack_selects(a, b, c):
+    return (c << 10) | (b << 5) | a
+
+
+def unpack_selects(selects):
+    return selects & 0x1F, (selects >> 5) & 0x1F, (selects >> 10) & 0x1F
+
+
+def pack_way(key, result):
+    return ((key & ((1 << KEY_BITS) - 1)) << 16) | (result & MASK16)
+
+
+def pack_range(base, bound0, bound1, bound2):
+    return (base << 48) | (bound2 << 32) | (bound1 << 16) | bound0
+
+
+def range_result(row, c):
+    base = (row >> 48) & MASK16
+    bounds = [(row >> (16 * i)) & MASK16 for i in range(3)]
+    return (base + sum(1 for bound in bounds if bound <= c)) & MASK16
+
+
+def exact_result(row, key):
+    for way in range(2):
+        word = (row >> (64 * way)) & MASK64
+        result = word & MASK16
+        if result != EMPTY_RESULT and (word >> 16) == key:
+            return way, result
+    return None, None
+
+
+def make_packet(operation, table, stage, row=0, way=0, data=0, filler=0):
+    header = CONFIG_TYPE << 248
+    header |= (operation & 3) << 246
+    header |= (table & 3) << 244
+    header |= (stage & 0xF) << 240
+    header |= (row & 0xFF) << 232
+    header |= (way & 1) << 231
+    header |= (filler & ((1 << 103) - 1)) << 128
+    header |= data & ((1 << 128) - 1)
+    return header
+
+
+class Engine:
+    def __init__(self, stages):
+        self.stages = stages
+        self.width = result_width(stages)
+        self.exact = [[None] * ROWS for _ in range(stages)]
+        self.range = [[None] * ROWS for _ in range(stages)]
+        self.selects = [None] * stages
+
+    def trace(self, header):
+        """Stage by stage: (key, exact row, range row, hit way, result); None where a row is undefined."""
+        steps = []
+        previous = 0
+        for stage in range(self.stages):
+            selects = self.selects[stage]
+            if selects is None:
+                return steps, None
+            a, b, c = (field(header, offset) for offset in unpack_selects(selects))
+            key = (a << 32) | (b << 16) | previous
+            exact_row = crc8(key)
+            range_row = c >> 8
+            exact = self.exact[stage][exact_row]
+            if exact is None:
+                return steps, None
+            way, result = exact_result(exact, key)
+            if way is None:
+                ranged = self.range[stage][range_row]
+                if ranged is None:
+                    return steps, None
+                result = range_result(ranged, c)
+            steps.append((key, exact_row, range_row, way, result, c))
+            previous = result
+        vector = 0
+        for stage, step in enumerate(steps):
+            vector |= step[4] << (16 * stage)
+        return steps, vector
+
+    def lookup(self, header):
+        return self.trace(header)[1]
+
+    def decode(self, header):
+        if (header >> 248) & 0xFF != CONFIG_TYPE:
+            return None
+        operation = (header >> 246) & 3
+        table = (header >> 244) & 3
+        stage = (header >> 240) & 0xF
+        if operation > OP_READ or table > TABLE_SELECT or stage >= self.stages:
+            return None
+        return {
+            "operation": operation,
+            "table": table,
+            "stage": stage,
+            "row": (header >> 232) & 0xFF,
+            "way": (header >> 231) & 1,
+            "data": header & ((1 << 128) - 1),
+        }
+
+    def apply(self, header):
+        """Performs one configuration packet and returns the 64-bit read-back, or None."""
+        command = self.decode(header)
+        if command is None:
+            return None
+        stage = command["stage"]
+        row = command["row"]
+        table = command["table"]
+        if command["operation"] == OP_WRITE:
+            if table == TABLE_EXACT:
+                self.exact[stage][row] = command["data"]
+            elif table == TABLE_RANGE:
+                self.range[stage][row] = command["data"] & MASK64
+            else:
+                self.selects[stage] = command["data"] & 0x7FFF
+            return None
+        if table == TABLE_EXACT:
+            value = self.exact[stage][row]
+            return None if value is None else (value >> (64 * command["way"])) & MASK64
+        if table == TABLE_RANGE:
+            return self.range[stage][row]
+        return self.selects[stage]
+
+    def returns_data(self, header):
+        command = self.decode(header)
+        return command is not None and command["operation"] == OP_READ
+
+
+def self_test(corrupt=False):
+    failures = []
+
+    def expect(name, got, want):
+        if got != want:
+            failures.append(f"{name}: got {got:#x}, expected {want:#x}")
+
+    # known value of this crc (init 0, no reflection) over the ascii digits 1 to 9
+    digits = int.from_bytes(b"123456789", "big")
+    expect("crc8 check value", crc8(digits, 72), 0xF4 ^ (1 if corrupt else 0))
+    expect("crc8 by division", crc8_by_division(digits, 72), 0xF4)
+    state = 0x1234_5678
+    for _ in range(2000):
+        state = (state * 6364136223846793005 + 1442695040888963407) & MASK64
+        key = state >> 16
+        expect(f"crc8 of {key:#014x}", crc8(key), crc8_by_division(key))
+
+    header = 0
+    for offset in range(32):
+        header |= (0xA0 + offset) << (8 * offset)
+    expect("field 0", field(header, 0), 0xA1A0)
+    expect("field 30", field(header, 30), 0xBFBE)
+    expect("field 31", field(header, 31), 0x00BF)
+
+    engine = Engine(1)
+    engine.selects[0] = pack_selects(0, 2, 4)
+    a, b, c = 0x1111, 0x2222, 0x5A40
+    header = a | (b << 16) | (c << 32)
+    key = (a << 32) | (b << 16)
+    row = crc8(key)
+    engine.exact[0] = [pack_way(0, EMPTY_RESULT) | (pack_way(0, EMPTY_RESULT) << 64)] * ROWS
+    engine.range[0] = [pack_range(0, 0, 0, 0)] * ROWS
+    engine.range[0][0x5A] = pack_range(0xFFFE, 0x5A40, 0x5A41, 0x0001)
+    expect("range at a bound, wrapping", engine.lookup(header), 0x0000)
+    engine.exact[0][row] = pack_way(key, 0x0101) | (pack_way(key, 0x0202) << 64)
+    expect("both ways hit", engine.lookup(header), 0x0101)
+    engine.exact[0][row] = pack_way(key, EMPTY_RESULT) | (pack_way(key, 0x0202) << 64)
+    expect("way 0 empty", engine.lookup(header), 0x0202)
+    engine.exact[0][row] = pack_way(key ^ 1, 0x0303) | (pack_way(key, EMPTY_RESULT) << 64)
+    expect("miss", engine.lookup(header), 0x0000)
+
+    packet = make_packet(OP_WRITE, TABLE_RANGE, 0, 0x5A, data=pack_range(7, 0, 0, 0))
+    expect("range write", engine.apply(packet) is None, True)
+    expect("range read", engine.apply(make_packet(OP_READ, TABLE_RANGE, 0, 0x5A)), pack_range(7, 0, 0, 0))
+    expect("reserved stage", engine.apply(make_packet(OP_READ, TABLE_RANGE, 1, 0x5A)) is None, True)
+    expect("reserved operation", engine.apply(make_packet(2, TABLE_RANGE, 0, 0x5A)) is None, True)
+    expect("reserved table", engine.apply(make_packet(OP_WRITE, 3, 0, 0x5A)) is None, True)
+    expect("range after reserved", engine.range[0][0x5A], pack_range(7, 0, 0, 0))
+
+    for line in failures:
+        print(f"model self-test: {line}")
+    print(f"model self-test: {'FAIL' if failures else 'PASS'}")
+    return not failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--self-test", action="store_true", help="check the model against known values")
+    parser.add_argument("--corrupt", action="store_true", help="feed the self-test a wrong check value")
+    arguments = parser.parse_args()
+    if arguments.self_test:
+        return 0 if self_test(arguments.corrupt) else 1
+    parser.print_help()
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,40 @@
+// simulation model of the kit's 256x128 macro, with one read data bit stuck at one in the instance
+// named by +fault_instance, for the faulty-macro run
+module fakeram_256x128 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [127:0]  wd_in,
+  output logic [127:0]  rd_out
+);
+
+  logic [127:0] memory [256];
+  logic [127:0] stuck = '0;
+  string instance_name;
+  int bit_index;
+
+  initial begin
+    if ($test$plusargs("fault_list")) begin
+      $display("macro fakeram_256x128 %m");
+    end
+    if ($value$plusargs("fault_instance=%s", instance_name) && instance_name == $sformatf("%m")) begin
+      if (!$value$plusargs("fault_bit=%d", bit_index)) begin
+        bit_index = 0;
+      end
+      stuck[bit_index % 128] = 1'b1;
+      $display("fault: bit %0d of %m stuck at one", bit_index % 128);
+    end
+  end
+
+  // whole-word write, read of the old word, output held while idle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in] | stuck;
+    end
+  end
+
+endmodule
