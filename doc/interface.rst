@@ -302,7 +302,7 @@ and dropped. It writes nothing and returns nothing.
 A write replaces a whole row (both ways of an exact-match row) or all three field selects
 of one stage. A read returns 64 bits on slice 0's result bus, with the packet's tag, in
 ``res_vector[63:0]``: the named way of an exact-match row, the range row, or the field
-selects in bits 14:0 with zeros above. The action stage tells read-back data from lookup
+selects in bits 14:0 with zeros above. The bits above 63 are zero. The action stage tells read-back data from lookup
 results by the tags that software chooses.
 
 Commands and ordering
@@ -409,8 +409,10 @@ select BYPASS. The instruction register captures 4'b0001.
 IDCODE holds version 4'h1, part number 16'hF1E0, manufacturer 11'h000 and the fixed
 bit 1. The manufacturer field is set at chip integration.
 
-Data registers shift least significant bit first, from ``tdi`` towards ``tdo``. MBIST_CTRL
-captures its current value and updates on Update-DR. MBIST_STATUS is read-only. Bit
+Data registers shift least significant bit first, from ``tdi`` towards ``tdo``. The
+instruction register and MBIST_CTRL update on the falling edge of tck in Update-IR and
+Update-DR. MBIST_CTRL captures its current value. ``tdo`` holds its last bit outside the
+Shift states, since the block has no output enable for it. MBIST_STATUS is read-only. Bit
 10k + m + 1 of MBIST_STATUS belongs to macro m of slice k, where macro 2s is the
 exact-match macro of stage s and macro 2s + 1 its range macro.
 

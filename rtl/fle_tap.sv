@@ -86,18 +86,21 @@ module fle_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= 4'b0001;
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // updates take the falling edge inside Update-IR and Update-DR, as IEEE 1149.1 has them
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        instruction_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      end
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -146,7 +149,7 @@ module fle_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
