@@ -31,10 +31,10 @@ Review of the plan
      - The scheduler starts the controllers only when every slice's cascade is empty
      - ``test=r2_bist_traffic`` and ``test=bist``, not yet run
    * - R3
-     - Port widths do not follow ``STAGES``
+     - Port widths do not follow ``STAGES``, which S1 set to 5
      - serious
-     - Result vector of max(64, 16 x ``STAGES``) bits, 2 x ``STAGES`` fail bits, FIFO
-       depth from the credit loop
+     - Result vector of max(64, 16 x ``STAGES``) = 80 bits, 2 x ``STAGES`` = 10 fail bits
+       a slice, FIFO depth from the credit loop
      - ``test=config`` and tests/run_faulty_macro, not yet run
    * - R4
      - A core reset makes a failing die read as passing, and a held start bit restarts
@@ -57,13 +57,14 @@ Review of the plan
    * - R7
      - The north band cannot hold the output FIFO
      - minor
-     - The FIFO stands in stage 3's channel, the result register alone in the north band
-     - the placed density map of the first slice floorplan, not yet run
+     - The FIFO of 19 credits stands in the channel of stage 4, the last stage, and the
+       result register alone in the north band
+     - the placed density map of the slice, not yet run (P2 placed the FIFO elsewhere)
    * - R8
      - West-column flops break the 2% chain balance
      - minor
      - Top flops are dealt to the chains in west-to-east placement order
-     - the chain length report on the final netlist, not yet run
+     - the chain length report on the final netlist, not yet run (961 to 963 flops in P2)
 
 **R1.** Slices 1 to 7 run at full rate, so each gets an idle slot only when its waiting
 command forces one. Software sends five writes back to back. With one broadcast register
@@ -84,10 +85,12 @@ the pass.
 
 **R3.** If the first synthesis sets ``STAGES`` to 3, a 48-bit result vector cannot carry
 a 64-bit read-back. At 5 the vector becomes 80 bits, against the specification's 64, and
-a fixed 8-bit fail map leaves two of ten macros without a fail bit. Five stages are now
-chosen only with a stated interface change. The tests read back every row type at the
-chosen ``STAGES`` and run BIST with a faulty macro model, which must set exactly that
-macro's fail bit.
+a fixed 8-bit fail map leaves two of ten macros without a fail bit. Five stages are
+chosen only with a stated interface change. This case now applies, because S1 set
+``STAGES`` to 5. The result vector is 80 bits, each slice has 10 fail bits, and
+``MBIST_STATUS`` holds 80 of them in 81 bits. The tests read back every row type at five
+stages and run BIST with a faulty macro model, which must set exactly that macro's fail
+bit.
 
 **R4.** A run has ended with done high and a fail bit set. A core reset 10 ns before the
 tck edge that captures ``MBIST_STATUS`` clears the fail map at once, while the
@@ -96,11 +99,11 @@ start bit left high across a core reset looks like a new rising edge and restart
 aborted run. The test applies a core reset in each tck phase around Capture-DR of
 ``MBIST_STATUS``, and a core reset in the middle of a run with the start bit held high.
 
-**R5.** With each chain ending at the slice's output lockup latch, the latch opens at
-5.0 ns of the 10 ns shift period, and ``scan_out`` must settle by 5.47 ns. From slice 7,
-about 1,060 um from the west edge, repeated wire at SS takes 0.36 to 0.66 ns, so slices 5
-to 7 miss the port budget. A chain that leaves from a rising-edge flop has most of the
-period in hand.
+**R5.** With each chain ending at the slice's output lockup latch, the latch opens at 5.0
+ns of the 10 ns shift period, and ``scan_out`` must settle by 5.47 ns. From slice 7, about
+1,060 um from the west edge in the plan's outline (about 1,310 um in P2's), repeated wire
+at SS takes 0.36 to 0.66 ns, so slices 5 to 7 miss the port budget. A chain that leaves
+from a rising-edge flop has most of the period in hand.
 
 **R6.** VDD and VSS alternating on one 50 um grid give each rail one bump per 5,000 um2,
 half the density of a lattice for each rail. That at least doubles the top's drop, from
@@ -109,13 +112,18 @@ of 1.9%. M8 and M9 carry only power, so their straps can be widened until the to
 2.0%.
 
 **R7.** About 20 entries of 81 bits, the depth first estimated, need about 680 um2 with
-the read mux, while an 8 um band over stage 3 offers about 290 um2. The depth counted from
-the credit loop is 16 results (the specification, section Output FIFO and credits), about
-520 um2, which still does not fit the band.
+the read mux, while an 8 um band over stage 3 offers about 290 um2. At five stages the
+credit loop gives 19 credits, 18 entries of 96 bits behind the result register (the
+specification, section Output FIFO and credits), about 760 um2. That does not fit the
+8.34 um north band over stage 4, 303 um2 in P2, but fits the 1,980 um2 of rows beside
+stage 4's macros. The floorplan does not yet hold the FIFO there, and P2 placed it under
+the result pins over stages 1 to 3 (the specification, section Slice floorplan).
 
 **R8.** With seven chains in each slice, putting W west-column flops on slice 0's chains
 lifts them W/8 above the mean. The 2% of a mean of about 915 flops is 18, while the
-decoder alone holds about 145 flops.
+decoder alone holds about 145 flops. At five stages the block has 72 chains, nine a
+slice, with a mean of 962 flops and a 2% margin of 19. P2 stitched chains of 961 to 963
+flops.
 
 Checked and found sound: the latency (17 cycles at four stages, 20 at five), the
 compare-to-key path (about 0.8 ns at SS with derates), the CRC-to-address path with the
@@ -123,6 +131,12 @@ macros clocked 60 ps early, macro hold at FF, the outline (7.0:1) and the slice
 utilization (52.6%), tracks for the south pins and the buses, the BIST length
 (5,120 cycles), the conversion from 3% to 2.4% IR drop, the TAP budgets, the bypass of the
 reset synchronizers, and both resets together.
+
+The outline and the utilization were checked for four stages. At five, P2 gives a slice
+utilization of 52.9% planned and 53.8% placed, and an outline of 8.61:1, which misses the
+specification's "about 7:1". The specification, section Block floorplan, gives the cause
+and lists it as open. The latency at five stages is 20 cycles, and the BIST length does
+not change, since every controller tests its macros in parallel.
 
 Further cases
 -------------
@@ -143,7 +157,7 @@ changed the plan, and the interface and the specification state the result.
      - A slice admits a lookup or a command after it reports idle, and it meets a BIST
        access
      - serious
-     - A ``mbist_hold`` input stops admission, and idle is reported only while the hold
+     - An ``mbist_hold`` input stops admission, and idle is reported only while the hold
        is seen and the cascade is empty
      - ``test=r2_bist_traffic``, not yet run
    * - R10
@@ -154,7 +168,8 @@ changed the plan, and the interface and the specification state the result.
        it has its slot and, for a read, the next output credit
      - ``test=readback_starve``, not yet run
    * - R11
-     - Port budgets leave out a clock insertion delay of about 500 ps
+     - Port budgets leave out a clock insertion delay of about 500 ps, 590 ps in P2's
+       outline
      - serious
      - Budgets count from the mean clock arrival at the port registers, and the
        insertion delay is a budget for each corner handed to the neighbours
@@ -183,11 +198,11 @@ Stopping admission until the read has both bounds its wait (the interface, secti
 Commands and ordering).
 
 **R11.** The insertion delay from the ``clk`` port to the port registers is about 500 ps
-at SS over a tree of about 1.1 mm. If the budgets counted from the ``clk`` port, result
-outputs would launch about 500 ps late, more than the action stage's share of the cycle,
-and key inputs would need about 500 ps of hold at the parser. The derivation is in the
-specification, section Clocks, and the budget table in the integration notes, section
-Clock insertion delay.
+at SS over a tree of about 1.1 mm in the plan's outline, and about 590 ps over about 1.4
+mm in P2's. If the budgets counted from the ``clk`` port, result outputs would launch that
+much late, more than the action stage's share of the cycle, and key inputs would need as
+much hold at the parser. The derivation is in the specification, section Clocks, and the
+budget table in the integration notes, section Clock insertion delay.
 
 **R12.** A write has been applied in slices 0 to 3 when ``rst_n`` falls. The reset empties
 the command bus and the queues, so slices 4 to 7 keep the old row, and a read-back, which

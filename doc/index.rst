@@ -2,7 +2,10 @@ Pakse-FLE documents
 ===================
 
 Pakse-FLE is the filter lookup engine of a 32-port 400GbE packet broker, built in ASAP7
-at 1.0 GHz as a block of eight hardened slices.
+at 1.0 GHz as a block of eight hardened slices of five cascade stages each.
+
+Figures taken from a run name it. S1 is the first synthesis and P2 the first placement of
+both levels, and each has its record among the run records.
 
 - `Pakse-FLE specification <specification.rst>`_, the design with its floorplan,
   clocking, test, power grid and targets

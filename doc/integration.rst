@@ -3,17 +3,22 @@ Pakse-FLE integration notes
 
 The block ``fle`` is the filter lookup engine of one group of eight 400GbE ports, and the
 chip holds four of them. Each block sits between the parser, which abuts its south edge,
-and the action stage, which abuts its north edge, and its outline is given in the
-specification, section Block floorplan. Key buses enter on
-the south edge, results leave on the north edge, and clock, reset, scan and TAP pins are
-on the west edge. What is seen at the ports and registers is given in the interface, and
-the design, floorplan and clocking in the specification.
+and the action stage, which abuts its north edge. Its outline is 1,497.744 x 173.88 um in
+run P2 (the specification, section Block floorplan), 8.61:1 against the specification's
+"about 7:1", which is open. Key buses enter on the south edge, results leave on the north
+edge, and clock, reset, scan and TAP pins are on the west edge. What is seen at the ports
+and registers is given in the interface, and the design, floorplan and clocking in the
+specification.
+
+The block has five cascade stages, so each slice returns an 80-bit result vector, 640
+bits on ``res_vector`` in all. This changes the action stage's interface from the
+specification's 64 bits a slice.
 
 Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout. None of them is kept in the
-repository.
+repository. No view has been built yet, since neither level has been routed.
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +60,11 @@ The flow writes the pin order of each long edge as a file for the neighbour that
 it, the south edge (key bus) for the parser and the north edge (result bus) for the
 action stage. Each file lists the pins from west to east, with each pin's offset from the
 block's south-west corner and its layer. The key pins of slice k lie between
-x = 16 + 150 x k and x = 162 + 150 x k, directly below the slice's own key pins and in
-their order, and its result pins lie in the same span directly above the slice's result
-pins. The files are written from the placed design, so the neighbours take them from the
-same run as the views.
+x = 11.664 + 185.76 x k and x = 193.104 + 185.76 x k um, below the slice, and its result
+pins lie in the same span above it. In run P2 the key pins keep to this, but 432 of the
+640 ``res_vector`` pins lie outside their slice's span, because the flow's pin placement
+still takes 64 result bits a slice. This is open. The files are written from the placed
+design, so the neighbours take them from the same run as the views.
 
 Port budgets
 ------------
@@ -140,7 +146,7 @@ fit both budgets and its own logic into one cycle, and neither side's timing wou
 Clock insertion delay
 ---------------------
 
-``clk`` enters on the west edge and reaches the slices through a tree of about 1.1 mm.
+``clk`` enters on the west edge and reaches the slices through a tree of about 1.4 mm.
 The insertion delay from the ``clk`` port to the registers is a budget for each corner.
 The chip's clock tree must deliver ``clk`` to the block's port earlier than to the
 parser's and the action stage's registers by this delay, or the port budgets above shift
@@ -156,7 +162,7 @@ entered here for each corner.
      - Estimate
      - Measured
    * - SS, 0.63 V, 100 C
-     - about 500 ps (the specification, section Clocks)
+     - about 590 ps (the specification, section Clocks)
      - not yet measured
    * - TT
      - none
@@ -169,10 +175,10 @@ Resets and clocks at the chip
 -----------------------------
 
 ``clk`` must run while ``rst_n`` is low, since the core's registers clear on clock edges,
-and ``rst_n`` must be held for the minimum given in the interface, section Resets. The TAP
-must be reset at power-up by ``trst_n`` or by five tck cycles with ``tms`` high. ``tck``
-runs at 50 MHz at most and is asynchronous to ``clk``. In scan shift, ``clk`` runs at
-100 MHz on the core tree.
+and ``rst_n`` must be held for at least four clk cycles (the interface, section Resets).
+The TAP must be reset at power-up by ``trst_n`` or by five tck cycles with ``tms`` high.
+``tck`` runs at 50 MHz at most and is asynchronous to ``clk``. In scan shift, ``clk`` runs
+at 100 MHz on the core tree.
 
 Test
 ----
@@ -183,12 +189,12 @@ specification, section Modes.
 Scan chain definitions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block has ``CHAINS`` scan chains (the interface, section Scan). The flow writes the
-chain definitions from the final netlist, one chain at a time, with its ``scan_in`` port,
-its flops and lockup latches in shift order, its ``scan_out`` port and its length. Chains
-shift with ``scan_en`` and ``test_mode`` high at 100 MHz, and capture at speed with
-``scan_en`` low and ``test_mode`` high. The chain rules are given in the specification,
-section Scan.
+The block has 72 scan chains, nine a slice, of 961 to 963 flops in P2 (the interface,
+section Scan). The flow writes the chain definitions from the final netlist, one chain at
+a time, with its ``scan_in`` port, its flops and lockup latches in shift order, its
+``scan_out`` port and its length. Chains shift with ``scan_en`` and ``test_mode`` high at
+100 MHz, and capture at speed with ``scan_en`` low and ``test_mode`` high. The chain rules
+are given in the specification, section Scan.
 
 TAP and BIST register map
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,10 +203,11 @@ The instructions, the data registers and the fail map are given in the interface
 TAP and BIST. The manufacturer field of the IDCODE is set at chip integration.
 
 A BIST run is started by writing 0 and then 1 to ``MBIST_CTRL``, since the scheduler
-starts a run only on a start bit that it has seen low. A run takes about 5,200 clk cycles
-(the specification, section BIST). ``MBIST_STATUS`` is then read until done is set, and
-its fail map names each failing macro. Every table row is undefined after a run, so
-software writes every row before lookups resume.
+starts a run only on a start bit that it has seen low since the last core reset and since
+the last run ended. The next run needs the same two writes after done. A run takes about
+5,140 clk cycles (the specification, section BIST). ``MBIST_STATUS`` is then read until
+done is set, and its fail map names each failing macro. Every table row is undefined after
+a run, so software writes every row before lookups resume.
 
 Power
 -----
@@ -212,16 +219,16 @@ Power
      - Estimate
      - Basis
    * - macros of one slice
-     - 23.2 mW
+     - 29 mW
      - the specification, section Power grid and IR drop
    * - one slice
-     - about 36 mW
-     - about 1.6 W/mm2 over 22,484 um2
+     - about 46 mW
+     - about 1.6 W/mm2 over 28,119.6 um2 (P2)
    * - one block
-     - about 0.3 W
+     - about 0.4 W
      - eight slices and the top
    * - four blocks
-     - about 1.2 W
+     - about 1.5 W
      -
 
 Every figure in this table is an estimate at 1 GHz with full-rate random-key lookups on
@@ -230,5 +237,6 @@ every slice. The power of the workload run has not yet been analysed.
 The block's power grid is drawn for bumps on a 50 um grid at 25 um from its south-west
 corner, VDD and VSS alternating in a checkerboard, over the whole block. The block must be
 placed with its south-west corner at a multiple of 50 um from the die's south-west
-corner, so that every bump of the die's grid lands on the block's M9 straps. The block's static drop is held within 2.4% of the supply at the
-workload's power, and the chip's own grid and package come on top of it.
+corner, so that every bump of the die's grid lands on the block's M9 straps. The block's
+static drop is held within 2.4% of the supply at the workload's power, and the chip's own
+grid and package come on top of it.

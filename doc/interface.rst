@@ -3,15 +3,15 @@ Pakse-FLE interface
 
 This manual gives what is seen at the ports and registers of the block ``fle`` and of its
 slice ``fle_slice``. Port timing is in the integration notes, section Port budgets.
-``STAGES`` is a constant of the package ``fle_pkg`` (5 in this design), ``RW`` is
-max(64, 16 x ``STAGES``) (80), ``MACROS`` is 2 x ``STAGES`` (10 a slice) and ``CHAINS`` is
-the number of scan chains (72, nine a slice). Figures below are given for five stages.
+``STAGES`` is a constant of the package ``fle_pkg`` (5 in this design), ``RW`` is max(64,
+16 x ``STAGES``) (80), ``MACROS`` is 2 x ``STAGES`` (10 a slice) and ``CHAINS`` is the
+number of scan chains (72, nine a slice). Figures below are given for five stages.
 
 Ports of the block
 ------------------
 
-Slice k of the eight takes bits ``[k*W +: W]`` of each bus, where W is the width given
-for one slice.
+Slice k of the eight takes bits ``[k*W +: W]`` of each bus, where W is the width given for
+one slice.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +119,11 @@ for one slice.
 
 Both streams use valid and ready. A beat is transferred in each cycle in which valid and
 ready are both high at the port. The sender may raise valid without waiting for ready and
-may drop it without a transfer. Every output (``key_ready``, ``res_valid``, ``res_vector``,
-``res_tag``) is driven from a register, and ``key_ready`` and ``res_valid`` are also gated
-by the synchronized core reset, so they fall as soon as ``rst_n`` is asserted. The action stage must not make ``res_ready``
-depend on ``res_valid`` in the same cycle.
+may drop it without a transfer. Every output (``key_ready``, ``res_valid``,
+``res_vector``, ``res_tag``) is driven from a register, and ``key_ready`` and
+``res_valid`` are also gated by the synchronized core reset, so they fall as soon as
+``rst_n`` reaches the reset synchronizers, without waiting for a clock edge. The action
+stage must not make ``res_ready`` depend on ``res_valid`` in the same cycle.
 
 Ports of the slice
 ------------------
@@ -213,9 +214,8 @@ the ports below. All are in the clk domain.
 Lookups
 -------
 
-A key beat carries a 256-bit header and a 16-bit tag. Each stage s has three field
-selects A, B and C, each a 5-bit byte offset. A field at offset o is header bits
-``[8*o+15 : 8*o]``. Offset 31 gives ``{8'h00, header[255:248]}``.
+A key beat carries a 256-bit header and a 16-bit tag. Each stage s has three field selects
+A, B and C, each a 5-bit byte offset. A field at offset o is header bits ``[8*o+15:8*o]``. Offset 31 gives ``{8'h00, header[255:248]}``.
 
 Stage s forms the 48-bit key {A, B, P}, with A in bits 47:32 and P the result of stage
 s - 1, or 16'h0000 at stage 0. The exact-match row is the CRC-8 of the key, with the
@@ -254,16 +254,16 @@ when no way hits.
 
 The result vector holds the result of stage s in bits ``[16*s +: 16]``. Bits above
 ``16*STAGES`` are zero. Results leave a slice in the order in which their key beats were
-taken. With ``res_ready`` held high, a slice takes a key beat in every cycle, and a
-result appears 3 x ``STAGES`` + 5 cycles after its key beat was taken at the block's port
-(20 at five stages). The slice alone adds 3 x ``STAGES`` + 3 cycles.
+taken. With ``res_ready`` held high, a slice takes a key beat in every cycle, and a result
+appears 3 x ``STAGES`` + 5 cycles after its key beat was taken at the block's port (20 at
+five stages). The slice alone adds 3 x ``STAGES`` + 3 cycles.
 
 Configuration packets
 ---------------------
 
-A key beat on slice 0 whose header bits 255:248 are 8'hFF is a configuration packet. It
-is taken from slice 0's key bus like a lookup, is not looked up, and becomes one command
-for every slice. On slices 1 to 7 the value 8'hFF is an ordinary lookup.
+A key beat on slice 0 whose header bits 255:248 are 8'hFF is a configuration packet. It is
+taken from slice 0's key bus like a lookup, is not looked up, and becomes one command for
+every slice. On slices 1 to 7 the value 8'hFF is an ordinary lookup.
 
 .. list-table:: Configuration packet
    :header-rows: 1
@@ -302,8 +302,8 @@ and dropped. It writes nothing and returns nothing.
 A write replaces a whole row (both ways of an exact-match row) or all three field selects
 of one stage. A read returns 64 bits on slice 0's result bus, with the packet's tag, in
 ``res_vector[63:0]``: the named way of an exact-match row, the range row, or the field
-selects in bits 14:0 with zeros above. The bits above 63 are zero. The action stage tells read-back data from lookup
-results by the tags that software chooses.
+selects in bits 14:0 with zeros above. The bits above 63 are zero. The action stage tells
+read-back data from lookup results by the tags that software chooses.
 
 Commands and ordering
 ---------------------
@@ -358,13 +358,16 @@ The outcomes where requests meet:
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a reset synchronizer in each
-slice (two stages) and in the top (four stages), so the top always leaves reset after
-every slice. ``test_mode`` bypasses the synchronizers. A core reset empties every pipeline,
-queue, buffer and FIFO, returns every credit, aborts a BIST run and clears the done flag.
-It keeps the tables, the field selects and the BIST fail map. While the core is in reset,
-``key_ready`` and ``res_valid`` are low, from the moment ``rst_n`` falls. The core reset must be held low for at least four
-clk cycles.
+``rst_n`` is asserted asynchronously and released through a reset synchronizer of two
+stages in each slice, and through synchronizers of four stages in the top, one in the west
+column and one beside each slice for that slice's strip registers. The top therefore
+leaves reset after every slice, provided ``rst_n`` reaches every synchronizer within one
+clk cycle. Slice 0's key path stays in reset while either its strip or the west column is.
+``test_mode`` bypasses the synchronizers. A core reset empties every pipeline, queue,
+buffer and FIFO, returns every credit, aborts a BIST run and clears the done flag. It
+keeps the tables, the field selects and the BIST fail map. While the core is in reset,
+``key_ready`` and ``res_valid`` are low, from the time ``rst_n`` reaches the
+synchronizers. The core reset must be held low for at least four clk cycles.
 
 Any row or field select named by a configuration packet taken in the 48 cycles before a
 core reset, or still waiting in the decoder, is undefined in every slice after the reset
@@ -406,8 +409,8 @@ select BYPASS. The instruction register captures 4'b0001.
      - bypass
      - 1
 
-IDCODE holds version 4'h1, part number 16'hF1E0, manufacturer 11'h000 and the fixed
-bit 1. The manufacturer field is set at chip integration.
+IDCODE holds version 4'h1, part number 16'hF1E0, manufacturer 11'h000 and the fixed bit 1.
+The manufacturer field is set at chip integration.
 
 Data registers shift least significant bit first, from ``tdi`` towards ``tdo``. The
 instruction register and MBIST_CTRL update on the falling edge of tck in Update-IR and
@@ -422,25 +425,28 @@ BIST
 A run starts when the synchronized start bit rises, after the scheduler has seen it low
 since the last core reset and since the last run ended. A start bit taken low and high
 again during a run therefore starts nothing, and software must write it low and then high
-after done to start the next run. The scheduler clears done, raises ``mbist_hold`` on every slice,
-waits until every slice reports ``mbist_idle``, pulses ``mbist_start``, and waits until
-every slice reports ``mbist_done``. It then sets done and releases the hold. Each slice
-runs March C- on its ten macros in parallel, first with a solid background and then
-with a checkerboard, in 5,120 cycles and a few more for the pipelined compare, and sets a macro's fail bit on the first read that
+after done to start the next run. The scheduler clears done, raises ``mbist_hold``, waits
+until every slice reports ``mbist_idle``, pulses ``mbist_start``, and waits until every
+slice reports ``mbist_done``. It then sets done and releases the hold. Hold and start run
+east through one register at each slice, so slice k sees them k + 1 cycles after the
+scheduler, and idle and done return west through the same stages. The top holds
+``key_ready[k]`` low while slice k is held. Each slice runs March C- on its ten macros in
+parallel, first with a solid background and then with a checkerboard, in 5,120 cycles and
+a few more for the pipelined compare. It sets a macro's fail bit on the first read that
 differs from the expected word. The fail bits are cleared when a run starts.
 
 The TAP samples the fail map when its synchronized copy of done rises, so MBIST_STATUS
 shows a map that was stable for the whole capture. A core reset clears done and keeps the
-map. The start synchronizer resets to one, so the scheduler arms only after it has seen the
-start bit itself low, and a start bit left high across a core reset does not restart the
-run. A TAP reset clears the TAP's synchronized done and its copy of the fail map, which are
-taken again from the core two tck cycles later. After a run every
-table row and field select is undefined.
+map. The start synchronizer resets to one, so the scheduler arms only after it has seen
+the start bit itself low, and a start bit left high across a core reset does not restart
+the run. A TAP reset clears the TAP's synchronized done and its copy of the fail map,
+which are taken again from the core two tck cycles later, and done shows again one tck
+cycle after that. After a run every table row and field select is undefined.
 
 Scan
 ----
 
-``CHAINS`` chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain i passes slice
-i / 9, chain i mod 9 of that slice, then the slice's output lockup latch, then a segment
-of top flops beside that slice. Chain definitions are written by the flow. The TCK domain
-and the reset synchronizers are not scanned.
+``CHAINS`` chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain i passes slice i / 9,
+chain i mod 9 of that slice, then the slice's output lockup latch, then a segment of top
+flops beside that slice. Chain definitions are written by the flow. The TCK domain and the
+reset synchronizers are not scanned.

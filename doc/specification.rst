@@ -6,10 +6,12 @@ with a 1.0 GHz core clock. Management software compiles each capture filter into
 cascade of table lookups, and the engine performs the lookups. The chip holds four
 engines. Each engine is the block ``fle``, a row of eight identical slices ``fle_slice``,
 one for each port, with a thin top level around them. The slice is the hardened partition
-and is placed eight times. The block holds about 213,000 placed cells and 64 SRAM macros,
-planned as 25,000 cells in each slice and 13,000 in the top.
+and is placed eight times. With five cascade stages the block holds 80 SRAM macros and
+193,604 cells after synthesis (run S1), against the specification's size estimate of
+about 213,000 placed cells and 64 macros.
 
-What is seen at the ports and registers is given in the interface.
+What is seen at the ports and registers is given in the interface. A figure taken from a
+run names the run. S1 is the first synthesis and P2 the first placement of both levels.
 
 Design
 ------
@@ -25,33 +27,54 @@ one result vector, with the tag, to the action stage. It sustains one lookup in 
 cycle, 1.0 G lookups/s, against 595 Mpps for 400GbE at minimum packet size.
 
 ``STAGES`` is a constant of the package ``fle_pkg``, so that the hardened slice is
-instantiated without parameter overrides. It is planned at four and allowed from three to
-five. It is set once, after the first synthesis, to the value whose total cell count
-comes nearest 213,000. The macro count (2 x ``STAGES``), the result width and the fail
-map follow from it. Five stages widen the result vector to 80 bits and change the action
-stage's interface, so five is chosen only if four stages fall short of the cell estimate
-by more than one stage's worth.
+instantiated without parameter overrides. It was set once, after the first synthesis, to
+the value whose block cell count comes nearest the planned 213,000, with five allowed
+only if four stages fall short of that estimate by more than one stage's worth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGES``
+     - Slice cells (S1)
+     - Block cells (S1)
+     - Short of 213,000
+   * - 4
+     - 17,122
+     - 155,497
+     - 57,503
+   * - 5
+     - 21,793
+     - 193,604
+     - 19,396
+
+One stage is worth 193,604 - 155,497 = 38,107 cells, and four stages fall short by more
+than that, so ``STAGES`` is 5. A slice therefore has 2 x 5 = 10 macros and the block 80.
+The result vector is ``RW`` = max(64, 16 x ``STAGES``) = 80 bits, which changes the action
+stage's interface from the specification's 64 bits, as the plan foresaw for five stages.
+The fail map has 10 bits in each slice and 80 in ``MBIST_STATUS``, which is 81 bits long.
 
 Top
 ~~~
 
 The top holds the logic that the slices share or that faces the chip:
 
-- the key and result retiming registers of every slice,
+- the key and result skid registers of every slice, in the strips beside it,
 - the configuration decoder, which turns configuration packets from slice 0's key bus
   into commands for every slice,
+- the command broadcast and the BIST control, with one register stage beside each slice,
 - the IEEE 1149.1 TAP and its data registers,
 - the memory BIST scheduler,
-- the top's reset synchronizer and the scan port buffers.
+- the reset synchronizers, one in the west column and one beside each slice, and the scan
+  port buffers.
 
 Lookup pipeline
 ---------------
 
-The four key selectors sit at the slice input. Each stage has three field selects, A, B
-and C. All twelve fields are selected in one cycle, right after the slice input register,
-and from there only the selected fields travel with the lookup, delayed to the cycle in
-which their stage needs them. The wide header vector therefore ends in the south band of
-the slice and never runs past the macros.
+The key selectors of all stages sit at the slice input. Each stage has three field
+selects, A, B and C. All fifteen fields are selected in one cycle, right after the slice
+input register, and from there only the selected fields travel with the lookup, delayed
+to the cycle in which their stage needs them. The wide header vector therefore ends in
+the south band of the slice and never runs past the macros.
 
 Each stage then works in three cycles.
 
@@ -63,8 +86,8 @@ Each stage then works in three cycles.
    result is chosen and the next stage's key register is loaded.
 
 The third cycle is the compare-to-key path on which the cascade depends. The
-specification requires it in one cycle, so it is not pipelined apart. Its estimate before
-synthesis is about 0.8 ns at SS with derates.
+specification requires it in one cycle, so it is not pipelined apart. It was estimated at
+about 0.8 ns at SS with derates before synthesis.
 
 Register stages from the key port to the result port of the block:
 
@@ -81,7 +104,7 @@ Register stages from the key port to the result port of the block:
      - header, tag, valid
      - 1
    * - key select
-     - twelve fields, stage 0 key
+     - fifteen fields, stage 0 key
      - 1
    * - cascade
      - address, read data and next key of each stage
@@ -96,9 +119,8 @@ Register stages from the key port to the result port of the block:
      -
      - 3 x ``STAGES`` + 5
 
-This gives 17 cycles at four stages and 20 at five, against the specification's bound of
-21 cycles without contention. The slice alone accounts for 3 x ``STAGES`` + 3 of them.
-The observed latency is stated in the interface, section Lookups.
+At five stages this gives 3 x 5 + 5 = 20 cycles, against the specification's bound of 21
+cycles without contention. The slice alone accounts for 3 x 5 + 3 = 18 of them.
 
 The row layouts of both tables, the key, the CRC, the hit rules and the result vector are
 given in the interface, section Lookups.
@@ -110,21 +132,19 @@ The slice has no global stall. It admits a lookup into the cascade only while it
 credit for a place in its output FIFO, so back-pressure from the action stage never
 stops a lookup already admitted. A credit is taken when a lookup or a read enters the
 cascade, in its key-select cycle, and is returned when its result leaves the slice's
-result port. The return is registered once, because the FIFO stands at the east end of
-the slice and the admission logic at the west end of the south band. The credit count is
-itself a register, which admission reads in the cycle before it spends a credit.
-
-The credit loop at ``STAGES`` = 4:
+result port. The return is registered once, because the FIFO and the admission logic
+stand far apart in the slice. The credit count is itself a register, which admission
+reads in the cycle before it spends a credit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the loop
+   * - Part of the credit loop
      - Cycles
    * - key select, in which the credit is taken
      - 1
    * - cascade
-     - 3 x ``STAGES`` = 12
+     - 3 x ``STAGES`` = 15
    * - slice output register, from which the result leaves the port
      - 1
    * - credit return register
@@ -132,14 +152,13 @@ The credit loop at ``STAGES`` = 4:
    * - credit count, read by admission
      - 1
    * - total
-     - 3 x ``STAGES`` + 4 = 16
+     - 3 x ``STAGES`` + 4 = 19
 
-A credit spent at one clock edge can be spent again 16 edges later. To take a lookup at
-every edge with ``res_ready`` held high, the slice therefore needs 16 credits, and the
-output FIFO holds 3 x ``STAGES`` + 4 = 16 results, the result register at its head
-included. Any register that the RTL adds to this loop adds one entry. The top's result
-skid register absorbs the beat in flight when ``res_ready`` falls, so the FIFO needs no
-entry for it.
+A credit spent at one clock edge can be spent again 19 edges later. To take a lookup at
+every edge with ``res_ready`` held high, the slice therefore needs 19 credits, and the
+output FIFO holds 19 results, 18 entries and the result register at its head. Any
+register that the RTL adds to this loop adds one entry. The top's result skid register
+absorbs the beat in flight when ``res_ready`` falls, so the FIFO needs no entry for it.
 
 Configuration
 -------------
@@ -168,6 +187,13 @@ cycle in which a lookup in that slot would have read the macro, and a field-sele
 in the slot's key-select cycle. Lookups admitted before the slot therefore see the old
 contents and those admitted after it see the new ones.
 
+A lookup taken at the block's port before the packet normally enters the cascade before
+the command reaches its slice, and sees the old contents. The exception is a lookup that
+is still waiting in the slice's input buffer for an output credit when the command
+arrives. A cycle in which it waits is an idle slot, so the command can go ahead of it, and
+the lookup may see either contents. The interface, section Commands and ordering, gives
+every such case.
+
 A counter at the head of each queue counts the cycles that the command has waited. After
 16 cycles the slice stops admitting lookups until the command has its slot and, for a
 read, the next output credit as well. A slice at full rate then applies about one command
@@ -185,12 +211,12 @@ Each slice applies a command in its own slot, so slices change their tables at d
 times. The last is slice 7 under full-rate traffic. Its slot enters key select about 30
 cycles after the packet was taken, made up of about 3 cycles through the top's retiming
 and decoder, 8 broadcast registers, one cycle into the queue, 16 cycles at the head and 2
-until the slot is made. The write reaches stage 3's macro about 11 cycles later, about 41
-cycles after the packet. The 48-cycle window of the interface, section Commands and
-ordering, covers both with room for the RTL's own register count. The same window names
-the rows that a core reset leaves undefined (the interface, section Resets), because a
-reset empties the queues and the broadcast bus and so cuts a command off in some slices
-only.
+until the slot is made. The write reaches stage 4's macro 3 x 4 + 2 = 14 cycles later,
+about 44 cycles after the packet. The 48-cycle window of the interface, section Commands
+and ordering, covers both with room for the RTL's own register count. The same window
+names the rows that a core reset leaves undefined (the interface, section Resets),
+because a reset empties the queues and the broadcast bus and so cuts a command off in
+some slices only.
 
 Memories
 --------
@@ -222,52 +248,86 @@ every row before it enables lookups.
 Floorplan
 ---------
 
-The first floorplan is derived from the size estimates and is redone from the first
-synthesis.
+The floorplan of each level is generated by the flow from the synthesized netlist, with
+its flops counted as scan flops, and from the LEF views of the cells and macros. The
+figures below are those of run P2.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
+
+The five stages stand west to east in cascade order. Each stage is one column with its
+256x128 macro above its 256x64 macro, with the macro pins facing west into the stage's
+own logic channel. Results move east over the macro columns on M5 and M6. The slice input
+register, the key selectors and the command queue fill a south band below the macros, and
+the result register a north band above them. The selected fields of later stages travel
+through each stage's own registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Derivation
-     - Value
+     - Value (P2)
    * - macro area
-     - 4 x (16.72 x 84 + 16.72 x 42)
-     - 8,427 um2
+     - 5 x (16.72 x 84 + 16.72 x 42)
+     - 10,533.6 um2
    * - cell area
-     - 25,000 cells at about 0.136 um2
-     - about 3,400 um2
-   * - core area at 53%
-     - (8,427 + 3,400) / 0.53
-     - about 22,300 um2
+     - 22,070 cells after the scan swap
+     - 4,187.7 um2
+   * - tap area
+     - estimated from the outline
+     - about 167 um2
+   * - core at 53%
+     - (10,533.6 + 4,187.7 + 167.4) / 0.53
+     - 28,092 um2
    * - height
-     - 20 (south band) + 84 + 42 (macro column) + 8 (north band)
-     - 154 um
+     - 19.44 (south band) + 42 + 1.2 + 84 (macro column) + 8.34 (north band)
+     - 154.98 um
+   * - column pitch
+     - 28,092 / 154.98 / 5 = 36.25, up to the 0.432 um grid
+     - 36.288 um
    * - width
-     - at least 22,300 / 154 = 145
-     - 146 um
-   * - logic channel
-     - (146 - 4 x 16.72) / 4
-     - 19.8 um
+     - 5 x 36.288
+     - 181.44 um
+   * - core
+     - 181.44 x 154.98
+     - 28,119.6 um2
    * - utilization
-     - (8,427 + 3,400) / (146 x 154)
-     - 52.6%
+     - (10,533.6 + 4,187.7 + 167.4) / 28,119.6
+     - 52.9%
+   * - logic channel
+     - 36.288 - 16.72
+     - 19.568 um
+   * - rows beside the macros
+     - 19.568 - 2 x 2 (halo)
+     - 15.568 um
 
-The four stages stand west to east in cascade order. Each stage is one column with its
-256x128 macro above its 256x64 macro, 126 um tall, with the macro pins facing west into
-the stage's own logic channel. A macro halo takes part of the 19.8 um, which leaves about
-19 um of rows in each channel. Results move east over the macro columns on M5 and M6. The
-slice input register, the key selectors and the field delay lines fill the south band of
-20 um. No logic channel may be narrower than the rows that still get taps.
+Macros are placed on a 2.16 um vertical grid, a multiple of the rows and of the M4 track
+pitch, so that their pins sit on tracks. That grid puts 1.2 um between the two macros of a
+column. The rows beside the macros are wider than the 14 um below which a row beside a
+macro gets no tap cells, so every channel is tapped. P2 placed the slice at 53.8%
+utilization, against 52.9% planned.
 
-The output FIFO stands in stage 3's channel. Its 15 entries behind the result register
-hold 80 bits each (the result vector and the tag), 1,200 scan flops of 0.36 um2, or about
-520 um2 with the read mux, against 19 x 126 = 2,394 um2 of channel. The result register,
-about 81 flops or 30 um2, stands in the north band at the east end. The band over
-stage 3 offers 8 x 36.5 = 292 um2, enough for the register but not for the FIFO.
+The bands are sized from the registers that stand in them, each with its share of the
+logic (1.5 um2 of cells for each um2 of flops in P2), at the logic density that the
+utilization leaves, 4,187.7 / (28,119.6 - 10,533.6) = 23.8%. The south band holds
+709 um2, 709 / (0.238 x 181.44) + 2 (halo) = 18.4 um, which the macro grid takes up to
+19.44 um. The north band holds the result register, 52 um2 with its logic, over one stage
+column, 52 / (0.238 x 36.288) + 2 = 8.1 um, and comes to 8.34 um once the outline is
+rounded to whole rows.
+
+The stages hold 1,090, 991, 892, 793 and 694 registers, from stage 0 to stage 4, since
+each stage carries the fields of the stages after it. Stage 4, the last, has the fewest,
+and its channel is meant for the output FIFO. The FIFO holds 18 entries of 96 bits (the
+result vector and the tag) behind the result register, 1,728 scan flops of about
+0.36 um2, or about 760 um2 with the read mux, against 15.568 x 127.2 = 1,980 um2 of rows
+beside stage 4's macros. The north band over stage 4,
+8.34 x 36.288 = 303 um2, takes the result register, about 97 flops, but not the FIFO.
+
+The flow does not yet hold the FIFO in that channel. In P2 the result pins lie between
+x = 42 and 123 um on the north edge, and the placer put the FIFO's registers under them,
+between x = 36 and 142 um in the upper third of the slice, in the channels of stages 1
+to 3 and the north band. This is open.
 
 Pins are placed from the data flow:
 
@@ -279,17 +339,17 @@ Pins are placed from the data flow:
      - Count
    * - south
      - key bus (256 + 16 + 2), command bus and ``cfg_*`` (162), ``clk`` at the middle,
-       ``rst_n`` beside it
+       ``rst_n``
      - 438
    * - north
-     - result bus (64 + 16 + 2), above the result register
-     - 82
+     - result bus (80 + 16 + 2)
+     - 98
    * - north, west end
-     - scan (2 + 7 + 7) and BIST (4 + 8)
-     - 28
+     - scan (2 + 9 + 9) and BIST (4 + 10)
+     - 34
 
-At the 48 nm pitch of M5, the south edge has 146 / 0.048 = 3,041 tracks, so its pins
-take about one track in seven.
+At the 48 nm pitch of M5 the south edge has 181.44 / 0.048 = 3,780 tracks, so its pins
+take about one track in eight.
 
 Block floorplan
 ~~~~~~~~~~~~~~~
@@ -299,33 +359,55 @@ Block floorplan
 
    * - Quantity
      - Derivation
-     - Value
+     - Value (P2)
+   * - west column
+     - 12 down to the 0.432 um grid
+     - 11.664 um
+   * - slice spacing
+     - 4 up to a slice pitch of 185.76 on the 0.432 um grid
+     - 4.32 um
    * - width
-     - 12 (west column) + 8 x (4 + 146)
-     - 1,212 um
+     - 11.664 + 8 x (181.44 + 4.32)
+     - 1,497.744 um
+   * - south strip
+     - 10 up to the 2.16 um macro grid
+     - 10.8 um
+   * - north strip
+     - 8, up to whole rows of 0.27 um
+     - 8.1 um
    * - height
-     - 10 (south strip) + 154 + 8 (north strip)
-     - 172 um
+     - 10.8 + 154.98 + 8.1
+     - 173.88 um
    * - aspect ratio
-     - 1,212 / 172
-     - 7.0:1
+     - 1,497.744 / 173.88
+     - 8.61:1
    * - area
-     - 1,212 x 172
-     - 208,464 um2
+     - 1,497.744 x 173.88
+     - 260,427.7 um2
    * - slice k
-     - lower left corner at (16 + 150 x k, 10)
+     - lower left corner at (11.664 + 185.76 x k, 10.8)
      -
 
-Each slice has a 4 um channel on its west side, so slice 7 ends at the east edge. The
-12 um west column holds the clock entry, the reset synchronizer, the TAP, the
-configuration decoder, the BIST scheduler and the scan port buffers. The 10 um south strip
-holds the key retiming, the command bus and the ``cfg_applied`` return. The 8 um north
-strip holds the result retiming, the scan routes and the BIST control and status. No top
-channel is over 12 um.
+Each slice has a 4.32 um channel on its east side, and slice 7's is the east margin. The
+west column holds the clock entry, the west column's reset synchronizer, the TAP, the
+configuration decoder, the BIST scheduler and the scan port buffers. The south strip
+holds the key skid registers, the command bus and the ``cfg_applied`` return. The north
+strip holds the result skid registers, the scan routes and the BIST control and status.
+Each slice's strip reset synchronizer stands beside it. No top channel is over 12 um. The
+top has 19,376 cells after the scan swap (3,688 um2), and the strips are filled to about
+11%.
 
-The block's key pins lie on its south edge directly below each slice's key pins, and its
-result pins on its north edge directly above each slice's result pins. Clock, reset, scan
-and TAP pins are on the west edge.
+The block's key pins lie on its south edge below each slice, and its result pins on its
+north edge above each slice. Clock, reset, scan and TAP pins are on the west edge. In P2,
+432 of the 640 ``res_vector`` pins lie outside their slice's span, because the pin
+placement still takes 64 result bits a slice. This is open.
+
+The outline misses the specification's "about 7:1". The height is held by the parser to
+the south and the action stage to the north, and the fifth stage column widens every
+slice. At this height, 7:1 would need a block about 1,217 um wide, or slices of about
+146 um, while five columns need at least 5 x (16.72 + 14 + 2 x 2) = 173.6 um even with
+the narrowest tapped channels. No slice of five stages in one row reaches 7:1, and the
+block comes to at least 8.2:1. This is open.
 
 Ports
 -----
@@ -335,8 +417,60 @@ slice, and every output is driven from a register (the interface, section Ports 
 block). Port budgets are counted from the mean clock arrival at these port registers, as
 sign-off measures them, not from the ``clk`` port. The insertion delay from the ``clk``
 port to the port registers is outside the budgets and is handed over as a budget of its
-own (section Clocks). The budget of each port is given in the integration notes, section
-Port budgets.
+own (section Clocks). The budgets of the block are the specification's, given in the
+integration notes, section Port budgets.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's budgets are the project's own. Every slice port but the scan ports and
+``rst_n`` meets a register of the top beside the slice, in the south strip (key bus,
+command bus) or the north strip (result bus, BIST). Those registers hang on the branch
+that feeds the slice's clock pin, balanced to the slice's mean arrival. Half of the core's
+100 ps skew is taken as their offset from that mean, and the other half as the slice's own
+spread, which its timing holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Maximum
+     - Minimum
+     - Derivation
+   * - ``key_valid``, ``key_header``, ``key_tag``, ``res_ready``, the ``cfg_*`` inputs,
+       ``mbist_hold``, ``mbist_start``
+     - in
+     - 150 ps
+     - -25 ps
+     - 50 (offset) + 70 (clock to output at SS, derated) + 10 (strip wire) = 130, and
+       -50 + 29 (clock to output at FF) = -21
+   * - ``key_ready``, ``res_valid``, ``res_vector``, ``res_tag``, ``cfg_applied``,
+       ``mbist_idle``, ``mbist_done``, ``mbist_fail``
+     - out
+     - 100 ps
+     - -50 ps
+     - 50 + 40 (setup at SS) + 10 = 100, and the 50 ps offset after the edge, since the
+       register's hold is under 1 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in shift
+     - in
+     - 5,250 ps
+     - -50 ps
+     - 4,500 (the block's budget) + 700 (repeated wire to the far slice at SS) + 50
+   * - ``scan_out``
+     - out
+     - 150 ps
+     - -50 ps
+     - 50 + 40 + 30 (wire to top flops within a slice width) = 120
+   * - ``rst_n``
+     - in
+     - 300 ps, 1,300 ps with ``test_mode`` high
+     -
+     - the top's 1 ns (2 ns with ``test_mode`` high) to every synchronizer, less 700 ps
+       of route to the far slice
+
+Outside scan shift the scan inputs keep a nominal 150 ps and -50 ps, because the kit's
+Liberty checks the scan input of a scan flop without a condition on its scan enable.
 
 Clocks
 ------
@@ -361,15 +495,15 @@ The two clocks are asynchronous. The only crossings are the BIST start bit from 
 into the core, through a two-flop synchronizer, and the BIST status back, a done flag
 through a two-flop synchronizer and a fail map qualified by it (section BIST).
 
-``clk`` enters at the west edge and runs in the south strip to the middle of the block,
-then down a binary tree of equal branches to the clock pins of the eight slices. The
-slice clock pins are at x = 89 + 150 x k, so the root is at x = 614 and the branches are
-300, 150 and 75 um long. The top's registers hang on the branch nearest them and are
-balanced to the same insertion delay as the slice registers, and the west column's hang
-on the slice 0 branch. Skew within the core domain stays within 100 ps, measured flat.
-The macros' clock pins may be clocked up to 60 ps ahead of the flops that feed them,
-inside those 100 ps, to cover most of their 50 ps hold requirement. ``tck`` runs only in
-the west column.
+``clk`` enters at the middle of the west edge and runs in the south strip to the middle of
+the block, then down a binary tree of equal branches to the clock pins of the eight
+slices. The slice clock pins are at x = 102.384 + 185.76 x k, so the root is at
+x = 752.5 um and the branches are 371.5, 185.8 and 92.9 um long. The top's registers hang
+on the branch nearest them and are balanced to the same insertion delay as the slice
+registers, and the west column's hang on the slice 0 branch. Skew within the core domain
+stays within 100 ps, measured flat. The macros' clock pins may be clocked up to 60 ps
+ahead of the flops that feed them, inside those 100 ps, to cover most of their 50 ps hold
+requirement. ``tck`` runs only in the west column.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -377,7 +511,7 @@ Insertion delay
 The insertion delay of ``clk`` from the port to the registers is a budget for each corner.
 It is measured after clock tree synthesis and handed to the parser, the action stage and
 chip clock integration in the integration notes, section Clock insertion delay. Before
-the tree is built it is estimated at SS as follows.
+the tree is built it is estimated at SS for the outline of P2 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -386,24 +520,24 @@ the tree is built it is estimated at SS as follows.
      - Length
      - Delay at SS
    * - west edge to the root, in the south strip
-     - about 600 um
-     - about 210 ps
-   * - branches, 300 + 150 + 75
-     - 525 um
-     - about 185 ps
+     - about 750 um
+     - about 265 ps
+   * - branches, 371.5 + 185.8 + 92.9
+     - 650 um
+     - about 230 ps
    * - slice tree
      -
      - about 100 ps
    * - total
-     - about 1,125 um
-     - about 500 ps
+     - about 1,400 um
+     - about 590 ps
 
 The wire is taken at about 0.35 ps/um with repeaters at SS. Because port budgets are
 counted from the clock arrival at the port registers, the chip's clock tree must deliver
 ``clk`` to the block's port earlier than to the neighbours' registers by this insertion
 delay, at each corner. If it does not, the block's port registers are clocked about
-500 ps after the neighbours' at SS. The key bus then gains that time for setup and loses
-it for hold, so the parser would need about 500 ps of minimum delay on every key bit. The
+590 ps after the neighbours' at SS. The key bus then gains that time for setup and loses
+it for hold, so the parser would need about 590 ps of minimum delay on every key bit. The
 result bus loses it for setup, which is more than the action stage's share of the cycle.
 
 Resets
@@ -417,14 +551,49 @@ at the ports and the minimum lengths are given in the interface, section Resets.
 Core reset
 ~~~~~~~~~~
 
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Stages
+     - Place
+     - Registers reset
+   * - slice
+     - 2
+     - in each slice
+     - the slice's control registers
+   * - strip
+     - 4
+     - beside each slice
+     - the key and result skid registers, the command broadcast stage and the BIST
+       control stage of that slice
+   * - west column
+     - 4
+     - west column
+     - the configuration decoder and the BIST scheduler
+
 ``rst_n`` is asserted asynchronously. It clears the flops of every reset synchronizer at
 once, so the reset reaches the logic without waiting for a clock, and every control
 register behind a synchronizer clears on the next rising edge of clk. The clock must
-therefore run while ``rst_n`` is low. Release is synchronous. A slice leaves reset two clk
-edges after ``rst_n`` rises and the top four, so the top, which drives every input of every
-slice, is released last. The difference of two edges also covers the distribution delay
-of ``rst_n`` to the far slices, which is under one cycle. ``test_mode`` bypasses the
-synchronizers, so in scan test the registers see ``rst_n`` itself.
+therefore run while ``rst_n`` is low. ``key_ready`` and ``res_valid`` are gated by the
+synchronized reset of their strip, so they fall as soon as ``rst_n`` reaches it, without
+waiting for an edge. Slice 0's key path is held in reset while either its strip or the
+west column is, because its configuration packets go to the decoder, which may leave reset
+a cycle after the strip.
+
+Release is synchronous. A slice leaves reset two clk edges after ``rst_n`` rises and its
+strip four, so the top's registers, which drive every input of the slice, are released
+after it. One synchronizer beside each slice keeps the reset net local, since one in the
+west column could not reach the far strips, 1.5 mm away, within a cycle. The top bounds
+``rst_n`` to 1 ns from its port to every synchronizer, 2 ns with ``test_mode`` high, so
+that the west column, four edges after ``rst_n`` reaches it, is also released after every
+slice. In P2 the distribution of ``rst_n`` misses that bound by up to 976 ps in func (and
+alike in mbist and tap) and by 83 ps in capture. This is open.
+
+``test_mode`` bypasses the synchronizers, so in scan test the registers see ``rst_n``
+itself. The bypass is built from kit cells, an inverter and an AOI22, so that case
+analysis on ``test_mode`` cuts the path from ``rst_n`` to the registers in the functional
+modes. A multiplexer left to synthesis kept that path live.
 
 The minimum length of four clk cycles follows from what the reset must clear:
 
@@ -433,18 +602,19 @@ The minimum length of four clk cycles follows from what the reset must clear:
 - the command bus, the ``cfg_applied`` return and the decoder's credit counts must clear
   on common edges at both ends, which asynchronous assertion gives,
 - the top must leave reset after every slice, which takes the top's four-stage
-  synchronizer,
+  synchronizers,
 - in test mode, where the synchronizers are bypassed, the pulse on ``rst_n`` is the whole
   reset that the registers see.
 
-Four cycles is the depth of the top's synchronizer. Held that long, ``rst_n`` gives the
+Four cycles is the depth of the top's synchronizers. Held that long, ``rst_n`` gives the
 block in test mode the same four edges of reset that the top gets after release in
 functional mode, so the same pipelines are cleared in both.
 
 A core reset alone leaves the TAP, its instruction register, ``MBIST_CTRL`` and the TAP's
 copy of the fail map as they are. It keeps the tables, the field selects and the slices'
-fail bits, aborts a BIST run and clears the done flag. After the top leaves reset,
-``key_ready`` rises at the next clk edge, and a key beat offered in that cycle is taken.
+fail bits, aborts a BIST run and clears the done flag. After slice k's strip leaves reset,
+and for slice 0 the west column too, ``key_ready[k]`` rises at the next clk edge, and a
+key beat offered in that cycle is taken.
 
 TAP reset
 ~~~~~~~~~
@@ -455,10 +625,10 @@ of tck. ``trst_n`` is timed against tck like the other TAP inputs, so its releas
 at a known edge, and the first rising edge of tck after it samples ``tms`` normally.
 
 A TAP reset alone leaves the core running. Lookups, configuration and a BIST run go on.
-``MBIST_CTRL`` returns to zero, which the scheduler sees as a low start bit, so it is armed
-for the next run. The TAP reset also clears the TAP's synchronized done flag and its copy
-of the fail map. If the core's done flag is high, the TAP sees it rise again two tck
-cycles later and samples the map anew, long before any instruction can reach
+``MBIST_CTRL`` returns to zero, which the scheduler sees as a low start bit. The TAP reset
+also clears the TAP's synchronized done flag and its copy of the fail map. If the core's
+done flag is high, the TAP sees it rise again two tck cycles later, samples the map anew
+and shows done one tck cycle after that, long before any instruction can reach
 Capture-DR of ``MBIST_STATUS``.
 
 Modes
@@ -516,58 +686,93 @@ slice chain, through a lockup latch at the slice's scan output, then through a s
 top flops placed beside that slice, and ends at its ``scan_out`` port. The long return to
 the west edge therefore starts at a rising-edge flop with most of the 10 ns period in
 hand. A chain that ended at the latch would leave at 5.0 ns, when the latch opens, and
-``scan_out`` must settle by 10 - 4.5 - 0.03 = 5.47 ns, which the 0.36 to 0.66 ns of
-repeated wire from slices 5 to 7 at SS would miss. Further lockup latches sit wherever a
+``scan_out`` must settle by 10 - 4.5 - 0.03 = 5.47 ns, which the up to 0.7 ns of repeated
+wire back from the far slices at SS would miss. Further lockup latches sit wherever a
 chain passes between branches of the top's tree.
 
 The chain count follows from the flop count F of the block. Every slice gets the same
 number c of chains, the longest chain may be 2% over the mean, and no chain may exceed
-1,000 flops, so c is the smallest whole number with 1.02 x F / (8 x c) at most 1,000. The
-plan's estimate, until the first synthesis gives the count, is F of about 51,200 flops
-(a mean chain of about 915). That gives 1.02 x 51,200 / 8,000 = 6.5, so c = 7 and 56
-chains. With 48 chains the mean would be about 1,070 flops.
+1,000 flops, so c is the smallest whole number with 1.02 x F / (8 x c) at most 1,000.
 
-Each slice's seven chains are equal within one flop. Top flops are dealt to the chains in
-west-to-east placement order, F_top / 56 to each, so every chain gets the same share of
-the top, and a segment may lie partly beside the slice to the west of its own. Chains are
-then equal within two flops, against the 2% of about 18 flops. Putting the west column's
-flops on slice 0's chains alone would lift those chains by about an eighth of the west
-column's count, and the decoder alone holds about 145 flops.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value (P2)
+   * - scan flops
+     - 8 x 7,683 (slices) + 7,791 (top)
+     - 69,255
+   * - chains a slice
+     - 1.02 x 69,255 / 8,000 = 8.83, rounded up
+     - 9
+   * - chains
+     - 8 x 9
+     - 72
+   * - mean chain
+     - 69,255 / 72
+     - 961.9 flops
+   * - slice chain
+     - 7,683 / 9 = 853.7
+     - 853 to 854 flops
+   * - top segment
+     - 7,791 / 72 = 108.2
+     - 108 to 109 flops
+   * - chain
+     - slice chain and top segment
+     - 961 to 963 flops
+
+The chains lie within 2% of the mean, 19 flops, and under 1,000. With 64 chains, eight a
+slice, the mean would be 69,255 / 64 = 1,082 flops.
+
+Each slice's nine chains are equal within one flop. Top flops are dealt to the chains in
+west-to-east placement order, so every chain gets the same share of the top, and a segment
+may lie partly beside the slice to the west of its own. Putting the west column's flops
+on slice 0's chains alone would lift those chains by about an eighth of the west column's
+count, and the decoder alone holds about 145 flops.
 
 BIST
 ----
 
-The BIST scheduler in the west column starts the controllers of all slices at once. Each
-controller tests its slice's 2 x ``STAGES`` macros in parallel. A run, as seen from the
-TAP, is given in the interface, section BIST.
+The BIST scheduler in the west column starts the controllers of all slices. Each
+controller tests its slice's 2 x ``STAGES`` = 10 macros in parallel. A run, as seen from
+the TAP, is given in the interface, section BIST.
+
+The BIST control runs east on two registers beside each slice (hold and start), so slice
+k sees the scheduler's hold and start k + 1 cycles after the scheduler drives them. Each
+slice's idle and done come back west, one register beside each slice, each ANDed with
+the value from the slices to its east, so the scheduler sees the AND of all eight.
 
 The scheduler works through a fixed sequence.
 
 1. It waits for the synchronized start bit to rise. It arms only after it has seen the
-   bit low, and the core reset sets the synchronized start bit to one, so a start bit left
-   high across a core reset does not restart an aborted run.
-2. It clears done and raises ``mbist_hold`` on every slice.
+   bit low since the last core reset and since the last run ended. The core reset makes
+   the synchronized start bit read high, so a start bit left high across a core reset
+   does not restart an aborted run, and software writes the start bit low and then high
+   after done to start the next run.
+2. It clears done and raises ``mbist_hold``. The top holds each slice's ``key_ready`` low
+   while that slice sees the hold.
 3. It waits until every slice reports ``mbist_idle``. A slice that sees the hold admits no
-   lookup and no command, holds ``key_ready`` low, and reports idle only while the hold
-   is seen and its cascade holds no lookup or command. Results already in an output FIFO
-   may drain.
+   lookup and no command, and reports idle only while the hold is seen and its cascade
+   holds no lookup or command. Results already in an output FIFO may drain.
 4. It pulses ``mbist_start``. Each controller clears its fail bits and runs.
 5. It waits until every slice reports ``mbist_done``, then sets done and releases the
    hold. Lookups and commands held back are admitted after the run.
 
 Each controller runs March C- on every macro, first with a solid background and then with
 a checkerboard of alternating bits, inverted on odd rows. March C- makes 10 accesses to
-each row, one access in a cycle, so a run takes 10 x 256 x 2 = 5,120 cycles. With the
-hold, the drain of the cascade and the crossings, a run takes about 5,200 cycles, far
-inside the specification's 50,000. A controller sets a macro's fail bit on the first read
-that differs from the expected word and keeps it.
+each row, one access in a cycle, so a run takes 10 x 256 x 2 = 5,120 cycles, and a few
+more for the pipelined compare and for the eight register stages out to slice 7 and back.
+In a simulation of the RTL a run took about 5,140 cycles as seen from the TAP, far inside
+the specification's 50,000. A controller sets a macro's fail bit on the first read that
+differs from the expected word and keeps it.
 
 The done flag crosses to tck through a two-flop synchronizer. When the synchronized done
-rises, the TAP copies the fail map into a tck register, so ``MBIST_STATUS`` shows a map
-that was stable for the whole capture. The fail map needs no synchronizer of its own,
-since it does not change while done is high. A core reset clears done and keeps the fail
-bits, which only the next start clears, so a capture that overlaps a core reset never
-shows done with a cleared map.
+rises, the TAP copies the fail map into a tck register, and it shows done one tck cycle
+later, so ``MBIST_STATUS`` never pairs done with an older map. The fail map needs no
+synchronizer of its own, since it does not change while done is high. A core reset clears
+done and keeps the fail bits, which only the next start clears, so a capture that
+overlaps a core reset never shows done with a cleared map.
 
 Power grid and IR drop
 ----------------------
@@ -589,15 +794,58 @@ The specification takes 3 mW for each 256x128 macro and 2 mW for each 256x64 mac
 1 GHz. Where the Liberty view gives more, its figure stands. The view charges 1.345 pJ on
 every clock edge and 129 uW of leakage to either macro, about 2.8 mW at 1 GHz, so the
 256x128 is taken at 3 mW and the 256x64 at 2.8 mW. A slice's macros then take
-4 x 3 + 4 x 2.8 = 23.2 mW, or 1.03 W/mm2 over the slice's 22,484 um2. With about
-0.6 W/mm2 expected in the logic, a slice comes to about 1.6 W/mm2. At 0.7 V that is about
-2.3 A/mm2, or about 11 mA for each bump of a rail. All these figures are estimates until
-the power of the workload run is analysed.
+5 x 3 + 5 x 2.8 = 29 mW, or 1.03 W/mm2 over the slice's 28,119.6 um2 (P2). With about
+0.6 W/mm2 expected in the logic, a slice comes to about 1.6 W/mm2, or about 46 mW. At
+0.7 V that is about 2.3 A/mm2, or about 11 mA for each bump of a rail. All these figures
+are estimates until the power of the workload run is analysed.
 
 Threshold voltage mix
 ---------------------
 
-SLVT cells are at most 35% of the cells of each level and of the whole block.
+SLVT cells are at most 35% of the cells of each level and of the whole block. P2 uses
+1.3% SLVT cells in the slice and 2.4% in the top.
+
+Implementation status
+---------------------
+
+P2 placed both levels at SS with the derates and the uncertainty above, with the scan
+flops and clock gates in, ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - P2
+   * - slice
+     - setup WNS in func, capture and mbist
+     - +34.1 ps
+   * - slice
+     - hold WNS at FF, before hold repair
+     - -44.5 ps
+   * - slice
+     - utilization
+     - 53.8%
+   * - slice
+     - equivalence of the placed netlist to the RTL
+     - proved
+   * - top
+     - setup WNS of register-to-register paths
+     - +16.6 ps
+   * - top
+     - ``rst_n`` to the synchronizers in func, mbist and tap, bound 1 ns
+     - -976 ps
+   * - top
+     - ``rst_n`` to the registers in capture, bound 2 ns
+     - -83 ps
+   * - block
+     - scan chains
+     - 72, of 961 to 963 flops
+
+Hold is repaired after the clock tree is built. P2 did not time the shift mode. The
+distribution of ``rst_n`` over the block, the outline and the result pins of the block
+(section Block floorplan), and the place of the output FIFO (section Slice floorplan) are
+open. No clock tree, routing, GDS or sign-off run exists yet.
 
 Targets
 -------
@@ -630,13 +878,13 @@ Targets
    * - outline
      - about 7:1, key buses on the south edge, results on the north edge, clock, test
        and TAP on the west edge
-     - Floorplan
+     - Block floorplan
    * - slice utilization
      - 53%
-     - Floorplan
+     - Slice floorplan
    * - top channels
      - at most 12 um
-     - Floorplan
+     - Block floorplan
    * - layers
      - slices route to M6, the top to M7, and M8 and M9 carry power
      - Power grid and IR drop
@@ -661,6 +909,6 @@ Targets
      - one lookup per cycle in every slice
      - Output FIFO and credits
    * - test
-     - a shift through every chain at 100 MHz and one BIST run that passes on all 64
+     - a shift through every chain at 100 MHz and one BIST run that passes on all 80
        macros in under 50,000 cycles, both on the final netlists
      - Scan, BIST

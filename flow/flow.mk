@@ -62,6 +62,30 @@ TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/repor
                   $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef $(SLICE)/abstract/fle_slice_slow.lib $(SLICE)/abstract/fle_slice_fast.lib
 
+# A stage reruns when the content of its inputs changes, not their dates, so that a fresh
+# checkout over a kept build folder redoes only what changed. Each stamp is rewritten only
+# when the checksums of its files differ.
+FLE_STAMPS = $(FLE_BUILD)/stamps
+fle_stamp = $(FLE_STAMPS)/$(1).sha
+
+define fle_stamp_rule
+$(FLE_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call fle_stamp_rule,slice-synth,$(SLICE_RTL) $(SLICE_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk))
+$(eval $(call fle_stamp_rule,slice-floorplan,$(SLICE_FLOORPLAN_HOOKS)))
+$(eval $(call fle_stamp_rule,slice-place,$(SLICE_PLACE_HOOKS)))
+$(eval $(call fle_stamp_rule,slice-abstract,$(FLE_FLOW)/abstract.tcl))
+$(eval $(call fle_stamp_rule,top-synth,$(FLE_RTL) $(TOP_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk))
+$(eval $(call fle_stamp_rule,top-floorplan,$(TOP_FLOORPLAN_HOOKS)))
+$(eval $(call fle_stamp_rule,top-place,$(TOP_PLACE_HOOKS)))
+
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place slice-ci
 
 slice-synth: $(SLICE)/synth/fle_slice.v
@@ -75,13 +99,13 @@ top-place: $(TOP)/place/fle.odb
 
 # slice
 
-$(SLICE)/synth/fle_slice.v: $(SLICE_RTL) $(SLICE_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk
+$(SLICE)/synth/fle_slice.v: $(call fle_stamp,slice-synth)
 	mkdir -p $(@D)
 	cp $(SLICE_SDC) $(@D)/fle_slice.sdc
 	$(call fle_synthesize,fle_slice,$@,$(@D)/fle_slice.sdc,$(@D),,$(SLICE_RTL),$(FLE_MACRO_LIBS),$(FLE_MACRO_LEFS))
 
 # outline from the netlist, then the stock floorplan steps with the hooks
-$(SLICE)/floorplan/fle_slice.odb: $(SLICE)/synth/fle_slice.v $(SLICE_FLOORPLAN_HOOKS)
+$(SLICE)/floorplan/fle_slice.odb: $(SLICE)/synth/fle_slice.v $(call fle_stamp,slice-floorplan)
 	mkdir -p $(@D) $(SLICE_RESULTS)
 	$(FLE_PYTHON) $(FLE_FLOW)/floorplan.py slice --netlist $< --out $(@D) \
 	  $(foreach lef,$(FLE_SYNTH_LEFS) $(FLE_MACRO_LEFS),--lef $(lef)) --tap-cell $(FLE_TAP_CELL)
@@ -95,7 +119,7 @@ $(SLICE)/floorplan/fle_slice.odb: $(SLICE)/synth/fle_slice.v $(SLICE_FLOORPLAN_H
 	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
 
 # the stock placement from the saved floorplan; chains are stitched after the first global placement
-$(SLICE)/place/fle_slice.odb: $(SLICE)/floorplan/fle_slice.odb $(SLICE_PLACE_HOOKS)
+$(SLICE)/place/fle_slice.odb: $(SLICE)/floorplan/fle_slice.odb $(call fle_stamp,slice-place)
 	mkdir -p $(@D) $(SLICE_RESULTS)
 	cp $< $(SLICE_RESULTS)/2_floorplan.odb
 	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/2_floorplan.sdc
@@ -105,7 +129,7 @@ $(SLICE)/place/fle_slice.odb: $(SLICE)/floorplan/fle_slice.odb $(SLICE_PLACE_HOO
 	$(call fle_run,$(SLICE_ORFS),write_def.tcl,3_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
 	$(call fle_run,$(SLICE_ORFS),write_netlist.tcl,3_netlist,FLE_DB=$@ FLE_NETLIST=$(@D)/fle_slice.v)
 	$(call fle_picture,$(@D)/fle_slice.def,$(@D)/layout.png,$(FLE_MACRO_LEFS),0.25)
-	$(call fle_timing,$(SLICE_ORFS),$(@D),$(SLICE_SDC),func capture mbist)
+	$(call fle_timing,$(SLICE_ORFS),$(@D),$(SLICE_SDC),func shift capture mbist)
 	$(call fle_run,$(SLICE_ORFS),check_stage.tcl,3_check,FLE_STAGE=place FLE_DB=$@ \
 	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
 
@@ -115,7 +139,7 @@ $(SLICE)/equivalence/pass: $(SLICE)/place/fle_slice.odb
 	touch $@
 
 # the slice as a block of the top: its LEF and one timing view a corner
-$(SLICE)/abstract/fle_slice_%.lib: $(SLICE)/place/fle_slice.odb $(FLE_FLOW)/abstract.tcl
+$(SLICE)/abstract/fle_slice_%.lib: $(SLICE)/place/fle_slice.odb $(call fle_stamp,slice-abstract)
 	mkdir -p $(@D)
 	$(call fle_run,$(SLICE_ORFS),abstract.tcl,abstract_$*,FLE_CORNER=$* FLE_DB=$< \
 	  FLE_SDC=$(SLICE_SDC) FLE_VIEW=$(@D)/fle_slice_$*)
@@ -124,12 +148,12 @@ $(SLICE)/abstract/fle_slice_slow.lef: $(SLICE)/abstract/fle_slice_slow.lib
 
 # top
 
-$(TOP)/synth/fle.v: $(FLE_RTL) $(TOP_SDC) $(SLICE_VIEWS) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk
+$(TOP)/synth/fle.v: $(SLICE_VIEWS) $(call fle_stamp,top-synth)
 	mkdir -p $(@D)
 	cp $(TOP_SDC) $(@D)/fle.sdc
 	$(call fle_synthesize,fle,$@,$(@D)/fle.sdc,$(@D),fle_slice,$(FLE_RTL),$(SLICE)/abstract/fle_slice_slow.lib,$(SLICE)/abstract/fle_slice_slow.lef)
 
-$(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(TOP_FLOORPLAN_HOOKS)
+$(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(call fle_stamp,top-floorplan)
 	mkdir -p $(@D) $(TOP_RESULTS)
 	$(FLE_PYTHON) $(FLE_FLOW)/floorplan.py top --netlist $< --out $(@D) \
 	  $(foreach lef,$(FLE_SYNTH_LEFS) $(SLICE)/abstract/fle_slice_slow.lef,--lef $(lef)) --tap-cell $(FLE_TAP_CELL)
@@ -142,7 +166,7 @@ $(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(TOP_FLOORPLAN_HOOK
 	$(call fle_run,$(TOP_ORFS),check_stage.tcl,2_check,FLE_STAGE=floorplan FLE_DB=$@ \
 	  FLE_SDC=$(TOP_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
 
-$(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(TOP_PLACE_HOOKS)
+$(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(call fle_stamp,top-place)
 	mkdir -p $(@D) $(TOP_RESULTS)
 	cp $< $(TOP_RESULTS)/2_floorplan.odb
 	cp $(<D)/fle.sdc $(TOP_RESULTS)/2_floorplan.sdc
@@ -152,7 +176,7 @@ $(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(
 	$(call fle_run,$(TOP_ORFS),write_def.tcl,3_def,FLE_DB=$@ FLE_DEF=$(@D)/fle.def)
 	$(call fle_run,$(TOP_ORFS),write_netlist.tcl,3_netlist,FLE_DB=$@ FLE_NETLIST=$(@D)/fle.v)
 	$(call fle_picture,$(@D)/fle.def,$(@D)/layout.png,$(SLICE)/abstract/fle_slice_slow.lef,1.0)
-	$(call fle_timing,$(TOP_ORFS),$(@D),$(TOP_SDC),func capture mbist tap)
+	$(call fle_timing,$(TOP_ORFS),$(@D),$(TOP_SDC),func shift capture mbist tap)
 	$(call fle_run,$(TOP_ORFS),check_stage.tcl,3_check,FLE_STAGE=place FLE_DB=$@ \
 	  FLE_SDC=$(TOP_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
 

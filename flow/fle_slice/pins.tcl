@@ -20,7 +20,13 @@ place_pin -pin_name clk -layer M5 -location [list [expr {($die_x0 + $die_x1) / 2
 # key and command buses from the south, results to the north
 set_io_pin_constraint -pin_names [ports_matching {key_* cfg_* rst_n}] -region bottom:*
 
-# scan and memory test at the west end of the north edge, results east of them
+# scan and memory test at the west end of the north edge
 set test_end 20
 set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode mbist_*}] -region top:$die_x0-$test_end
-set_io_pin_constraint -pin_names [ports_matching {res_*}] -region top:$test_end-$die_x1
+
+# Results leave over the last stage's column, so that the output FIFO and the result
+# register stay in that stage's channel and the north band at the east end.
+set last [expr {[dict get $::fle_geometry stages] - 1}]
+set result_start [dict get [dict get [dict get $::fle_geometry columns] $last] x]
+set result_start [expr {$result_start - [dict get $::fle_geometry channel]}]
+set_io_pin_constraint -pin_names [ports_matching {res_*}] -region top:$result_start-$die_x1

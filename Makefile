@@ -1,0 +1,41 @@
+FLE_ROOT := $(CURDIR)
+PYTHON ?= python3
+SIGNOFF ?= signoff
+FLE_CORES ?= 8
+
+include flow/flow.mk
+
+LEVELS = fle_slice fle
+CI = $(FLE_BUILD)/ci
+
+.PHONY: test model-test cases bench early targets ci-flow help
+
+help:
+	@echo "make test         the checks that CI runs"
+	@echo "make bench        sign-off's design and bench checks at both levels"
+	@echo "make slice-place  the slice through placement, then top-place for the block"
+
+test: model-test bench ci-flow early targets
+
+# reference model
+model-test:
+	$(PYTHON) model/fle_model.py --self-test
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# sign-off's function checks, each level in its own folder
+bench:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench --out $(CI)/bench_$(level) &&) true
+
+# the slice through placement with the flow's own stage checks, then its equivalence to the RTL
+ci-flow: slice-ci
+
+# constraints and taps on the placed slice and on the top's netlist
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/fle_slice.toml --early $(SLICE)/place/fle_slice.def --out $(CI)/early_fle_slice
+	$(SIGNOFF) run signoff/fle.toml --early $(TOP)/synth/fle.v --out $(CI)/early_fle
+
+# floorplan and scan targets on the placed slice
+targets: slice-place
+	$(PYTHON) scripts/check_targets.py slice --def $(SLICE)/place/fle_slice.def --chains $(SLICE)/place/scan_chains.txt
