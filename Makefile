@@ -8,21 +8,31 @@ include flow/flow.mk
 LEVELS = fle_slice fle
 CI = $(FLE_BUILD)/ci
 
-.PHONY: test model-test cases bench early targets ci-flow help
+.PHONY: test lane-top lane-slice lane-layout model-test cases bench early targets ci-flow pictures help
 
 help:
 	@echo "make test         the checks that CI runs"
 	@echo "make bench        sign-off's design and bench checks at both levels"
 	@echo "make slice-place  the slice through placement, then top-place for the block"
 
-test: model-test bench ci-flow early targets
+# three lanes side by side: each level's function checks, and the layout checks
+test:
+	$(MAKE) --no-print-directory -j 3 lane-top lane-slice lane-layout
+
+lane-top: model-test
+	$(SIGNOFF) run signoff/fle.toml --only lock,design,bench,mutants -j 6 --out $(CI)/function_fle
+
+lane-slice: model-test
+	$(SIGNOFF) run signoff/fle_slice.toml --only lock,design,bench,mutants -j 3 --out $(CI)/function_fle_slice
+
+lane-layout: ci-flow early targets
 
 # reference model
 model-test:
 	$(PYTHON) model/fle_model.py --self-test
 
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --seed 1 --out tests/cases
 
 # sign-off's function checks, each level in its own folder
 bench:
@@ -38,4 +48,10 @@ early: slice-place top-synth
 
 # floorplan and scan targets on the placed slice
 targets: slice-place
-	$(PYTHON) scripts/check_targets.py slice --def $(SLICE)/place/fle_slice.def --chains $(SLICE)/place/scan_chains.txt
+	$(PYTHON) scripts/check_targets.py --level slice --def $(SLICE)/place/fle_slice.def --settings flow/fle_slice/config.mk
+
+# layout pictures for the README and the documents, scaled from the flow's own
+pictures:
+	mkdir -p doc/images
+	convert $(TOP)/place/layout.png -resize 900x doc/images/fle_placed.png
+	convert $(SLICE)/place/layout.png -resize 360x doc/images/fle_slice_placed.png

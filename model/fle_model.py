@@ -184,6 +184,27 @@ class Engine:
             return self.range[stage][row]
         return self.selects[stage]
 
+    def core_reset(self, recent_packets):
+        """A core reset keeps the tables, but every row or field select named by a packet
+        taken in the 48 cycles before it, or still waiting in the decoder, is undefined."""
+        for header in recent_packets:
+            command = self.decode(header)
+            if command is None or command["operation"] != OP_WRITE:
+                continue
+            stage = command["stage"]
+            if command["table"] == TABLE_EXACT:
+                self.exact[stage][command["row"]] = None
+            elif command["table"] == TABLE_RANGE:
+                self.range[stage][command["row"]] = None
+            else:
+                self.selects[stage] = None
+
+    def memory_test(self):
+        """A BIST run leaves every row and field select undefined."""
+        self.exact = [[None] * ROWS for _ in range(self.stages)]
+        self.range = [[None] * ROWS for _ in range(self.stages)]
+        self.selects = [None] * self.stages
+
     def returns_data(self, header):
         command = self.decode(header)
         return command is not None and command["operation"] == OP_READ
@@ -237,6 +258,15 @@ def self_test(corrupt=False):
     expect("reserved operation", engine.apply(make_packet(2, TABLE_RANGE, 0, 0x5A)) is None, True)
     expect("reserved table", engine.apply(make_packet(OP_WRITE, 3, 0, 0x5A)) is None, True)
     expect("range after reserved", engine.range[0][0x5A], pack_range(7, 0, 0, 0))
+
+    engine.exact[0][row] = pack_way(key, 0x0404) | (pack_way(key, 0x0505) << 64)
+    engine.core_reset([make_packet(OP_READ, TABLE_EXACT, 0, row)])
+    expect("read before a reset", engine.lookup(header), 0x0404)
+    engine.core_reset([make_packet(OP_WRITE, TABLE_EXACT, 0, row, data=0)])
+    expect("row written before a reset", engine.lookup(header) is None, True)
+    engine.memory_test()
+    expect("range after a memory test", engine.range[0][0x5A] is None, True)
+    expect("selects after a memory test", engine.selects[0] is None, True)
 
     for line in failures:
         print(f"model self-test: {line}")
