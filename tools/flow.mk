@@ -21,6 +21,9 @@ endef
 FLE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(FLE_PNR_EXE) PNR_TOOL=laypnr
 
+# the place-and-route tool's own settings for the top, ahead of global placement
+FLE_TOP_PLACE_TCL = $(FLE_ROOT)/tools/top_place.tcl
+
 # $(call fle_equivalence,top,netlist,folder,sources,stages,scan outputs,clock)
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
 # folder with its inputs one below; scan_en is held at 0 and the scan outputs
