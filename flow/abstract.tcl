@@ -2,7 +2,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set corner $::env(FLE_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  # the stock flow keeps no list of its own for the typical corner
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(FLE_DB)

@@ -53,14 +53,15 @@ TOP = $(FLE_BUILD)/fle
 TOP_SDC = $(call fle_sdc,fle)
 TOP_ORFS = $(FLE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle/config.mk WORK_HOME=$(TOP)/orfs \
            FLE_BUILD=$(FLE_BUILD) FLE_FLOW=$(FLE_FLOW) NUM_CORES=$(FLE_CORES) \
-           DONT_USE_CELLS='$(FLE_DONT_USE)'
+           DONT_USE_CELLS='$(FLE_DONT_USE)' PRE_GLOBAL_PLACE_TCL=$(FLE_TOP_PLACE_TCL)
 TOP_RESULTS = $(TOP)/orfs/results/asap7/fle/base
 TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
 TOP_FLOORPLAN_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                       $(FLE_FLOW)/fle/macro_place.tcl $(FLE_FLOW)/fle/pdn.tcl $(FLE_FLOW)/fle/pins.tcl
-TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
-                  $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
-SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef $(SLICE)/abstract/fle_slice_slow.lib $(SLICE)/abstract/fle_slice_fast.lib
+TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_TOP_PLACE_TCL) \
+                  $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
+SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef \
+              $(foreach corner,slow typical fast,$(SLICE)/abstract/fle_slice_$(corner).lib)
 
 # A stage reruns when the content of its inputs changes, not their dates, so that a fresh
 # checkout over a kept build folder redoes only what changed. Each stamp is rewritten only

@@ -30,6 +30,7 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLE_FLOW)/fle/pdn.tcl
 export IO_CONSTRAINTS = $(FLE_FLOW)/fle/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLE_FLOW)/scan_swap.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle/reset_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle/scan_stitch.tcl
 export LAYER_PARASITICS_FILE = $(FLE_FLOW)/setrc.tcl
 
