@@ -1,6 +1,10 @@
 include = "signoff/fle.limits.toml"
 design = "designs/fle.json"
 
+# the slice's views, written by the flow from its latest layout
+[vars]
+slice_views = "build/fle_slice/abstract"
+
 [files]
 synth = "build/fle/synth/fle.v"
 def = "build/fle/place/fle.def"
@@ -15,6 +19,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fle_slice"
+lef = "$slice_views/fle_slice_slow.lef"
+lib = { slow = "$slice_views/fle_slice_slow.lib", typical = "$slice_views/fle_slice_typical.lib", fast = "$slice_views/fle_slice_fast.lib" }
 
 [[mode]]
 name = "func"
