@@ -1,0 +1,73 @@
+# Pakse-FLE
+
+Pakse-FLE is the filter lookup engine of a 32-port 400GbE packet broker, in ASAP7 at a
+1.0 GHz core clock. The block `fle` holds eight identical slices `fle_slice`, one for each
+port, in one row, with a thin top of key and result retiming, a configuration decoder, an
+IEEE 1149.1 TAP and a memory BIST scheduler. Each slice takes one 256-bit header a cycle
+and looks it up through five cascade stages, each with an exact-match table and a range
+table in two SRAM macros. The slice is the hardened partition, placed eight times.
+
+![Placed top, run P4](doc/images/fle_placed.png)
+
+![Placed slice, run P4](doc/images/fle_slice_placed.png)
+
+The design is not signed off. Both levels are placed; the clock trees, routing, GDS and
+the sign-off runs come next.
+
+## Targets and measured results
+
+Figures name their run (records in [runs/](runs/index.rst)) and the commit it ran from.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | bench `test=workload`, 9ed46ca |
+| Latency | 21 cycles at most | 20 | bench `test=workload`, 9ed46ca |
+| BIST through the TAP | under 50,000 cycles, passing on every macro | 5,177 cycles, 80 macros pass | bench `test=bist`, 9ed46ca |
+| Cells | about 213,000 | 193,604 synthesized at five stages | S1, f72df50 |
+| Core clock | 1.0 GHz in func, capture, mbist and tap | placed worst slack: slice +30.2 ps, top -9.7 ps (within the trial netlist's 50 ps) | P4, 71a0397 |
+| Scan shift | 100 MHz | placed: slice +505.8 ps, top -550.1 ps on unbuffered scan_in wires | P4, 71a0397 |
+| Hold at FF | closed | no clock tree yet | |
+| Skew in the core domain | 100 ps | no clock tree yet | |
+| Slice utilization | 53% | 53.8% placed | P4, 71a0397 |
+| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P4, 71a0397 |
+| Outline | about 7:1 | 8.61:1 (1,497.7 x 173.9 um) | P4, 71a0397 |
+| SLVT share | 35% at most | slice 1.9%, top 3.1% | P4, 71a0397 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 | P4, 71a0397 |
+| Static IR drop | 3% at 1.25 times the workload's power | not yet run | |
+| Routing layers | slice M2 to M6, top to M7, power M8 and M9 | set in the flow; not yet routed | |
+
+## What is open
+
+- Shift mode misses at the top by 550 ps (run P4): the scan inputs run up to 1.4 mm
+  unbuffered, since the flow repairs in functional mode, where they are held.
+- The outline is 8.61:1 against about 7:1. The plan's rule chose five stages from the
+  first synthesis (run S1), which widens every slice while the height stays fixed by the
+  neighbours. Five stages also make the result vector 80 bits and the macro count 80,
+  against the 64 bits and 64 macros of the specification's estimate.
+- Clock trees, routing, GDS, the full sign-off at both levels, the scan shift and BIST
+  simulations on the final netlists, and the IR drop run are not yet done.
+- Mutant survivors of the bench are listed in [runs/](runs/index.rst).
+
+## Using the repository
+
+`make test` runs what CI runs: the reference model's self-test, sign-off's design,
+bench and mutant checks at both levels, the slice flow through placement with its stage
+checks and the equivalence of its netlist to the RTL, `signoff run --early` at both
+levels, and the floorplan and scan target check. `make slice-place`, `make top-place` and
+the other stage targets are in `flow/flow.mk`; each stage keeps its database under
+`build/` and reruns only when the content of its inputs changes.
+
+The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone
+signs a level off, OpenROAD-flow-scripts with the ASAP7 platform, Verilator and Python 3.
+The synthesis, place-and-route, simulation and equivalence tools, and the steps each one
+runs, are described in [tools/README.rst](tools/README.rst).
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file |
+| `tb/`, `model/`, `tests/` | testbench, reference model, generated cases, faulty-macro run |
+| `constraints/` | SDC of each level, by mode |
+| `flow/`, `tools/` | floorplan generator, layout scripts, tool layer |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and records |
