@@ -9,8 +9,6 @@ table in two SRAM macros. The slice is the hardened partition, placed eight time
 
 ![Placed top, run P4](doc/images/fle_placed.png)
 
-![Placed slice, run P4](doc/images/fle_slice_placed.png)
-
 The design is not signed off. Both levels are placed; the clock trees, routing, GDS and
 the sign-off runs come next.
 
