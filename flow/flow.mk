@@ -46,7 +46,8 @@ SLICE_HOOKS = $(FLE_FLOW)/fle_slice/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/
 SLICE_FLOORPLAN_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                         $(FLE_FLOW)/fle_slice/macro_place.tcl $(FLE_FLOW)/fle_slice/pdn.tcl \
                         $(FLE_FLOW)/fle_slice/pins.tcl
-SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/scan_stitch.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
+SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/fifo_fence.tcl $(FLE_FLOW)/fle_slice/scan_stitch.tcl \
+                    $(FLE_FLOW)/shift_repair.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
                     $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 
 TOP = $(FLE_BUILD)/fle
@@ -58,8 +59,8 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/fle/base
 TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
 TOP_FLOORPLAN_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                       $(FLE_FLOW)/fle/macro_place.tcl $(FLE_FLOW)/fle/pdn.tcl $(FLE_FLOW)/fle/pins.tcl
-TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_TOP_PLACE_TCL) \
-                  $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
+TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/shift_repair.tcl \
+                  $(FLE_TOP_PLACE_TCL) $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef \
               $(foreach corner,slow typical fast,$(SLICE)/abstract/fle_slice_$(corner).lib)
 
@@ -124,7 +125,7 @@ $(SLICE)/place/fle_slice.odb: $(SLICE)/floorplan/fle_slice.odb $(call fle_stamp,
 	mkdir -p $(@D) $(SLICE_RESULTS)
 	cp $< $(SLICE_RESULTS)/2_floorplan.odb
 	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/2_floorplan.sdc
-	$(SLICE_ORFS) FLE_CHAINS=$(@D)/scan_chains.txt do-place
+	$(SLICE_ORFS) FLE_CHAINS=$(@D)/scan_chains.txt FLE_SDC=$(SLICE_SDC) do-place
 	cp $(SLICE_RESULTS)/3_place.odb $@
 	cp $(SLICE_RESULTS)/3_place.sdc $(@D)/fle_slice.sdc
 	$(call fle_run,$(SLICE_ORFS),write_def.tcl,3_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
@@ -171,7 +172,7 @@ $(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(
 	mkdir -p $(@D) $(TOP_RESULTS)
 	cp $< $(TOP_RESULTS)/2_floorplan.odb
 	cp $(<D)/fle.sdc $(TOP_RESULTS)/2_floorplan.sdc
-	$(TOP_ORFS) FLE_CHAINS=$(@D)/scan_chains.txt FLE_SLICE_CHAINS=$(SLICE)/place/scan_chains.txt do-place
+	$(TOP_ORFS) FLE_CHAINS=$(@D)/scan_chains.txt FLE_SLICE_CHAINS=$(SLICE)/place/scan_chains.txt FLE_SDC=$(TOP_SDC) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/3_place.sdc $(@D)/fle.sdc
 	$(call fle_run,$(TOP_ORFS),write_def.tcl,3_def,FLE_DB=$@ FLE_DEF=$(@D)/fle.def)

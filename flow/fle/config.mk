@@ -32,6 +32,7 @@ export IO_CONSTRAINTS = $(FLE_FLOW)/fle/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLE_FLOW)/scan_swap.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle/reset_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLE_FLOW)/shift_repair.tcl
 export LAYER_PARASITICS_FILE = $(FLE_FLOW)/setrc.tcl
 
 # signals up to M7, M8 and M9 carry power alone

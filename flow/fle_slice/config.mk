@@ -29,7 +29,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLE_FLOW)/fle_slice/pdn.tcl
 export IO_CONSTRAINTS = $(FLE_FLOW)/fle_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLE_FLOW)/scan_swap.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle_slice/fifo_fence.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle_slice/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLE_FLOW)/shift_repair.tcl
 export LAYER_PARASITICS_FILE = $(FLE_FLOW)/setrc.tcl
 
 # signals on M2 to M6, M6 straps are the supply pins
