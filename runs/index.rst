@@ -101,5 +101,26 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      -
      - 260,428 core
 
+   * - P5
+     - 9e92162
+     - slice
+     - detailed placement
+     - +46.5
+     - 0
+     - -38.4
+     - 0.097
+     -
+     - 28,120 core
+   * - P5
+     - 9e92162
+     - top
+     - detailed placement
+     - +63.9
+     - 0
+     - +5.6
+     - 0.098
+     -
+     - 260,428 core
+
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
-(P3 and P4). Shift mode is left out of this table's WNS; the records give it.
+(P3 and P4), placement_p5.rst (P5). Shift mode is left out of this table's WNS; the records give it.

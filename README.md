@@ -7,7 +7,7 @@ IEEE 1149.1 TAP and a memory BIST scheduler. Each slice takes one 256-bit header
 and looks it up through five cascade stages, each with an exact-match table and a range
 table in two SRAM macros. The slice is the hardened partition, placed eight times.
 
-![Placed top, run P4](doc/images/fle_placed.png)
+![Placed top, run P5](doc/images/fle_placed.png)
 
 The design is not signed off. Both levels are placed; the clock trees, routing, GDS and
 the sign-off runs come next.
@@ -22,22 +22,22 @@ Figures name their run (records in [runs/](runs/index.rst)) and the commit it ra
 | Latency | 21 cycles at most | 20 | bench `test=workload`, 9ed46ca |
 | BIST through the TAP | under 50,000 cycles, passing on every macro | 5,177 cycles, 80 macros pass | bench `test=bist`, 9ed46ca |
 | Cells | about 213,000 | 193,604 synthesized at five stages | S1, f72df50 |
-| Core clock | 1.0 GHz in func, capture, mbist and tap | placed worst slack: slice +30.2 ps, top -9.7 ps (within the trial netlist's 50 ps) | P4, 71a0397 |
-| Scan shift | 100 MHz | placed: slice +505.8 ps, top -550.1 ps on unbuffered scan_in wires | P4, 71a0397 |
+| Core clock | 1.0 GHz in func, capture, mbist and tap | placed worst slack: slice +46.5 ps, top +63.9 ps | P5, 9e92162 |
+| Scan shift | 100 MHz | placed: slice +413.2 ps, top +323.5 ps | P5, 9e92162 |
 | Hold at FF | closed | no clock tree yet | |
 | Skew in the core domain | 100 ps | no clock tree yet | |
-| Slice utilization | 53% | 53.8% placed | P4, 71a0397 |
-| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P4, 71a0397 |
-| Outline | about 7:1 | 8.61:1 (1,497.7 x 173.9 um) | P4, 71a0397 |
-| SLVT share | 35% at most | slice 1.9%, top 3.1% | P4, 71a0397 |
-| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 | P4, 71a0397 |
+| Slice utilization | 53% | 53.8% placed | P5, 9e92162 |
+| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P5, 9e92162 |
+| Outline | about 7:1 | 8.61:1 (1,497.7 x 173.9 um) | P5, 9e92162 |
+| SLVT share | 35% at most | slice 1.5%, top 3.0% | P5, 9e92162 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 | P5, 9e92162 |
 | Static IR drop | 3% at 1.25 times the workload's power | not yet run | |
 | Routing layers | slice M2 to M6, top to M7, power M8 and M9 | set in the flow; not yet routed | |
 
 ## What is open
 
-- Shift mode misses at the top by 550 ps (run P4): the scan inputs run up to 1.4 mm
-  unbuffered, since the flow repairs in functional mode, where they are held.
+- Timing holds at placement with ideal clocks (run P5); hold is not yet repaired and the
+  shift repair does not yet run after the clock tree and global routing.
 - The outline is 8.61:1 against about 7:1. The plan's rule chose five stages from the
   first synthesis (run S1), which widens every slice while the height stays fixed by the
   neighbours. Five stages also make the result vector 80 bits and the macro count 80,
