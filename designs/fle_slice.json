@@ -60,7 +60,9 @@
       "+test=r4_reset",
       "+test=resets",
       "+test=readback_starve",
-      "+test=reset_broadcast"
+      "+test=reset_broadcast",
+      "+test=bist_slices",
+      "+test=bist_fault +fault_macro=0:0:5:0,1:3:70,2:9:40:0,3:4:127:0,4:1:63,5:8:64:0,6:5:17:0,7:2:101"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,10 @@ module fle_tb;
   localparam int POOL_MIXED = 3;
   localparam int POOL_FIXED = 4;
   localparam int POOL_AFFECTED = 5;
+  localparam int POOL_CHOSEN = 6;
+
+  // lookups whose rows are rewritten after each BIST run
+  localparam int CHOSEN = 8;
 
   // ports
   logic clk = 1'b0;
@@ -90,6 +94,7 @@ module fle_tb;
   string test_name = "workload";
   int seed = 1;
   int expect_fail_bit = -1;
+  string fault_list = "";
   logic [MAP_BITS-1:0] expect_map = '0;
   int cycle_limit = 400000;
   bit trace_packets = 1'b0;
@@ -167,6 +172,7 @@ module fle_tb;
   int target_count;
   int script_length;
   int readback_length;
+  int chosen_case [CHOSEN];
   bit affected [16][CASES];
   logic [RW-1:0] target_vector [16][CASES];
   bit affected_any [CASES];
@@ -192,6 +198,34 @@ module fle_tb;
     if (error_count <= MAX_ERRORS) begin
       $display("ERROR cycle %0d (%0t) run %s: %s", cycle, $realtime, test_name, message);
     end
+  endfunction
+
+  // +fault_macro=K:M[:B[:V]],... plants a stuck read data bit in macro M of slice K (the macro models read the
+  // same list), so MBIST_STATUS must show bit K x MACROS + M + 1
+  function automatic logic [MAP_BITS-1:0] planted_map(input string list);
+    logic [MAP_BITS-1:0] map;
+    int field [4];
+    int count;
+    byte character;
+    map = '0;
+    count = 0;
+    field = '{0, 0, 0, 0};
+    for (int position = 0; position <= list.len(); position++) begin
+      character = (position < list.len()) ? list[position] : ",";
+      if (character >= "0" && character <= "9") begin
+        field[count] = field[count] * 10 + int'(character - "0");
+      end else if (character == ":" && count < 3) begin
+        count++;
+      end else if (character == "," && count > 0 && field[0] < SLICES && field[1] < MACROS && field[3] < 2) begin
+        map[field[0] * MACROS + field[1]] = 1'b1;
+        count = 0;
+        field = '{0, 0, 0, 0};
+      end else begin
+        report_error($sformatf("+fault_macro=%s is not a list of slice:macro[:bit[:value]]", list));
+        return map;
+      end
+    end
+    return map;
   endfunction
 
   // table history as the ports see it: every write is a version with the cycle of its packet and
@@ -472,6 +506,9 @@ module fle_tb;
     if (pool == POOL_FIXED) begin
       return lookup_file[source_case[slice]];
     end
+    if (pool == POOL_CHOSEN) begin
+      return lookup_file[chosen_case[random_below(CHOSEN)]];
+    end
     for (int attempt = 0; attempt < 1000; attempt++) begin
       if (pool == POOL_CONFIG) begin
         index = main_cases + random_below(config_cases);
@@ -621,6 +658,9 @@ module fle_tb;
     end
     if (tag !== read_tag[read_head]) begin
       report_error($sformatf("slice 0 read-back tag %h, expected %h", tag, read_tag[read_head]));
+    end
+    if ((vector >> 64) !== '0) begin
+      report_error($sformatf("read-back %h returned %h above bit 63, expected zeros", tag, vector >> 64));
     end
     if (delivered[0] < read_before[read_head]) begin
       report_error($sformatf("read-back %h overtook %0d lookups taken before its packet", tag,
@@ -1943,6 +1983,326 @@ module fle_tb;
     end
   endtask
 
+  // rows that the chosen lookups read with the first set of field selects and the case tables
+  task automatic write_chosen();
+    bit exact_written [STAGES][ROWS];
+    bit range_written [STAGES][ROWS];
+    logic [HEADER_BITS-1:0] header;
+    logic [14:0] selects;
+    logic [15:0] previous;
+    logic [KEY_BITS-1:0] key;
+    int exact_row;
+    int range_row;
+    int writes;
+    writes = 0;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      write_row(stage, 2, random_below(256), {113'h0, select_file[stage]}, 0);
+      for (int row = 0; row < ROWS; row++) begin
+        exact_written[stage][row] = 1'b0;
+        range_written[stage][row] = 1'b0;
+      end
+    end
+    foreach (chosen_case[index]) begin
+      header = lookup_file[chosen_case[index]];
+      previous = 16'h0000;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        selects = select_file[stage];
+        key = {field(header, selects[4:0]), field(header, selects[9:5]), previous};
+        exact_row = int'(crc8(key));
+        range_row = int'(field(header, selects[14:10]) >> 8);
+        if (!exact_written[stage][exact_row]) begin
+          write_row(stage, 0, exact_row, exact_file[stage*ROWS + exact_row], 0);
+          exact_written[stage][exact_row] = 1'b1;
+          writes++;
+        end
+        if (!range_written[stage][range_row]) begin
+          write_row(stage, 1, range_row, {64'h0, range_file[stage*ROWS + range_row]}, 0);
+          range_written[stage][range_row] = 1'b1;
+          writes++;
+        end
+        previous = expect_file[chosen_case[index]][16*stage +: 16];
+      end
+    end
+    wait_settled();
+    if (trace_packets) begin
+      $display("%0d rows of the chosen lookups written", writes);
+    end
+  endtask
+
+  task automatic choose_cases();
+    int count;
+    count = 0;
+    for (int index = 0; index < main_cases && count < CHOSEN; index++) begin
+      if (lookup_file[index][255:248] != CFG_TYPE) begin
+        chosen_case[count] = index;
+        count++;
+      end
+    end
+    if (count < CHOSEN) begin
+      report_error($sformatf("only %0d lookup cases for the chosen pool", count));
+    end
+  endtask
+
+  // BIST starts while one slice alone still has lookups in flight: those admitted before the hold must
+  // complete against the old contents, and the run must pass
+  task automatic run_bist_slices();
+    real update_edge;
+    int start_cycle;
+    int held_cycle;
+    int held_delivered;
+    int held_unchecked;
+    int in_flight;
+    int length [SLICES + 1];
+    bit ran;
+    cycle_limit = 90000;
+    power_up();
+    choose_cases();
+
+    // a first run with every slice empty, then one with each slice busy
+    for (int busy = -1; busy < SLICES; busy++) begin
+      set_sources(0, POOL_MAIN);
+      set_sinks(100);
+      fork
+        begin
+          if (busy >= 0) begin
+            write_chosen();
+          end
+        end
+        begin
+          if (busy == 0) begin
+            check_status("after the run with every slice empty", 1'b1);
+          end else if (busy > 0) begin
+            check_status($sformatf("after the run with slice %0d busy", busy - 1), 1'b1);
+          end
+          tap_instruction(IR_MBIST_CTRL);
+        end
+      join
+
+      // full rate on one slice, the others empty
+      if (busy >= 0) begin
+        source_rate[busy] = 100;
+        source_pool[busy] = POOL_CHOSEN;
+      end
+      tick(30);
+      held_cycle = NEVER;
+      held_delivered = 0;
+      held_unchecked = unchecked;
+      fork
+        begin
+          logic [127:0] unused;
+          tap_dr(1, 128'h1, unused);
+          update_edge = tap_edge - 20.0;
+          start_cycle = cycle - int'(($realtime - update_edge) / period_ns);
+        end
+        begin
+          int limit;
+          limit = cycle + 400;
+          while (busy >= 0 && key_ready[busy] !== 1'b0 && cycle < limit) begin
+            tick(1);
+          end
+          if (busy >= 0) begin
+            held_cycle = cycle;
+            held_delivered = delivered[busy];
+            held_unchecked = unchecked;
+          end
+        end
+      join
+      bist_active = 1'b1;
+      wipe_release = NEVER;
+      bist_wipe(start_cycle);
+
+      // the start bit falls during the run, so the next round needs only its rise
+      fork
+        watch_run(start_cycle, 400, ran);
+        begin
+          real unused;
+          write_start(1'b0, unused);
+        end
+      join
+      if (!ran) begin
+        report_error($sformatf("no BIST run followed the start with slice %0d busy", busy));
+      end
+      content_check_until = release_cycle + 8;
+      wipe_release = release_cycle + 8;
+      bist_active = 1'b0;
+      length[busy + 1] = release_cycle - start_cycle;
+      tick(8);
+      if (busy < 0) begin
+        $display("bist_slices: every slice empty, release %0d cycles after the start", length[0]);
+        continue;
+      end
+      in_flight = delivered[busy] - held_delivered;
+      source_rate[busy] = 0;
+      $display("bist_slices: slice %0d busy, hold seen %0d and release %0d cycles after the start, %0d results out after the hold",
+               busy, held_cycle - start_cycle, length[busy + 1], in_flight);
+      if (in_flight == 0) begin
+        report_error($sformatf("no lookup of slice %0d was in flight when it saw the hold", busy));
+      end
+      if (unchecked != held_unchecked) begin
+        report_error($sformatf("%0d results of slice %0d admitted before the hold were not checked",
+                               unchecked - held_unchecked, busy));
+      end
+      drain(500);
+      content_check_until = NEVER;
+    end
+    check_status($sformatf("after the run with slice %0d busy", SLICES - 1), 1'b1);
+
+    // The hold and the start reach slice k through k + 1 registers and its idle returns through k + 1, so an
+    // empty slice 7 reports to the scheduler 2 x SLICES cycles after the hold. A busy slice k keeps the lookup
+    // that it admitted just before it saw the hold in the cascade for 3 x STAGES cycles, so its idle arrives
+    // 2 x (k + 1) + 3 x STAGES cycles after the hold at the earliest, and the run cannot start sooner.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int delay;
+      delay = 2 * (slice + 1) + 3 * STAGES - 2 * SLICES;
+      if (length[slice + 1] - length[0] < delay) begin
+        report_error($sformatf("the run with slice %0d busy released key_ready %0d cycles after the start, %0d after the run with every slice empty, expected at least %0d",
+                               slice, length[slice + 1], length[slice + 1] - length[0], delay));
+      end
+    end
+  endtask
+
+  // MBIST_STATUS with planted faults shows exactly their map, whatever the state of done
+  task automatic check_fault_status(input string when, input bit want_done);
+    logic done;
+    logic [MAP_BITS-1:0] map;
+    read_status(done, map);
+    if (done !== want_done) begin
+      report_error($sformatf("MBIST_STATUS done %b %s, expected %b", done, when, want_done));
+    end
+    if (map !== expect_map) begin
+      report_error($sformatf("MBIST_STATUS map %h %s, expected %h", map, when, expect_map));
+    end
+  endtask
+
+  // from Run-Test/Idle with MBIST_CTRL selected: write the start bit high and go on to Capture-DR of
+  // MBIST_STATUS without pausing, about 11 tck cycles after the update
+  task automatic start_then_status(output real update_edge, output logic [127:0] data_out);
+    logic unused;
+    logic [3:0] captured;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    update_edge = tap_edge;
+
+    // Select-DR, Select-IR, Capture-IR and the instruction
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 3, IR_MBIST_STATUS[bit_index], captured[bit_index]);
+    end
+    if (captured !== 4'b0001) begin
+      report_error($sformatf("instruction register captured %b, expected 0001", captured));
+    end
+
+    // Update-IR, Select-DR, Capture-DR and the status
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < STATUS_BITS; bit_index++) begin
+      tap_step(bit_index == STATUS_BITS - 1, 1'b0, data_out[bit_index]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic run_bist_fault();
+    logic [127:0] value;
+    real update_edge;
+    int start_cycle;
+    int cycles;
+    int shown_done;
+    bit ran;
+    real offsets [8];
+    offsets = '{-90.0, -70.0, -50.0, -30.0, -15.0, -5.5, -0.5, 5.5};
+    cycle_limit = 120000;
+    if (expect_map == '0) begin
+      report_error("no fault planted: the run needs +fault_macro");
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("bist_fault: slice %0d expects fail bits %b", slice, expect_map[slice*MACROS +: MACROS]);
+    end
+    power_up();
+
+    // nothing to show before the first run, then exactly the planted faults
+    begin
+      logic done;
+      logic [MAP_BITS-1:0] map;
+      read_status(done, map);
+      if (done !== 1'b0 || map !== '0) begin
+        report_error($sformatf("MBIST_STATUS done %b map %h before any run, expected 0 and 0", done, map));
+      end
+    end
+    bist_once("with planted faults", cycles);
+    check_fault_status("after a run with planted faults", 1'b1);
+
+    // a TAP reset clears the TAP's copy, which is taken again from the core
+    tap_reset_pin();
+    tap_step(1'b0, 1'b0, value[0]);
+    check_fault_status("after a TAP reset", 1'b1);
+
+    // a capture early in the next run, while the slices have cleared their fail bits, shows the last map
+    write_start(1'b0, update_edge);
+    fork
+      start_then_status(update_edge, value);
+      wait_hold(cycle, 400, ran);
+    join
+    start_cycle = cycle - int'(($realtime - update_edge) / period_ns);
+    $display("bist_fault: capture %0d core cycles after the start bit's update: done %b map %h",
+             int'((tap_edge - 20.0 * (STATUS_BITS + 2) - update_edge) / period_ns), value[0], value[MAP_BITS:1]);
+    if (value[0] !== 1'b0 || value[MAP_BITS:1] !== expect_map) begin
+      report_error($sformatf("MBIST_STATUS done %b map %h early in a run, expected 0 and %h", value[0],
+                             value[MAP_BITS:1], expect_map));
+    end
+    if (!ran) begin
+      report_error("no BIST run followed the start");
+    end else begin
+      wait_release(start_cycle);
+    end
+    check_fault_status("after the second run", 1'b1);
+
+    // a core reset near the capture never shows done with a map cleared by the reset
+    shown_done = 0;
+    foreach (offsets[index]) begin
+      real offset;
+      int pause;
+      offset = offsets[index];
+      pause = (offset < -60.0) ? int'((-60.0 - offset) / 20.0) + 1 : 0;
+      bist_once("before a capture", cycles);
+      tap_instruction(IR_MBIST_STATUS);
+      @(posedge tck);
+      fork
+        begin
+          #(60.0 + 20.0 * pause + offset);
+          core_reset(4);
+        end
+        begin
+          repeat (pause) @(posedge tck);
+          tap_dr(STATUS_BITS, '0, value);
+        end
+      join
+      if (value[0] === 1'b1) begin
+        shown_done++;
+      end
+      if (value[0] !== 1'b1 && value[0] !== 1'b0) begin
+        report_error($sformatf("capture with a core reset %0.1f ns from Capture-DR shows done %b", offset, value[0]));
+      end
+      if (value[MAP_BITS:1] !== expect_map) begin
+        report_error($sformatf("capture with a core reset %0.1f ns from Capture-DR shows done %b with map %h, expected %h",
+                               offset, value[0], value[MAP_BITS:1], expect_map));
+      end
+      wait_ready(200, "a core reset near a capture");
+      $display("bist_fault: core reset %0.1f ns from Capture-DR: done %b map %h", offset, value[0], value[MAP_BITS:1]);
+    end
+    $display("bist_fault: %0d of %0d captures showed done", shown_done, $size(offsets));
+    check_fault_status("after the core resets", 1'b0);
+  endtask
+
   // cases and the bench's own model against the reference model
   task automatic load_cases();
     int index;
@@ -2009,6 +2369,9 @@ module fle_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_packets = $test$plusargs("trace_packets");
+    if ($value$plusargs("fault_macro=%s", fault_list)) begin
+      expect_map = planted_map(fault_list);
+    end
     if ($value$plusargs("expect_fail=%d", expect_fail_bit)) begin
       expect_map = MAP_BITS'(1) << expect_fail_bit;
     end
@@ -2042,6 +2405,8 @@ module fle_tb;
       "resets": run_resets();
       "readback_starve": run_readback_starve();
       "reset_broadcast": run_reset_broadcast();
+      "bist_slices": run_bist_slices();
+      "bist_fault": run_bist_fault();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
     summary();

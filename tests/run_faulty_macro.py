@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the testbench with one macro's read data bit stuck, and checks that MBIST_STATUS names that macro alone."""
+"""Runs the testbench with a macro's read data bit stuck, and checks that MBIST_STATUS names that macro alone and
+that the bench fails when it expects another map."""
 
 import argparse
 import os
@@ -19,7 +20,7 @@ def read_stages():
 
 def build(folder, cells, jobs):
     rtl = [ROOT / "rtl" / "fle_pkg.sv"] + sorted(p for p in (ROOT / "rtl").glob("*.sv") if p.name != "fle_pkg.sv")
-    bench = sorted((ROOT / "tb" / "faulty").glob("*.sv")) + [ROOT / "tb" / "fle_ref_pkg.sv", ROOT / "tb" / "fle_tb.sv"]
+    bench = sorted((ROOT / "tb" / "models").glob("*.sv")) + [ROOT / "tb" / "fle_ref_pkg.sv", ROOT / "tb" / "fle_tb.sv"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "fle_tb", "-j", str(jobs), "--Mdir", str(folder), "-o", "fle_tb"]
     for library in cells:
@@ -42,30 +43,23 @@ def run(folder, name, plusargs):
     return verdict, lines
 
 
-def macro_map(folder, stages):
-    """Instance path of every macro, keyed by (slice, macro), macro 2s exact match and 2s + 1 range."""
+def check_macro_map(folder, stages):
+    """Every macro model must tell its own slice and macro index, as +fault_macro names them."""
     _, lines = run(folder, "bist", ["+fault_list"])
     macros = {}
     for line in lines:
-        match = re.match(r"macro fakeram_256x(128|64) (\S+)$", line)
+        match = re.match(r"macro slice (-?\d+) macro (-?\d+): (\S+)$", line)
         if match is None:
             continue
-        path = match.group(2)
-        inside = path.split(".dut.", 1)[-1]
-        indices = [int(value) for value in re.findall(r"\[(\d+)\]", inside)]
-        if len(indices) != 2:
-            print(f"cannot tell slice and stage from {path}")
+        key = (int(match.group(1)), int(match.group(2)))
+        if key in macros:
+            print(f"two macros at slice {key[0]} macro {key[1]}: {macros[key]} and {match.group(3)}")
             sys.exit(1)
-        slice_index, stage = indices
-        macro = 2 * stage + (0 if match.group(1) == "128" else 1)
-        if (slice_index, macro) in macros:
-            print(f"two macros at slice {slice_index} macro {macro}: {macros[(slice_index, macro)]} and {path}")
-            sys.exit(1)
-        macros[(slice_index, macro)] = path
-    if len(macros) != SLICES * 2 * stages:
-        print(f"found {len(macros)} macros, expected {SLICES * 2 * stages}")
+        macros[key] = match.group(3)
+    expected = {(slice_index, macro) for slice_index in range(SLICES) for macro in range(2 * stages)}
+    if set(macros) != expected:
+        print(f"macro models at {sorted(set(macros) ^ expected)} do not match {SLICES} slices of {2 * stages} macros")
         sys.exit(1)
-    return macros
 
 
 def main():
@@ -84,23 +78,23 @@ def main():
     stages = read_stages()
     if not arguments.no_build:
         build(folder, arguments.cells, arguments.jobs)
-    macros = macro_map(folder, stages)
+    check_macro_map(folder, stages)
 
     # a fault in an exact-match macro and one in a range macro, on different slices and stages
-    exact = (3, 2 * (stages - 1))
-    ranged = (6, 1)
+    exact = (3, 2 * (stages - 1), 77, 1)
+    ranged = (6, 1, 5, 0)
     cases = []
-    for (slice_index, macro), bit in ((exact, 77), (ranged, 5)):
-        fault = [f"+fault_instance={macros[(slice_index, macro)]}", f"+fault_bit={bit}"]
-        expect = [f"+expect_fail={2 * stages * slice_index + macro}"]
-        label = f"slice {slice_index} macro {macro} bit {bit}"
-        cases.append((f"bist, {label}", "bist", fault + expect, True))
-        cases.append((f"r4_reset, {label}", "r4_reset", fault + expect, True))
-    slice_index, macro = exact
-    cases.append(("bist, no fault planted, fail bit expected", "bist", [f"+expect_fail={2 * stages * slice_index + macro}"], False))
+    for slice_index, macro, bit, value in (exact, ranged):
+        fault = [f"+fault_macro={slice_index}:{macro}:{bit}:{value}"]
+        label = f"slice {slice_index} macro {macro} bit {bit} stuck at {value}"
+        cases.append((f"bist, {label}", "bist", fault, True))
+        cases.append((f"r4_reset, {label}", "r4_reset", fault, True))
+    slice_index, macro, _, _ = exact
+    fail_bit = 2 * stages * slice_index + macro
+    cases.append(("bist, no fault planted, fail bit expected", "bist", [f"+expect_fail={fail_bit}"], False))
     cases.append((f"bist, fault in slice {slice_index} macro {macro}, the neighbouring fail bit expected", "bist",
-                  [f"+fault_instance={macros[exact]}", "+fault_bit=3", f"+expect_fail={2 * stages * slice_index + macro + 1}"],
-                  False))
+                  [f"+fault_macro={slice_index}:{macro}:3", f"+expect_fail={fail_bit + 1}"], False))
+    cases.append(("bist_fault, no fault planted", "bist_fault", [], False))
 
     failures = 0
     for label, name, plusargs, should_pass in cases:
