@@ -436,7 +436,8 @@ a few more for the pipelined compare. It sets a macro's fail bit on the first re
 differs from the expected word. The fail bits are cleared when a run starts.
 
 The TAP samples the fail map when its synchronized copy of done rises, so MBIST_STATUS
-shows a map that was stable for the whole capture. A core reset clears done and keeps the
+shows a map that was stable for the whole capture. While done is low, during a run or
+after a core reset, MBIST_STATUS keeps the map of the last completed run. A core reset clears done and keeps the
 map. The start synchronizer resets to one, so the scheduler arms only after it has seen
 the start bit itself low, and a start bit left high across a core reset does not restart
 the run. A TAP reset clears the TAP's synchronized done and its copy of the fail map,
