@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through it,
 recomputing its budgets and keeping only faults that could be shown with a failing case.
 The plan was then fixed, and the specification and the interface state the result. Each
 fault below has its failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. Testbench runs are named by their ``test`` plusarg.
+test or run that covers it, with its state. Testbench runs are named by their ``test``
+plusarg. Those marked as passing pass in sign-off's bench check at both levels at commit
+b9431b0, as does the faulty-macro run outside the bench. Placement figures name their
+run.
 
 Review of the plan
 ------------------
@@ -24,47 +27,51 @@ Review of the plan
      - serious
      - Two credits for each slice's queue, returned by ``cfg_applied``, and a two-entry
        decoder buffer
-     - ``test=r1_burst``, not yet run
+     - ``test=r1_burst``, passing
    * - R2
      - A BIST start meets lookups and commands in flight on a single-port macro
      - serious
      - The scheduler starts the controllers only when every slice's cascade is empty
-     - ``test=r2_bist_traffic`` and ``test=bist``, not yet run
+     - ``test=r2_bist_traffic`` and ``test=bist_slices``, passing
    * - R3
      - Port widths do not follow ``STAGES``, which S1 set to 5
      - serious
      - Result vector of max(64, 16 x ``STAGES``) = 80 bits, 2 x ``STAGES`` = 10 fail bits
        a slice, FIFO depth from the credit loop
-     - ``test=config`` and tests/run_faulty_macro, not yet run
+     - read-back of every row type at five stages in ``test=config``, the faulty-macro
+       run (tests/run_faulty_macro.py) and ``test=bist_fault``, passing
    * - R4
      - A core reset makes a failing die read as passing, and a held start bit restarts
        an aborted run
      - serious
      - The fail map is kept across a core reset, and the start detector is armed only
        after it sees the start bit low
-     - ``test=r4_reset``, not yet run
+     - ``test=r4_reset`` and ``test=bist_fault``, passing
    * - R5
      - Far chains miss the ``scan_out`` budget through the slice's output latch
      - serious
      - Each chain leaves through top flops beside its slice
-     - shift-mode port timing at SS in sign-off and the shift simulation, not yet run
+     - shift-mode port timing at SS in sign-off and the shift simulation on the final
+       netlists, not yet run (placed shift timing passes in P5, +323.5 ps at the top)
    * - R6
      - The checkerboard bumps break the top's share of the IR drop
      - serious
      - Shares of 0.4% in the slice and 2.0% in the top, M8 and M9 straps sized from the
        first power figure
-     - sign-off ir at the top and the slice, not yet run
+     - sign-off ir at the top and in the slice, not yet run
    * - R7
      - The north band cannot hold the output FIFO
      - minor
      - The FIFO of 19 credits stands in the channel of stage 4, the last stage, and the
        result register alone in the north band
-     - the placed density map of the slice, not yet run (P2 placed the FIFO elsewhere)
+     - the placed density map of the slice, carried out in P5, with the FIFO in stage
+       4's channel at 59.3% of its fence's rows
    * - R8
      - West-column flops break the 2% chain balance
      - minor
      - Top flops are dealt to the chains in west-to-east placement order
-     - the chain length report on the final netlist, not yet run (961 to 963 flops in P2)
+     - the chain length report on the final netlist, not yet run (P5 placed chains of
+       961 to 963 flops)
 
 **R1.** Slices 1 to 7 run at full rate, so each gets an idle slot only when its waiting
 command forces one. Software sends five writes back to back. With one broadcast register
@@ -88,9 +95,10 @@ a 64-bit read-back. At 5 the vector becomes 80 bits, against the specification's
 a fixed 8-bit fail map leaves two of ten macros without a fail bit. Five stages are
 chosen only with a stated interface change. This case now applies, because S1 set
 ``STAGES`` to 5. The result vector is 80 bits, each slice has 10 fail bits, and
-``MBIST_STATUS`` holds 80 of them in 81 bits. The tests read back every row type at five
-stages and run BIST with a faulty macro model, which must set exactly that macro's fail
-bit.
+``MBIST_STATUS`` holds 80 of them in 81 bits. ``test=config`` reads back every row type
+at five stages. The faulty-macro run sticks one read-data bit of one macro and must find
+that macro's fail bit set and no other, and ``test=bist_fault`` does the same with one
+faulty macro in every slice.
 
 **R4.** A run has ended with done high and a fail bit set. A core reset 10 ns before the
 tck edge that captures ``MBIST_STATUS`` clears the fail map at once, while the
@@ -101,7 +109,7 @@ aborted run. The test applies a core reset in each tck phase around Capture-DR o
 
 **R5.** With each chain ending at the slice's output lockup latch, the latch opens at 5.0
 ns of the 10 ns shift period, and ``scan_out`` must settle by 5.47 ns. From slice 7, about
-1,060 um from the west edge in the plan's outline (about 1,310 um in P2's), repeated wire
+1,060 um from the west edge in the plan's outline (about 1,310 um in P5's), repeated wire
 at SS takes 0.36 to 0.66 ns, so slices 5 to 7 miss the port budget. A chain that leaves
 from a rising-edge flop has most of the period in hand.
 
@@ -115,14 +123,16 @@ of 1.9%. M8 and M9 carry only power, so their straps can be widened until the to
 the read mux, while an 8 um band over stage 3 offers about 290 um2. At five stages the
 credit loop gives 19 credits, 18 entries of 96 bits behind the result register (the
 specification, section Output FIFO and credits), about 760 um2. That does not fit the
-8.34 um north band over stage 4, 303 um2 in P2, but fits the 1,980 um2 of rows beside
-stage 4's macros. The floorplan does not yet hold the FIFO there, and P2 placed it under
-the result pins over stages 1 to 3 (the specification, section Slice floorplan).
+8.34 um north band over stage 4, 303 um2, but fits the 1,980 um2 of rows beside stage 4's
+macros. P2 placed the FIFO under the result pins over stages 1 to 3. From P5 on, a fence
+holds the FIFO in the west part of stage 4's channel and another the result register in
+the north band's east end. P5 uses 59.3% of the FIFO fence's rows (the specification,
+section Slice floorplan).
 
 **R8.** With seven chains in each slice, putting W west-column flops on slice 0's chains
 lifts them W/8 above the mean. The 2% of a mean of about 915 flops is 18, while the
 decoder alone holds about 145 flops. At five stages the block has 72 chains, nine a
-slice, with a mean of 962 flops and a 2% margin of 19. P2 stitched chains of 961 to 963
+slice, with a mean of 962 flops and a 2% margin of 19. P5 stitched chains of 961 to 963
 flops.
 
 Checked and found sound: the latency (17 cycles at four stages, 20 at five), the
@@ -132,11 +142,12 @@ utilization (52.6%), tracks for the south pins and the buses, the BIST length
 (5,120 cycles), the conversion from 3% to 2.4% IR drop, the TAP budgets, the bypass of the
 reset synchronizers, and both resets together.
 
-The outline and the utilization were checked for four stages. At five, P2 gives a slice
-utilization of 52.9% planned and 53.8% placed, and an outline of 8.61:1, which misses the
-specification's "about 7:1". The specification, section Block floorplan, gives the cause
-and lists it as open. The latency at five stages is 20 cycles, and the BIST length does
-not change, since every controller tests its macros in parallel.
+The outline and the utilization were checked for four stages. At five, the floorplan
+plans a slice utilization of 52.9%, P5 places the slice at 53.8%, and the outline of P5 is
+8.61:1, which misses the specification's "about 7:1". The specification, section Block
+floorplan, gives the cause and lists it as open. The latency at five stages is 20 cycles,
+as ``test=workload`` measures. The BIST length does not change, since every controller
+tests its macros in parallel, and ``test=bist`` measures a run at 5,177 cycles.
 
 Further cases
 -------------
@@ -159,29 +170,32 @@ changed the plan, and the interface and the specification state the result.
      - serious
      - An ``mbist_hold`` input stops admission, and idle is reported only while the hold
        is seen and the cascade is empty
-     - ``test=r2_bist_traffic``, not yet run
+     - ``test=r2_bist_traffic`` and ``test=bist_slices``, passing
    * - R10
      - A read-back starves under steady result back-pressure, and all configuration
        stops
      - serious
      - After 16 cycles at the head of the queue, a command stops lookup admission until
        it has its slot and, for a read, the next output credit
-     - ``test=readback_starve``, not yet run
+     - ``test=readback_starve``, passing
    * - R11
-     - Port budgets leave out a clock insertion delay of about 500 ps, 590 ps in P2's
+     - Port budgets leave out a clock insertion delay of about 500 ps, 590 ps in P5's
        outline
      - serious
      - Budgets count from the mean clock arrival at the port registers, and the
        insertion delay is a budget for each corner handed to the neighbours
-     - sign-off port timing with ``at_mean_arrival``, and the insertion delay measured
-       after clock tree synthesis, not yet run
+     - budgets from the mean clock arrival in both levels' constraints
+       (``at_mean_arrival``), and the insertion delay estimated for the outline. Its
+       measurement after clock tree synthesis and the hand-off of the latency range are
+       not yet done
    * - R12
      - A core reset during a broadcast leaves slices with different tables, and
        read-back hides it
      - serious
      - None in hardware. Rows named by a packet taken in the 48 cycles before a core
        reset are undefined in every slice and must be rewritten
-     - ``test=reset_broadcast``, not yet run
+     - settled in the interface and the reference model, and ``test=reset_broadcast``
+       passing
 
 **R9.** In the plan the scheduler lowers ``key_ready`` at the top and waits for every
 slice to report an empty cascade. The slice still absorbs the beat that was in flight
@@ -199,7 +213,7 @@ Commands and ordering).
 
 **R11.** The insertion delay from the ``clk`` port to the port registers is about 500 ps
 at SS over a tree of about 1.1 mm in the plan's outline, and about 590 ps over about 1.4
-mm in P2's. If the budgets counted from the ``clk`` port, result outputs would launch that
+mm in P5's. If the budgets counted from the ``clk`` port, result outputs would launch that
 much late, more than the action stage's share of the cycle, and key inputs would need as
 much hold at the parser. The derivation is in the specification, section Clocks, and the
 budget table in the integration notes, section Clock insertion delay.
@@ -208,4 +222,6 @@ budget table in the integration notes, section Clock insertion delay.
 the command bus and the queues, so slices 4 to 7 keep the old row, and a read-back, which
 runs on slice 0 alone, shows the new one. Making the broadcast survive a reset would need
 state kept across it in every slice. The interface, section Resets, instead makes such
-rows undefined until software rewrites them, and the model gives them undefined contents.
+rows undefined until software rewrites them. The reference model gives the rows and field
+selects named by writes in the 48 cycles before a core reset undefined contents, as it
+does every row and field select after a BIST run.

@@ -4,11 +4,12 @@ Pakse-FLE documents
 Pakse-FLE is the filter lookup engine of a 32-port 400GbE packet broker, built in ASAP7
 at 1.0 GHz as a block of eight hardened slices of five cascade stages each.
 
-Figures taken from a run name it. S1 is the first synthesis and P2 the first placement of
-both levels, and each has its record among the run records.
+Figures taken from a run name it. S1 is the first synthesis and P5 the latest placement
+of both levels, and each has its record among the run records. Testbench figures name the
+bench run and its commit.
 
 - `Pakse-FLE specification <specification.rst>`_, the design with its floorplan,
-  clocking, test, power grid and targets
+  clocking, test, power grid and targets, and the state of its implementation
 - `Pakse-FLE interface <interface.rst>`_, what is seen at the ports and registers
 - `Pakse-FLE integration notes <integration.rst>`_, the hand-off views, pin orders, port
   budgets and what the chip provides

@@ -4,7 +4,7 @@ Pakse-FLE integration notes
 The block ``fle`` is the filter lookup engine of one group of eight 400GbE ports, and the
 chip holds four of them. Each block sits between the parser, which abuts its south edge,
 and the action stage, which abuts its north edge. Its outline is 1,497.744 x 173.88 um in
-run P2 (the specification, section Block floorplan), 8.61:1 against the specification's
+run P5 (the specification, section Block floorplan), 8.61:1 against the specification's
 "about 7:1", which is open. Key buses enter on the south edge, results leave on the north
 edge, and clock, reset, scan and TAP pins are on the west edge. What is seen at the ports
 and registers is given in the interface, and the design, floorplan and clocking in the
@@ -18,7 +18,10 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout. None of them is kept in the
-repository. No view has been built yet, since neither level has been routed.
+repository. Neither level has been routed, so no routed view exists yet. For the top's
+synthesis and placement the flow writes Liberty views of the slice for the slow, typical
+and fast corners and its LEF abstract, from the placed slice with estimated parasitics
+(flow/abstract.tcl). They stand in for the slice at the top and are not hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +64,9 @@ it, the south edge (key bus) for the parser and the north edge (result bus) for 
 action stage. Each file lists the pins from west to east, with each pin's offset from the
 block's south-west corner and its layer. The key pins of slice k lie between
 x = 11.664 + 185.76 x k and x = 193.104 + 185.76 x k um, below the slice, and its result
-pins lie in the same span above it. In run P2 the key pins keep to this, but 432 of the
-640 ``res_vector`` pins lie outside their slice's span, because the flow's pin placement
-still takes 64 result bits a slice. This is open. The files are written from the placed
-design, so the neighbours take them from the same run as the views.
+pins lie in the same span above it. Since commit 94eeb84 the flow places the 80 result
+bits of each slice, its share of ``res_vector``, in that span. The files are written from
+the placed design, so the neighbours take them from the same run as the views.
 
 Port budgets
 ------------
@@ -189,7 +191,7 @@ specification, section Modes.
 Scan chain definitions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block has 72 scan chains, nine a slice, of 961 to 963 flops in P2 (the interface,
+The block has 72 scan chains, nine a slice, of 961 to 963 flops in P5 (the interface,
 section Scan). The flow writes the chain definitions from the final netlist, one chain at
 a time, with its ``scan_in`` port, its flops and lockup latches in shift order, its
 ``scan_out`` port and its length. Chains shift with ``scan_en`` and ``test_mode`` high at
@@ -204,10 +206,10 @@ TAP and BIST. The manufacturer field of the IDCODE is set at chip integration.
 
 A BIST run is started by writing 0 and then 1 to ``MBIST_CTRL``, since the scheduler
 starts a run only on a start bit that it has seen low since the last core reset and since
-the last run ended. The next run needs the same two writes after done. A run takes about
-5,140 clk cycles (the specification, section BIST). ``MBIST_STATUS`` is then read until
-done is set, and its fail map names each failing macro. Every table row is undefined after
-a run, so software writes every row before lookups resume.
+the last run ended. The next run needs the same two writes after done. A run takes 5,177
+clk cycles in the testbench (``test=bist``, commit b9431b0). ``MBIST_STATUS`` is then
+read until done is set, and its fail map names each failing macro. Every table row and
+field select is undefined after a run, so software writes them all before lookups resume.
 
 Power
 -----
@@ -223,7 +225,7 @@ Power
      - the specification, section Power grid and IR drop
    * - one slice
      - about 46 mW
-     - about 1.6 W/mm2 over 28,119.6 um2 (P2)
+     - about 1.6 W/mm2 over 28,119.6 um2 (P5)
    * - one block
      - about 0.4 W
      - eight slices and the top
