@@ -215,7 +215,8 @@ Lookups
 -------
 
 A key beat carries a 256-bit header and a 16-bit tag. Each stage s has three field selects
-A, B and C, each a 5-bit byte offset. A field at offset o is header bits ``[8*o+15:8*o]``. Offset 31 gives ``{8'h00, header[255:248]}``.
+A, B and C, each a 5-bit byte offset. A field at offset o is header bits ``[8*o+15:8*o]``.
+Offset 31 gives ``{8'h00, header[255:248]}``.
 
 Stage s forms the 48-bit key {A, B, P}, with A in bits 47:32 and P the result of stage
 s - 1, or 16'h0000 at stage 0. The exact-match row is the CRC-8 of the key, with the
@@ -437,12 +438,13 @@ differs from the expected word. The fail bits are cleared when a run starts.
 
 The TAP samples the fail map when its synchronized copy of done rises, so MBIST_STATUS
 shows a map that was stable for the whole capture. While done is low, during a run or
-after a core reset, MBIST_STATUS keeps the map of the last completed run. A core reset clears done and keeps the
-map. The start synchronizer resets to one, so the scheduler arms only after it has seen
-the start bit itself low, and a start bit left high across a core reset does not restart
-the run. A TAP reset clears the TAP's synchronized done and its copy of the fail map,
-which are taken again from the core two tck cycles later, and done shows again one tck
-cycle after that. After a run every table row and field select is undefined.
+after a core reset, MBIST_STATUS keeps the map of the last completed run. A core reset
+clears done and keeps the map. The start synchronizer resets to one, so the scheduler arms
+only after it has seen the start bit itself low, and a start bit left high across a core
+reset does not restart the run. A TAP reset clears the TAP's synchronized done and its
+copy of the fail map, which are taken again from the core two tck cycles later, and done
+shows again one tck cycle after that. After a run every table row and field select is
+undefined.
 
 Scan
 ----
