@@ -15,6 +15,7 @@ import fle_model as fm  # noqa: E402
 EXACT_KINDS = ["hit0", "hit1", "both", "empty0", "miss", "miss_empty", "hit0", "miss"]
 RANGE_KINDS = ["equal", "equal_all", "below", "above", "wrap", "plain"]
 TARGET_KINDS = ["result", "empty", "base", "insert"]
+RESULT_BITS = 16
 
 
 class Builder:
@@ -66,7 +67,7 @@ class Builder:
         self.ranges[stage][row] = fm.pack_range(base, *bounds)
         return fm.range_result(self.ranges[stage][row], c)
 
-    def allocate_stage(self, stage, key, c, kind, range_kind):
+    def allocate_stage(self, stage, key, c, kind, range_kind, value=None):
         row = fm.crc8(key)
         if self.slots[stage][row] is None:
             self.slots[stage][row] = [None, None]
@@ -74,23 +75,28 @@ class Builder:
         if any(way is not None and way[0] == key for way in ways):
             hit = self.exact_outcome(stage, row, key)
             return hit if hit is not None else self.allocate_range(stage, c, range_kind)
+        if value is None:
+            value = self.result()
         if kind == "hit0":
             if ways[0] is not None:
                 return None
-            ways[0] = (key, self.result())
+            ways[0] = (key, value)
             return ways[0][1]
         if kind == "hit1":
             if ways[1] is not None:
                 return None
-            ways[1] = (key, self.result())
+            ways[1] = (key, value)
             return ways[1][1]
         if kind in ("both", "empty0"):
             if ways[0] is not None or ways[1] is not None:
                 return None
-            first = self.result() if kind == "both" else fm.EMPTY_RESULT
-            ways[0] = (key, first)
-            ways[1] = (key, self.result())
-            return first if kind == "both" else ways[1][1]
+            if kind == "both":
+                ways[0] = (key, value)
+                ways[1] = (key, self.result())
+                return value
+            ways[0] = (key, fm.EMPTY_RESULT)
+            ways[1] = (key, value)
+            return value
         if kind == "miss_empty":
             if ways[0] is not None:
                 return None
@@ -104,8 +110,8 @@ class Builder:
         for stage in range(first_stage, self.stages):
             a, b, c = (fm.field(header, offset) for offset in fm.unpack_selects(selects[stage]))
             key = (a << 32) | (b << 16) | previous
-            kind, range_kind = plan[stage]
-            result = self.allocate_stage(stage, key, c, kind, range_kind)
+            kind, range_kind, *value = plan[stage]
+            result = self.allocate_stage(stage, key, c, kind, range_kind, *value)
             if result is None:
                 self.slots = saved_slots
                 self.ranges = saved_ranges
@@ -161,17 +167,17 @@ class Builder:
 
 
 def choose_selects(stages, rng, forced):
-    sets = []
-    for choice in range(2):
-        selects = []
-        for stage in range(stages):
-            offsets = [rng.randrange(31) for _ in range(3)]
-            for (which, position), offset in forced.items():
-                if which == choice and position[0] == stage % stages:
-                    offsets[position[1]] = offset
-            selects.append(fm.pack_selects(*offsets))
-        sets.append(selects)
-    return sets
+    """The second set is the first with every offset bit inverted, so each select bit of each stage is
+    written and looked up both set and clear."""
+    first = []
+    for stage in range(stages):
+        offsets = [rng.randrange(31) for _ in range(3)]
+        for (which, position), offset in forced.items():
+            if position[0] == stage % stages:
+                offsets[position[1]] = offset if which == 0 else 31 - offset
+        first.append(offsets)
+    return [[fm.pack_selects(*offsets) for offsets in first],
+            [fm.pack_selects(*(31 - offset for offset in offsets)) for offsets in first]]
 
 
 def random_header(rng, config_type=False):
@@ -199,6 +205,43 @@ def build_cases(builder, selects, count, rng, salt, type_ff_every=0):
         else:
             raise RuntimeError(f"no room for case {index}")
     return headers
+
+
+def build_near_empty(builder, selects, rng):
+    """Lookups that hit at every stage with a result one bit away from the empty marker: over each stage,
+    way 0 and way 1 win with every bit position cleared, way 1 half the time behind an empty way 0."""
+    headers = []
+    stages = builder.stages
+    for index in range(2 * RESULT_BITS):
+        plan = []
+        for stage in range(stages):
+            bit = (index // 2 + 5 * stage) % RESULT_BITS
+            if index % 2 == 0:
+                kind = "hit0"
+            else:
+                kind = "hit1" if (index // 2 + stage) % 2 == 0 else "empty0"
+            plan.append((kind, "plain", fm.EMPTY_RESULT ^ (1 << bit)))
+        for _ in range(400):
+            header = random_header(rng)
+            if builder.build_case(header, selects, 0, 0, plan):
+                headers.append(header)
+                break
+        else:
+            raise RuntimeError(f"no room for near-empty case {index}")
+    return headers
+
+
+def near_empty_coverage(engine, headers):
+    """(stage, way, bit) of every hit whose result differs from the empty marker in one bit."""
+    seen = set()
+    for header in headers:
+        steps, _ = engine.trace(header)
+        for stage, step in enumerate(steps):
+            way, result = step[3], step[4]
+            flipped = result ^ fm.EMPTY_RESULT
+            if way is not None and flipped != 0 and flipped & (flipped - 1) == 0:
+                seen.add((stage, way, flipped.bit_length() - 1))
+    return seen
 
 
 def build_variant(builder, headers, base_selects, last_selects, rng, salt):
@@ -318,6 +361,7 @@ def main():
 
     # lookups under each set, then under the other set at the last stage
     main_headers = build_cases(builder, select_sets[0], arguments.main, rng, 0, type_ff_every=8)
+    main_headers += build_near_empty(builder, select_sets[0], rng)
     config_headers = build_cases(builder, select_sets[1], arguments.config, rng, 3)
     build_variant(builder, main_headers, select_sets[0], select_sets[1][stages - 1], rng, 1)
     build_variant(builder, config_headers, select_sets[1], select_sets[0][stages - 1], rng, 2)
@@ -373,6 +417,11 @@ def main():
 
     # expected results
     expected = [engine.lookup(header) for header in main_headers]
+    near_empty = near_empty_coverage(engine, main_headers)
+    missing = [(stage, way, bit) for stage in range(stages) for way in range(2) for bit in range(RESULT_BITS)
+               if (stage, way, bit) not in near_empty]
+    if missing:
+        raise RuntimeError(f"no main lookup hits with a result one bit from empty at (stage, way, bit) {missing}")
     with_targets = fm.Engine(stages)
     with_targets.exact = [list(rows) for rows in engine.exact]
     with_targets.range = [list(rows) for rows in engine.range]

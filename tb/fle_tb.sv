@@ -24,6 +24,9 @@ module fle_tb;
 
   // the top leaves reset four edges after rst_n rises, and key_ready rises at the next
   localparam int READY_EDGES = 5;
+
+  // test_mode bypasses the synchronizers, so the top leaves reset as rst_n rises
+  localparam int TEST_READY_EDGES = 1;
   localparam int BIST_LIMIT = 50000;
   localparam int MAX_ERRORS = 20;
 
@@ -461,6 +464,7 @@ module fle_tb;
   // statistics
   int taken [SLICES];
   int delivered [SLICES];
+  int delivered_taken [SLICES];
   int window_delivered [SLICES];
   int window_start = NEVER;
   int window_end = NEVER;
@@ -729,6 +733,7 @@ module fle_tb;
       latency_min = latency;
     end
     delivered[slice]++;
+    delivered_taken[slice] = expect_cycle[slice][slot];
     if (cycle > window_start && cycle <= window_end) begin
       window_delivered[slice]++;
     end
@@ -882,11 +887,13 @@ module fle_tb;
     end
   end
 
-  // edges from the release of rst_n to key_ready high on every slice
+  // edges from the release of rst_n to key_ready high on every slice, in functional and in test mode
   int release_edges = 0;
+  bit ready_seen = 1'b0;
   int ready_edges = 0;
   int ready_edges_max = 0;
   int ready_edges_min = NEVER;
+  int test_ready_edges = -1;
 
   // account for the transfers of each rising edge; a reset between the falling and the rising
   // edge takes ready and valid away before the transfer
@@ -899,13 +906,18 @@ module fle_tb;
     end
     if (edge_in_reset) begin
       release_edges = 0;
-      ready_edges = 0;
-    end else if (ready_edges == 0) begin
+      ready_seen = 1'b0;
+    end else if (!ready_seen) begin
       release_edges++;
       if (key_ready === {SLICES{1'b1}}) begin
+        ready_seen = 1'b1;
         ready_edges = release_edges - 1;
-        ready_edges_max = (ready_edges > ready_edges_max) ? ready_edges : ready_edges_max;
-        ready_edges_min = (ready_edges < ready_edges_min) ? ready_edges : ready_edges_min;
+        if (test_mode === 1'b1) begin
+          test_ready_edges = ready_edges;
+        end else begin
+          ready_edges_max = (ready_edges > ready_edges_max) ? ready_edges : ready_edges_max;
+          ready_edges_min = (ready_edges < ready_edges_min) ? ready_edges : ready_edges_min;
+        end
       end
     end
     if (cycle > cycle_limit && !finished) begin
@@ -991,6 +1003,12 @@ module fle_tb;
   task automatic wait_settled();
     wait_packets_sent(200000);
     while (cycle <= chain_settle) begin
+      tick(1);
+    end
+  endtask
+
+  task automatic wait_cycle(input int target);
+    while (cycle < target) begin
       tick(1);
     end
   endtask
@@ -1742,6 +1760,7 @@ module fle_tb;
   endtask
 
   task automatic run_resets();
+    int taken_before [SLICES];
     string outcome;
     real update_edge;
     int start_cycle;
@@ -1801,6 +1820,60 @@ module fle_tb;
     tick(200);
     drain(500);
     $display("resets: TAP reset alone and both resets together passed with traffic");
+
+    // core reset in test mode, with a key beat on every slice from the first cycle of key_ready
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    set_sources(100, POOL_MAIN);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      source_budget[slice] = 4;
+    end
+    test_ready_edges = -1;
+    latency_min = NEVER;
+    latency_max = 0;
+    measure_latency = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      taken_before[slice] = taken[slice];
+    end
+    #(period_ns * 4);
+    rst_n = 1'b1;
+    wait_ready(20, "a core reset in test mode");
+    begin
+      int first_taken [SLICES];
+      int ready_cycle;
+      ready_cycle = cycle;
+      tick(1);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        first_taken[slice] = (taken[slice] > taken_before[slice]) ? expect_cycle[slice][expect_head[slice]] : NEVER;
+      end
+      tick(4);
+      drain(100);
+      measure_latency = 1'b0;
+      $display("resets: test mode, key_ready rose %0d edges after rst_n rose, latency %0d to %0d cycles",
+               test_ready_edges, latency_min, latency_max);
+      if (test_ready_edges != TEST_READY_EDGES) begin
+        report_error($sformatf("key_ready rose %0d edges after rst_n rose in test mode, expected %0d",
+                               test_ready_edges, TEST_READY_EDGES));
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (taken[slice] - taken_before[slice] != 4 || first_taken[slice] != ready_cycle + 1) begin
+          report_error($sformatf("slice %0d took %0d of 4 key beats in test mode, the first in cycle %0d, expected %0d",
+                                 slice, taken[slice] - taken_before[slice], first_taken[slice], ready_cycle + 1));
+        end
+      end
+      if (latency_min != LATENCY || latency_max != LATENCY) begin
+        report_error($sformatf("latency %0d to %0d cycles after a core reset in test mode, expected %0d", latency_min,
+                               latency_max, LATENCY));
+      end
+    end
+
+    // back to functional mode through a reset
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    #(period_ns * 4);
+    rst_n = 1'b1;
+    wait_ready(20, "a core reset that left test mode");
+    tick(10);
 
     // core reset in each clk cycle of the start bit's crossing
     for (int edge_choice = 0; edge_choice < 2; edge_choice++) begin
@@ -2048,18 +2121,29 @@ module fle_tb;
   task automatic run_bist_slices();
     real update_edge;
     int start_cycle;
+    int planned_start;
     int held_cycle;
     int held_delivered;
     int held_unchecked;
     int in_flight;
+    int last_offset;
+    int final_taken;
     int length [SLICES + 1];
+    string previous;
     bit ran;
     cycle_limit = 90000;
     power_up();
     choose_cases();
 
-    // a first run with every slice empty, then one with each slice busy
-    for (int busy = -1; busy < SLICES; busy++) begin
+    // A first run with every slice empty, then one with each slice busy. Slice 7 goes first at full rate and
+    // gives the last cycle, counted from the start, in which a beat is admitted ahead of the hold. The others
+    // take their last beat in that cycle, moved by one for each slice, with a gap of three cycles before it,
+    // so that nothing else stands in the cascade's last registers while it drains.
+    previous = "";
+    last_offset = NEVER;
+    for (int round = 0; round <= SLICES; round++) begin
+      int busy;
+      busy = (round == 0) ? -1 : (round == 1) ? SLICES - 1 : round - 2;
       set_sources(0, POOL_MAIN);
       set_sinks(100);
       fork
@@ -2069,16 +2153,14 @@ module fle_tb;
           end
         end
         begin
-          if (busy == 0) begin
-            check_status("after the run with every slice empty", 1'b1);
-          end else if (busy > 0) begin
-            check_status($sformatf("after the run with slice %0d busy", busy - 1), 1'b1);
+          if (round > 0) begin
+            check_status($sformatf("after the run with %s", previous), 1'b1);
           end
           tap_instruction(IR_MBIST_CTRL);
         end
       join
 
-      // full rate on one slice, the others empty
+      // one slice busy, the others empty
       if (busy >= 0) begin
         source_rate[busy] = 100;
         source_pool[busy] = POOL_CHOSEN;
@@ -2087,6 +2169,8 @@ module fle_tb;
       held_cycle = NEVER;
       held_delivered = 0;
       held_unchecked = unchecked;
+      planned_start = NEVER;
+      final_taken = NEVER;
       fork
         begin
           logic [127:0] unused;
@@ -2106,7 +2190,34 @@ module fle_tb;
             held_unchecked = unchecked;
           end
         end
+        begin
+          int target;
+          if (busy >= 0 && busy < SLICES - 1 && last_offset != NEVER) begin
+            // the update of the start bit is at the fifth rising tck edge of the scan
+            @(negedge tck);
+            repeat (5) @(posedge tck);
+            planned_start = cycle;
+            target = planned_start + last_offset + busy;
+            if (cycle >= target - 3) begin
+              report_error($sformatf("bench: the last beat for slice %0d is due in cycle %0d, too soon", busy, target));
+            end
+            wait_cycle(target - 3);
+            source_rate[busy] = 0;
+            wait_cycle(target - 1);
+            source_budget[busy] = 1;
+            source_rate[busy] = 100;
+            wait_cycle(target);
+            source_rate[busy] = 0;
+            if (taken[busy] == 0 || expect_cycle[busy][(expect_tail[busy] + DEPTH - 1) % DEPTH] != target) begin
+              report_error($sformatf("slice %0d did not take its last beat in cycle %0d", busy, target));
+            end
+            final_taken = target;
+          end
+        end
       join
+      if (planned_start != NEVER && planned_start != start_cycle) begin
+        report_error($sformatf("bench: start bit updated in cycle %0d, planned for %0d", start_cycle, planned_start));
+      end
       bist_active = 1'b1;
       wipe_release = NEVER;
       bist_wipe(start_cycle);
@@ -2126,6 +2237,15 @@ module fle_tb;
       wipe_release = release_cycle + 8;
       bist_active = 1'b0;
       length[busy + 1] = release_cycle - start_cycle;
+      previous = (busy < 0) ? "every slice empty" : $sformatf("slice %0d busy", busy);
+
+      // the last result out before the release belongs to the last beat admitted ahead of the hold
+      if (busy == SLICES - 1) begin
+        last_offset = delivered_taken[busy] - start_cycle - busy;
+      end else if (busy >= 0 && delivered_taken[busy] != final_taken) begin
+        report_error($sformatf("the last beat of slice %0d, taken in cycle %0d, was not admitted ahead of the hold as slice %0d's beat %0d cycles after the start was (last result before the release from cycle %0d)",
+                               busy, final_taken, SLICES - 1, last_offset + SLICES - 1, delivered_taken[busy]));
+      end
       tick(8);
       if (busy < 0) begin
         $display("bist_slices: every slice empty, release %0d cycles after the start", length[0]);
@@ -2133,8 +2253,8 @@ module fle_tb;
       end
       in_flight = delivered[busy] - held_delivered;
       source_rate[busy] = 0;
-      $display("bist_slices: slice %0d busy, hold seen %0d and release %0d cycles after the start, %0d results out after the hold",
-               busy, held_cycle - start_cycle, length[busy + 1], in_flight);
+      $display("bist_slices: slice %0d busy, last beat admitted %0d, hold seen %0d and release %0d cycles after the start, %0d results out after the hold",
+               busy, last_offset + busy, held_cycle - start_cycle, length[busy + 1], in_flight);
       if (in_flight == 0) begin
         report_error($sformatf("no lookup of slice %0d was in flight when it saw the hold", busy));
       end
@@ -2145,7 +2265,7 @@ module fle_tb;
       drain(500);
       content_check_until = NEVER;
     end
-    check_status($sformatf("after the run with slice %0d busy", SLICES - 1), 1'b1);
+    check_status($sformatf("after the run with %s", previous), 1'b1);
 
     // The hold and the start reach slice k through k + 1 registers and its idle returns through k + 1, so an
     // empty slice 7 reports to the scheduler 2 x SLICES cycles after the hold. A busy slice k keeps the lookup
@@ -2157,6 +2277,24 @@ module fle_tb;
       if (length[slice + 1] - length[0] < delay) begin
         report_error($sformatf("the run with slice %0d busy released key_ready %0d cycles after the start, %0d after the run with every slice empty, expected at least %0d",
                                slice, length[slice + 1], length[slice + 1] - length[0], delay));
+      end
+    end
+
+    // The slices are alike and each admitted its last beat at the same point of its hold, so that beat delays
+    // every slice's idle by the same number of cycles. The run with slice 7 busy gives that number, and the run
+    // with slice k busy must start exactly max(0, 2 x (k + 1) + extra - 2 x SLICES) cycles after the run with
+    // every slice empty.
+    begin
+      int extra;
+      int expected;
+      extra = length[SLICES] - length[0];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        expected = 2 * (slice + 1) + extra - 2 * SLICES;
+        expected = (expected > 0) ? expected : 0;
+        if (length[slice + 1] - length[0] != expected) begin
+          report_error($sformatf("the run with slice %0d busy started %0d cycles after the run with every slice empty, expected %0d as slice %0d gives %0d",
+                                 slice, length[slice + 1] - length[0], expected, SLICES - 1, extra));
+        end
       end
     end
   endtask
@@ -2385,6 +2523,7 @@ module fle_tb;
       expect_tail[slice] = 0;
       taken[slice] = 0;
       delivered[slice] = 0;
+      delivered_taken[slice] = NEVER;
       window_delivered[slice] = 0;
       log_count[slice] = 0;
     end
