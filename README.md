@@ -18,9 +18,9 @@ Figures name their run (records in [runs/](runs/index.rst)) and the commit it ra
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | bench `test=workload`, 9ed46ca |
-| Latency | 21 cycles at most | 20 | bench `test=workload`, 9ed46ca |
-| BIST through the TAP | under 50,000 cycles, passing on every macro | 5,177 cycles, 80 macros pass | bench `test=bist`, 9ed46ca |
+| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | bench `test=workload`, V1, e036358 |
+| Latency | 21 cycles at most | 20 | bench `test=workload`, V1, e036358 |
+| BIST through the TAP | under 50,000 cycles, passing on every macro | 5,177 cycles, 80 macros pass | bench `test=bist`, V1, e036358 |
 | Cells | about 213,000 | 193,604 synthesized at five stages | S1, f72df50 |
 | Core clock | 1.0 GHz in func, capture, mbist and tap | placed worst slack: slice +46.5 ps, top +63.9 ps | P5, 9e92162 |
 | Scan shift | 100 MHz | placed: slice +413.2 ps, top +323.5 ps | P5, 9e92162 |
@@ -44,7 +44,7 @@ Figures name their run (records in [runs/](runs/index.rst)) and the commit it ra
   against the 64 bits and 64 macros of the specification's estimate.
 - Clock trees, routing, GDS, the full sign-off at both levels, the scan shift and BIST
   simulations on the final netlists, and the IR drop run are not yet done.
-- Mutant survivors of the bench are listed in [runs/](runs/index.rst).
+- Mutant survivors of the bench, with the reason each stays, are in run record V1.
 
 ## Using the repository
 
