@@ -18,7 +18,8 @@ $(FLE_SYNTH_EXE) $(FLE_ROOT)/tools/synth.tcl > $(4)/synth.log 2>&1
 endef
 
 # the stock flow, with the place-and-route tool in place of openroad
-FLE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# its stages run one after another, since each reads the last one's database
+FLE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(FLE_PNR_EXE) PNR_TOOL=laypnr
 
 # the place-and-route tool's own settings for the top, ahead of global placement
