@@ -5,6 +5,7 @@ FLE_CORES ?= 8
 FLE_PYTHON ?= python3
 
 include $(FLE_ROOT)/tools/flow.mk
+include $(FLE_ROOT)/tools/layout.mk
 
 # the platform's list, and no flop without a scan twin
 FLE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -31,6 +32,15 @@ $(foreach mode,$(4),$(call fle_run,$(1),report_timing.tcl,timing_$(mode),FLE_DB=
 cat $(foreach mode,$(4),$(2)/timing_$(mode).summary)
 endef
 
+# $(call fle_layout_timing,orfs,stage folder,constraints,modes,parasitics): as fle_timing, behind the
+# clock tree, at both corners, with skew and insertion delay
+define fle_layout_timing
+$(foreach mode,$(4),$(call fle_run,$(1),report_layout.tcl,timing_$(mode),FLE_DB=$(2)/$(notdir $(patsubst %/,%,$(dir $(2)))).odb \
+  FLE_SDC=$(3) FLE_MODE=$(mode) FLE_PARASITICS=$(5) FLE_REPORT=$(2)/timing_$(mode)) && \
+  $(FLE_PYTHON) $(FLE_FLOW)/paths.py $(2)/timing_$(mode).setup > $(2)/timing_$(mode).paths &&) \
+cat $(foreach mode,$(4),$(2)/timing_$(mode).summary)
+endef
+
 # $(call fle_picture,def,image,lefs,microns a pixel)
 fle_picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLE_ASAP7)/lef/asap7_tech_1x_201209.lef \
   SC_LEF='$(filter-out %tech_1x_201209.lef,$(FLE_SYNTH_LEFS))' ADDITIONAL_LEFS='$(3)' \
@@ -46,6 +56,15 @@ SLICE_HOOKS = $(FLE_FLOW)/fle_slice/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/
 SLICE_FLOORPLAN_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                         $(FLE_FLOW)/fle_slice/macro_place.tcl $(FLE_FLOW)/fle_slice/pdn.tcl \
                         $(FLE_FLOW)/fle_slice/pins.tcl
+SLICE_LAYOUT = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/layout.mk FLE_SDC=$(SLICE_SDC) \
+               CTS_ARGS='$(FLE_SLICE_CTS_ARGS)'
+SLICE_ROUTE = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/route.mk FLE_SDC=$(SLICE_SDC)
+SLICE_DETAIL = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/detail.mk FLE_SDC=$(SLICE_SDC)
+SLICE_MODES = func shift capture mbist
+SLICE_LAYOUT_HOOKS = $(FLE_FLOW)/fle_slice/layout.mk $(FLE_FLOW)/report_layout.tcl $(FLE_FLOW)/check_layout.tcl \
+                     $(FLE_FLOW)/write_def.tcl $(FLE_FLOW)/paths.py
+SLICE_CTS_HOOKS = $(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/cts_macros.tcl $(FLE_FLOW)/fle_slice/cts_repair.tcl \
+                  $(FLE_ROOT)/tools/layout.mk
 SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/fifo_fence.tcl $(FLE_FLOW)/fle_slice/scan_stitch.tcl \
                     $(FLE_FLOW)/shift_repair.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
                     $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
@@ -84,15 +103,26 @@ $(eval $(call fle_stamp_rule,slice-synth,$(SLICE_RTL) $(SLICE_SDC) $(FLE_ROOT)/t
 $(eval $(call fle_stamp_rule,slice-floorplan,$(SLICE_FLOORPLAN_HOOKS)))
 $(eval $(call fle_stamp_rule,slice-place,$(SLICE_PLACE_HOOKS)))
 $(eval $(call fle_stamp_rule,slice-abstract,$(FLE_FLOW)/abstract.tcl))
+$(eval $(call fle_stamp_rule,slice-cts,$(SLICE_CTS_HOOKS)))
+$(eval $(call fle_stamp_rule,slice-grt,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl))
+$(eval $(call fle_stamp_rule,slice-route,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
+  $(FLE_FLOW)/fle_slice/detail.mk))
+$(eval $(call fle_stamp_rule,slice-final,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
+  $(FLE_FLOW)/fle_slice/detail.mk))
 $(eval $(call fle_stamp_rule,top-synth,$(FLE_RTL) $(TOP_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk))
 $(eval $(call fle_stamp_rule,top-floorplan,$(TOP_FLOORPLAN_HOOKS)))
 $(eval $(call fle_stamp_rule,top-place,$(TOP_PLACE_HOOKS)))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place slice-ci
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place slice-ci \
+        slice-cts slice-grt slice-route slice-final
 
 slice-synth: $(SLICE)/synth/fle_slice.v
 slice-floorplan: $(SLICE)/floorplan/fle_slice.odb
 slice-place: $(SLICE)/place/fle_slice.odb
+slice-cts: $(SLICE)/cts/fle_slice.odb
+slice-grt: $(SLICE)/grt/fle_slice.odb
+slice-route: $(SLICE)/route/fle_slice.odb
+slice-final: $(SLICE)/final/fle_slice.gds
 slice-abstract: $(SLICE_VIEWS)
 slice-ci: $(SLICE)/equivalence/pass
 top-synth: $(TOP)/synth/fle.v
@@ -134,6 +164,73 @@ $(SLICE)/place/fle_slice.odb: $(SLICE)/floorplan/fle_slice.odb $(call fle_stamp,
 	$(call fle_timing,$(SLICE_ORFS),$(@D),$(SLICE_SDC),func shift capture mbist)
 	$(call fle_run,$(SLICE_ORFS),check_stage.tcl,3_check,FLE_STAGE=place FLE_DB=$@ \
 	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
+
+# clock tree from the placed stage, then timing repair under the constraints read again
+$(SLICE)/cts/fle_slice.odb: $(SLICE)/place/fle_slice.odb $(call fle_stamp,slice-cts)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	cp $< $(SLICE_RESULTS)/3_place.odb
+	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/3_place.sdc
+	$(SLICE_LAYOUT) do-cts
+	cp $(SLICE_RESULTS)/4_cts.odb $@
+	cp $(SLICE_RESULTS)/4_cts.sdc $(@D)/fle_slice.sdc
+	grep -h "^macro \|after the tree" $(SLICE)/orfs/logs/asap7/fle_slice/base/4_1_cts.log > $(@D)/macro_clocks.txt
+	$(call fle_run,$(SLICE_LAYOUT),write_def.tcl,4_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
+	$(call fle_layout_timing,$(SLICE_LAYOUT),$(@D),$(SLICE_SDC),$(SLICE_MODES),placement)
+	$(call fle_run,$(SLICE_LAYOUT),check_stage.tcl,4_check,FLE_STAGE=cts FLE_DB=$@ \
+	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
+	$(call fle_run,$(SLICE_LAYOUT),check_layout.tcl,4_layout,FLE_STAGE=cts FLE_DB=$@ \
+	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
+
+# Global routing with the flow's repairs. It stops on any overflow, and its timing is read
+# here before the detailed router starts.
+$(SLICE)/grt/fle_slice.odb: $(SLICE)/cts/fle_slice.odb $(call fle_stamp,slice-grt)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	cp $< $(SLICE_RESULTS)/4_cts.odb
+	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/4_cts.sdc
+	rm -f $(SLICE)/orfs/reports/asap7/fle_slice/base/congestion*.rpt
+	$(SLICE_ROUTE) do-grt
+	cp $(SLICE_RESULTS)/5_1_grt.odb $@
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(@D)/fle_slice.sdc
+	cp $(SLICE)/orfs/reports/asap7/fle_slice/base/congestion_post_recover_power.rpt $(@D)/congestion.rpt 2>/dev/null || \
+	  : > $(@D)/congestion.rpt
+	grep -h "Overflow\|GRT-9010\|GRT-0752\|GRT-9011" $(SLICE)/orfs/logs/asap7/fle_slice/base/5_1_grt.log > $(@D)/overflow.txt || true
+	test ! -s $(@D)/congestion.rpt || (echo "FAIL overflow after global routing, see $(@D)/congestion.rpt"; rm -f $@; exit 1)
+	$(call fle_layout_timing,$(SLICE_ROUTE),$(@D),$(SLICE_SDC),$(SLICE_MODES),global_routing)
+	$(call fle_run,$(SLICE_ROUTE),check_layout.tcl,5_layout,FLE_STAGE=grt FLE_DB=$@ \
+	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
+
+# detailed routing and fill in every row
+$(SLICE)/route/fle_slice.odb: $(SLICE)/grt/fle_slice.odb $(call fle_stamp,slice-route)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	cp $< $(SLICE_RESULTS)/5_1_grt.odb
+	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/5_1_grt.sdc
+	$(SLICE_DETAIL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $@
+	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/fle_slice.sdc
+	grep "Number of violations" $(SLICE)/orfs/logs/asap7/fle_slice/base/5_2_route.log | tail -1 > $(@D)/router_violations.txt
+	cp $(SLICE)/orfs/reports/asap7/fle_slice/base/5_route_drc.rpt $(@D)/route_drc.rpt
+	$(call fle_run,$(SLICE_DETAIL),write_def.tcl,5_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
+	$(call fle_layout_timing,$(SLICE_DETAIL),$(@D),$(SLICE_SDC),$(SLICE_MODES),extraction)
+	$(call fle_run,$(SLICE_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
+	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
+
+# final database, DEF, netlist and GDS; the GDS keeps pin shapes on the kit's pin datatype
+$(SLICE)/final/fle_slice.gds: $(SLICE)/route/fle_slice.odb $(call fle_stamp,slice-final)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	cp $< $(SLICE_RESULTS)/5_route.odb
+	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/5_route.sdc
+	$(SLICE_DETAIL) do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.odb $(@D)/fle_slice.odb
+	cp $(SLICE_RESULTS)/6_final.def $(@D)/fle_slice.def
+	cp $(SLICE_RESULTS)/6_final.v $(@D)/fle_slice.v
+	cp $(SLICE_RESULTS)/6_final.sdc $(@D)/fle_slice.sdc
+	$(call fle_layout_timing,$(SLICE_DETAIL),$(@D),$(SLICE_SDC),$(SLICE_MODES),extraction)
+	$(call fle_run,$(SLICE_DETAIL),check_stage.tcl,6_check,FLE_STAGE=final FLE_DB=$(@D)/fle_slice.odb \
+	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt)
+	$(call fle_run,$(SLICE_DETAIL),check_layout.tcl,6_layout,FLE_STAGE=final FLE_DB=$(@D)/fle_slice.odb \
+	  FLE_REPORT=$(@D)/layout.txt)
+	$(call fle_picture,$(@D)/fle_slice.def,$(@D)/layout.png,$(FLE_MACRO_LEFS),0.25)
+	cp $(SLICE_RESULTS)/6_final.gds $@
 
 # the placed netlist, chains stitched, proved equal to the RTL
 $(SLICE)/equivalence/pass: $(SLICE)/place/fle_slice.odb

@@ -3,7 +3,13 @@ design = "designs/fle_slice.json"
 
 [files]
 synth = "build/fle_slice/synth/fle_slice.v"
-def = "build/fle_slice/place/fle_slice.def"
+def = "build/fle_slice/final/fle_slice.def"
+gds = "build/fle_slice/final/fle_slice.gds"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[macro]]
 name = "fakeram_256x128"
