@@ -408,7 +408,9 @@ module fle_tb;
     end
   endfunction
 
-  // state of the run
+  // state of the run; nothing the design drives is judged before rst_n has first fallen,
+  // since gate-level runs start from random state
+  bit reset_started = 1'b0;
   bit edge_in_reset = 1'b0;
   bit reset_flushed = 1'b0;
   bit checking = 1'b0;
@@ -879,6 +881,10 @@ module fle_tb;
     end
   end
 
+  always @(negedge rst_n) begin
+    reset_started = 1'b1;
+  end
+
   // ready and valid fall with rst_n, not only at the next edge
   always @(negedge rst_n) begin
     #0.001;
@@ -904,7 +910,7 @@ module fle_tb;
       key_take[slice] = key_take[slice] && (key_ready[slice] === 1'b1);
       res_take[slice] = res_take[slice] && (res_valid[slice] === 1'b1);
     end
-    if (edge_in_reset) begin
+    if (edge_in_reset || !reset_started) begin
       release_edges = 0;
       ready_seen = 1'b0;
     end else if (!ready_seen) begin
@@ -925,6 +931,10 @@ module fle_tb;
       finish_run();
     end
     for (int slice = 0; slice < SLICES; slice++) begin
+      if (!reset_started) begin
+        res_take[slice] = 1'b0;
+        key_take[slice] = 1'b0;
+      end
       if (res_take[slice]) begin
         if (slice == 0 && take_tag[slice][15]) begin
           check_read(take_tag[slice], take_vector[slice]);
