@@ -122,5 +122,16 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      -
      - 260,428 core
 
+   * - R1
+     - f6bb30a
+     - slice
+     - routed, sign-off
+     - +107.3
+     - 0
+     - +0.6
+     - 0
+     - 53
+     - 28,120 core
+
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
-(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants). Shift mode is left out of this table's WNS; the records give it.
+(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1). Shift mode is left out of this table's WNS; the records give it.

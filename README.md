@@ -9,8 +9,9 @@ table in two SRAM macros. The slice is the hardened partition, placed eight time
 
 ![Placed top, run P5](doc/images/fle_placed.png)
 
-The design is not signed off. Both levels are placed; the clock trees, routing, GDS and
-the sign-off runs come next.
+The design is not signed off. Both levels are placed within timing. The slice has also
+been routed to GDS and through a first whole sign-off run (run R1), which failed on IR
+drop, one DRC rule and port register skew; those stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -24,15 +25,15 @@ Figures name their run (records in [runs/](runs/index.rst)) and the commit it ra
 | Cells | about 213,000 | 193,604 synthesized at five stages | S1, f72df50 |
 | Core clock | 1.0 GHz in func, capture, mbist and tap | placed worst slack: slice +46.5 ps, top +63.9 ps | P5, 9e92162 |
 | Scan shift | 100 MHz | placed: slice +413.2 ps, top +323.5 ps | P5, 9e92162 |
-| Hold at FF | closed | no clock tree yet | |
-| Skew in the core domain | 100 ps | no clock tree yet | |
+| Hold at FF | closed | slice routed: +6.9 ps func, +0.6 ps shift; top: no clock tree yet | R1, f6bb30a |
+| Skew in the core domain | 100 ps | slice 93.5 ps; top and flat: not yet built | R1, f6bb30a |
 | Slice utilization | 53% | 53.8% placed | P5, 9e92162 |
 | Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P5, 9e92162 |
 | Outline | about 7:1 | 8.61:1 (1,497.7 x 173.9 um) | P5, 9e92162 |
 | SLVT share | 35% at most | slice 1.5%, top 3.0% | P5, 9e92162 |
 | Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 | P5, 9e92162 |
-| Static IR drop | 3% at 1.25 times the workload's power | not yet run | |
-| Routing layers | slice M2 to M6, top to M7, power M8 and M9 | set in the flow; not yet routed | |
+| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 2.77% at the workload's power, over its share; top not yet run | R1, f6bb30a |
+| Routing layers | slice M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, no router violation; top not yet routed | R1, f6bb30a |
 
 ## What is open
 
@@ -42,8 +43,11 @@ Figures name their run (records in [runs/](runs/index.rst)) and the commit it ra
   first synthesis (run S1), which widens every slice while the height stays fixed by the
   neighbours. Five stages also make the result vector 80 bits and the macro count 80,
   against the 64 bits and 64 macros of the specification's estimate.
-- Clock trees, routing, GDS, the full sign-off at both levels, the scan shift and BIST
-  simulations on the final netlists, and the IR drop run are not yet done.
+- The slice's first sign-off (run R1) fails ir (2.77% against 0.4%), drc (53 markers of
+  V1.S.3) and clocks (port register skew 74.3 ps against 50 ps at SS). Its gate-level
+  runs pass since the bench's fix (run G1).
+- The top's clock tree, routing and sign-off, flat timing, the scan shift and BIST
+  simulations on the final netlists, and the top's IR drop run are not yet done.
 - Mutant survivors of the bench, with the reason each stays, are in run record V1.
 
 ## Using the repository
