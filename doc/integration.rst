@@ -18,7 +18,8 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout. None of them is kept in the
-repository. Neither level has been routed, so no routed view exists yet. For the top's
+repository. The slice has been routed (run R1) but not yet signed off, and the top has
+not been routed, so no hand-off view exists yet. For the top's
 synthesis and placement the flow writes Liberty views of the slice for the slow, typical
 and fast corners and its LEF abstract, from the placed slice with estimated parasitics
 (flow/abstract.tcl). They stand in for the slice at the top and are not hand-off views.

@@ -945,9 +945,15 @@ Hold is repaired after the clock tree is built. The repair under the func and sh
 constraints runs before detailed placement only, not yet after the clock tree or global
 routing. P4's worst top path, from a slice's scan-out latch into a top flop's scan input,
 had -9.7 ps and has +84.3 ps in P5 from placement alone, so its margin can move. The
-outline (section Block floorplan) is open. No clock tree, routing, GDS or sign-off run
-exists yet, and the shift simulation and the BIST run on the final netlists are not yet
-made.
+outline (section Block floorplan) is open.
+
+Run R1 took the slice through its clock tree, routing and GDS, and through one whole
+sign-off run. Its timing passed at every corner and mode (setup +107.3 ps at SS, hold
++0.6 ps in shift at FF, clock skew 93.5 ps), as did LVS, routing, equivalence and the
+electrical checks. It failed on IR drop (2.77% against the slice's 0.4%), on 53 markers
+of one DRC rule and on port register skew (74.3 ps at SS against 50 ps), which stand in
+the pending list. The top has no clock tree or routing yet, and the shift simulation and
+the BIST run on the final netlists are not yet made.
 
 Targets
 -------
