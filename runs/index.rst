@@ -134,4 +134,9 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      - 28,120 core
 
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
-(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1). Shift mode is left out of this table's WNS; the records give it.
+(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), own_checks.rst (each project check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+CI, run C1: ``.ci/run`` on a clean clone of commit 4bd06ea with an empty HOME passed in
+9 minutes 31 seconds (model self-test, lock, design, bench and mutants at both levels, the
+slice flow through placement with its stage checks and the equivalence of its netlist,
+the early sign-off runs of both levels, the target check).
