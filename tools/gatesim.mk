@@ -1,0 +1,95 @@
+FLE_ROOT ?= $(CURDIR)
+FLE_BUILD ?= $(FLE_ROOT)/build
+FLE_PYTHON ?= python3
+
+GATESIM_EXE ?= poppy
+GATESIM_THREADS ?= 4
+GATESIM_BUILD ?= $(FLE_BUILD)/gatesim
+
+# final netlists, and the chain definitions that the flow writes when it stitches them
+GATESIM_SLICE_NETLIST ?= $(FLE_BUILD)/fle_slice/final/fle_slice.v
+GATESIM_SLICE_CHAINS ?= $(FLE_BUILD)/fle_slice/place/scan_chains.txt
+GATESIM_TOP_NETLIST ?= $(FLE_BUILD)/fle/final/fle.v
+GATESIM_TOP_CHAINS ?= $(FLE_BUILD)/fle/place/scan_chains.txt
+
+# slice:macro:bit:value of the stuck read data bit in the faulty BIST run, and a stuck bit in each of
+# the 80 macros for the run that shows every fail bit at the TAP
+GATESIM_FAULT ?= 3:8:77:1
+gatesim_comma = ,
+gatesim_empty =
+GATESIM_FAULT_EVERY = $(subst $(gatesim_empty) ,$(gatesim_comma),$(strip \
+  $(foreach slice,0 1 2 3 4 5 6 7,$(foreach macro,0 1 2 3 4 5 6 7 8 9,$(slice):$(macro):$(slice)$(macro):1))))
+
+# The kit has Verilog models of its RVT cells only. Their LVT and SLVT twins, which the netlists
+# also use, are the same models renamed, written at run time.
+GATESIM_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+GATESIM_CELL_LIST = $(GATESIM_BUILD)/cells/cells.f
+GATESIM_MODELS = $(FLE_ROOT)/tb/models/fakeram_256x128.sv $(FLE_ROOT)/tb/models/fakeram_256x64.sv
+GATESIM_CHAINS = $(FLE_PYTHON) $(FLE_ROOT)/scripts/gatesim_chains.py
+GATESIM_SOURCES = -f $(GATESIM_CELL_LIST) $(GATESIM_MODELS) $(FLE_ROOT)/rtl/fle_pkg.sv
+
+# netlists and macro models start from X, without delays or timing checks
+GATESIM_OPTIONS = --timescale 1ns/1ps -nospecify --threads $(GATESIM_THREADS) --error-exit 1
+
+.PHONY: gatesim gatesim-scan-slice gatesim-scan-top gatesim-bist-top
+
+# one run at a time, each on GATESIM_THREADS threads
+.NOTPARALLEL: gatesim
+gatesim: gatesim-scan-slice gatesim-scan-top gatesim-bist-top
+
+$(GATESIM_CELL_LIST): $(GATESIM_KIT_CELLS)
+	$(if $(GATESIM_KIT_CELLS),,$(error no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell))
+	rm -rf $(@D) && mkdir -p $(@D)
+	for model in $(GATESIM_KIT_CELLS); do \
+	  for vt in R:RVT L:LVT SL:SLVT; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$${vt%%:*}/g" $$model > $(@D)/$$(basename $$model | sed "s/_RVT_/_$${vt#*:}_/"); \
+	  done; \
+	done
+	for model in $(@D)/*.v; do echo "-v $$model"; done > $@
+
+# $(call gatesim_run,folder,options,sources,bench top,plusargs): one run, which passes on exit 0 with
+# GATESIM PASS as its last verdict; run.cmd beside its log repeats it
+define gatesim_run
+mkdir -p $(1) && \
+echo '$(GATESIM_EXE) sim $(2) $(3) --top $(4) $(5)' > $(1)/run.cmd && \
+start=$$(date +%s); cd $(1) && sh run.cmd > run.log 2>&1; status=$$?; \
+echo "$(notdir $(1)): exit $$status after $$(($$(date +%s) - start)) s"; \
+grep -E '^(scan|bist):|^ERROR|^GATESIM|: error:' run.log | head -n 40; \
+test $$status -eq 0 && test "$$(grep -E '^GATESIM' run.log | tail -n 1)" = "GATESIM PASS"
+endef
+
+# the slice's nine chains, traced in the netlist and shifted through it
+gatesim-scan-slice: $(GATESIM_CELL_LIST)
+	rm -rf $(GATESIM_BUILD)/scan_slice && mkdir -p $(GATESIM_BUILD)/scan_slice
+	@status=0; \
+	$(GATESIM_CHAINS) --chains $(GATESIM_SLICE_CHAINS) --out $(GATESIM_BUILD)/scan_slice/chains.hex \
+	  --netlist $(GATESIM_SLICE_NETLIST) $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST)) || status=1; \
+	( $(call gatesim_run,$(GATESIM_BUILD)/scan_slice,$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(FLE_ROOT)/tb/fle_scan_tb.sv -G TOP=0,fle_scan_tb,+chains=chains.hex) ) || status=1; \
+	exit $$status
+
+# the block's 72 chains through the top's netlist and eight copies of the slice's
+gatesim-scan-top: $(GATESIM_CELL_LIST)
+	rm -rf $(GATESIM_BUILD)/scan_top && mkdir -p $(GATESIM_BUILD)/scan_top
+	@status=0; \
+	$(GATESIM_CHAINS) --chains $(GATESIM_TOP_CHAINS) --slice-chains $(GATESIM_SLICE_CHAINS) \
+	  --out $(GATESIM_BUILD)/scan_top/chains.hex --netlist $(GATESIM_TOP_NETLIST) --netlist $(GATESIM_SLICE_NETLIST) \
+	  $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST)) || status=1; \
+	( $(call gatesim_run,$(GATESIM_BUILD)/scan_top,$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(FLE_ROOT)/tb/fle_scan_tb.sv -G TOP=1,fle_scan_tb,+chains=chains.hex) ) \
+	  || status=1; \
+	exit $$status
+
+# BIST runs through the TAP: every macro passes, one macro fails, every macro fails
+gatesim-bist-top: $(GATESIM_CELL_LIST)
+	rm -rf $(GATESIM_BUILD)/bist_top $(GATESIM_BUILD)/bist_top_fault $(GATESIM_BUILD)/bist_top_every
+	@status=0; \
+	( $(call gatesim_run,$(GATESIM_BUILD)/bist_top,$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(FLE_ROOT)/tb/fle_bist_tap_tb.sv,fle_bist_tap_tb,) ) || status=1; \
+	( $(call gatesim_run,$(GATESIM_BUILD)/bist_top_fault,$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(FLE_ROOT)/tb/fle_bist_tap_tb.sv,fle_bist_tap_tb, \
+	  +fault_macro=$(GATESIM_FAULT)) ) || status=1; \
+	( $(call gatesim_run,$(GATESIM_BUILD)/bist_top_every,$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(FLE_ROOT)/tb/fle_bist_tap_tb.sv,fle_bist_tap_tb, \
+	  +fault_macro=$(GATESIM_FAULT_EVERY)) ) || status=1; \
+	exit $$status
