@@ -167,6 +167,119 @@ dict for {name old_net} $::fle_macro_clocks {
   puts [format "macro %s: clock %.1f ps" $name [late_arrival $pin]]
 }
 
+# Port budgets count from the mean clock of the registers on port paths, and every such
+# register must stay within 50 ps of that mean at each corner. Clock gates are left out, as
+# their registers count instead. The registers of the north
+# band sit at the far end of the tree from the south clock pin. A register of the ungated
+# tree that strays from the mean by more than the band moves to the nearest net of the tree
+# that brings it back inside.
+set port_band $::env(FLE_PORT_BAND)
+set port_inputs {}
+foreach port [get_ports -quiet *] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] eq "input" && $name ni {clk rst_n scan_en test_mode}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] == 0} {
+    continue
+  }
+  set inst [$block findInst [string map {\\ {}} [get_full_name $cell]]]
+  if {$inst ne "NULL"} {
+    dict set port_registers $inst 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] == 0} {
+    continue
+  }
+  set inst [$block findInst [string map {\\ {}} [get_full_name $cell]]]
+  if {$inst ne "NULL"} {
+    dict set port_registers $inst 1
+  }
+}
+set port_clocks {}
+foreach inst [dict keys $port_registers] {
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [clock_pin $inst]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    lappend port_clocks $pin
+  }
+}
+if {[llength $port_clocks] == 0} {
+  error "no registers found on port paths"
+}
+set arrivals {}
+foreach pin $port_clocks {
+  lappend arrivals [late_arrival $pin]
+}
+set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "port registers: %d, mean clock %.1f ps, spread %.1f to %.1f ps" [llength $port_clocks] \
+  $port_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+set tree_nets [buffer_tree [$block findNet clk]]
+set tree [dict create]
+foreach net $tree_nets {
+  dict set tree $net 1
+}
+set moved 0
+foreach pin $port_clocks {
+  set arrival [late_arrival $pin]
+  if {abs($arrival - $port_mean) <= $port_band} {
+    continue
+  }
+  set old_net [$pin getNet]
+  set name "[[$pin getInst] getName]"
+  if {![dict exists $tree $old_net]} {
+    puts [format "port register %s: %.1f ps, behind a clock gate, left" $name $arrival]
+    continue
+  }
+  lassign [center [[$pin getInst] getBBox]] pin_x pin_y
+  set candidates {}
+  foreach net $tree_nets {
+    if {$net eq $old_net} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set offset [expr {$port_mean - [late_arrival $driver]}]
+    if {$offset < 0 || $offset > 4 * $port_band} {
+      continue
+    }
+    lassign [center [[$driver getInst] getBBox]] x y
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+  }
+  set best [list [expr {abs($arrival - $port_mean)}] $old_net]
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
+    set net [lindex $candidate 1]
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([late_arrival $pin] - $port_mean)}]
+    if {$error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+    if {$error <= $port_band / 2.0} {
+      break
+    }
+  }
+  $pin disconnect
+  $pin connect [lindex $best 1]
+  estimate_parasitics -placement
+  incr moved
+  puts [format "port register %s: %.1f ps, now %.1f ps on %s" $name $arrival [late_arrival $pin] \
+    [[lindex $best 1] getName]]
+}
+puts "port registers moved on the tree: $moved"
+
 # port budgets and propagated clocks follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLE_SDC)

@@ -10,3 +10,7 @@ export FLE_MACRO_LEAD = 50
 
 # hold at both corners, with room for the difference to extracted wires
 export HOLD_SLACK_MARGIN = 15
+
+# most that a port register's clock may stray from the mean of all port registers, at the
+# slow corner on estimated wires, inside sign-off's 50 ps
+export FLE_PORT_BAND = 30
