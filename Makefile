@@ -20,10 +20,10 @@ test:
 	$(MAKE) --no-print-directory -j 3 lane-top lane-slice lane-layout
 
 lane-top: model-test
-	$(SIGNOFF) run signoff/fle.toml --only lock,design,bench,mutants -j 6 --out $(CI)/function_fle
+	$(SIGNOFF) run signoff/fle.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI)/function_fle
 
 lane-slice: model-test
-	$(SIGNOFF) run signoff/fle_slice.toml --only lock,design,bench,mutants -j 3 --out $(CI)/function_fle_slice
+	$(SIGNOFF) run signoff/fle_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/function_fle_slice
 
 lane-layout: ci-flow early targets
 
@@ -41,10 +41,11 @@ bench:
 # the slice through placement with the flow's own stage checks, then its equivalence to the RTL
 ci-flow: slice-ci
 
-# constraints and taps on the placed slice and on the top's netlist
+# constraints and taps on the placed slice, and on the top's netlist with the placed slice's views
 early: slice-place top-synth
 	$(SIGNOFF) run signoff/fle_slice.toml --early $(SLICE)/place/fle_slice.def --out $(CI)/early_fle_slice
-	$(SIGNOFF) run signoff/fle.toml --early $(TOP)/synth/fle.v --out $(CI)/early_fle
+	$(SIGNOFF) run signoff/fle.toml --early $(TOP)/synth/fle.v -D slice_views=build/fle_slice/abstract_place \
+	  --out $(CI)/early_fle
 
 # floorplan and scan targets on the placed slice
 targets: slice-place

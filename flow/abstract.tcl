@@ -21,13 +21,23 @@ set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving
 set copy [open $::env(FLE_VIEW).sdc w]
 puts $copy [join $lines "\n"]
 close $copy
+# a routed slice is timed through its clock tree
+if {$::env(FLE_PARASITICS) eq "extraction"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLE_VIEW).sdc
 
 # rst_n has only a delay bound in the slice; against the clock it gives the view
 # the synchronizers' recovery check, which the top's bound on rst_n then ends at
 set_input_delay 0 -clock [get_clocks clk] [get_ports rst_n]
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$::env(FLE_PARASITICS) eq "extraction"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(FLE_VIEW).spef
+  read_spef $::env(FLE_VIEW).spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name fle_slice_$corner $::env(FLE_VIEW).lib
 

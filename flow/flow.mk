@@ -82,6 +82,8 @@ TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/s
                   $(FLE_TOP_PLACE_TCL) $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef \
               $(foreach corner,slow typical fast,$(SLICE)/abstract/fle_slice_$(corner).lib)
+SLICE_PLACED_VIEWS = $(SLICE)/abstract_place/fle_slice_slow.lef \
+                     $(foreach corner,slow typical fast,$(SLICE)/abstract_place/fle_slice_$(corner).lib)
 
 # A stage reruns when the content of its inputs changes, not their dates, so that a fresh
 # checkout over a kept build folder redoes only what changed. Each stamp is rewritten only
@@ -113,7 +115,7 @@ $(eval $(call fle_stamp_rule,top-synth,$(FLE_RTL) $(TOP_SDC) $(FLE_ROOT)/tools/s
 $(eval $(call fle_stamp_rule,top-floorplan,$(TOP_FLOORPLAN_HOOKS)))
 $(eval $(call fle_stamp_rule,top-place,$(TOP_PLACE_HOOKS)))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place slice-ci \
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-abstract-place top-synth top-floorplan top-place slice-ci \
         slice-cts slice-grt slice-route slice-final
 
 slice-synth: $(SLICE)/synth/fle_slice.v
@@ -124,6 +126,7 @@ slice-grt: $(SLICE)/grt/fle_slice.odb
 slice-route: $(SLICE)/route/fle_slice.odb
 slice-final: $(SLICE)/final/fle_slice.gds
 slice-abstract: $(SLICE_VIEWS)
+slice-abstract-place: $(SLICE_PLACED_VIEWS)
 slice-ci: $(SLICE)/equivalence/pass
 top-synth: $(TOP)/synth/fle.v
 top-floorplan: $(TOP)/floorplan/fle.odb
@@ -181,7 +184,8 @@ $(SLICE)/cts/fle_slice.odb: $(SLICE)/place/fle_slice.odb $(call fle_stamp,slice-
 	$(call fle_run,$(SLICE_LAYOUT),check_layout.tcl,4_layout,FLE_STAGE=cts FLE_DB=$@ \
 	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
 
-# Global routing with the flow's repairs. It stops on any overflow, and its timing is read
+# Global routing with the flow's repairs. It stops on overflow, except on edges over their
+# adjusted capacity that the router reports as having free tracks, and its timing is read
 # here before the detailed router starts.
 $(SLICE)/grt/fle_slice.odb: $(SLICE)/cts/fle_slice.odb $(call fle_stamp,slice-grt)
 	mkdir -p $(@D) $(SLICE_RESULTS)
@@ -193,8 +197,7 @@ $(SLICE)/grt/fle_slice.odb: $(SLICE)/cts/fle_slice.odb $(call fle_stamp,slice-gr
 	cp $(SLICE_RESULTS)/5_1_grt.sdc $(@D)/fle_slice.sdc
 	cp $(SLICE)/orfs/reports/asap7/fle_slice/base/congestion_post_recover_power.rpt $(@D)/congestion.rpt 2>/dev/null || \
 	  : > $(@D)/congestion.rpt
-	grep -h "Overflow\|GRT-9010\|GRT-0752\|GRT-9011" $(SLICE)/orfs/logs/asap7/fle_slice/base/5_1_grt.log > $(@D)/overflow.txt || true
-	test ! -s $(@D)/congestion.rpt || (echo "FAIL overflow after global routing, see $(@D)/congestion.rpt"; rm -f $@; exit 1)
+	$(call fle_overflow,$(SLICE)/orfs/logs/asap7/fle_slice/base/5_1_grt.log,$(@D)) || (rm -f $@; exit 1)
 	$(call fle_layout_timing,$(SLICE_ROUTE),$(@D),$(SLICE_SDC),$(SLICE_MODES),global_routing)
 	$(call fle_run,$(SLICE_ROUTE),check_layout.tcl,5_layout,FLE_STAGE=grt FLE_DB=$@ \
 	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
@@ -237,20 +240,30 @@ $(SLICE)/equivalence/pass: $(SLICE)/place/fle_slice.odb
 	$(call fle_equivalence,fle_slice,$(SLICE)/place/fle_slice.v,$(@D),$(SLICE_RTL),$(SLICE)/synth/stages,scan_out,clk)
 	touch $@
 
-# the slice as a block of the top: its LEF and one timing view a corner
-$(SLICE)/abstract/fle_slice_%.lib: $(SLICE)/place/fle_slice.odb $(call fle_stamp,slice-abstract)
+# The slice as a block of the top: its LEF and one timing view a corner, each corner in a
+# session of its own. The views of the routed slice, on extracted wires, serve the top's
+# layout and sign-off; those of the placed slice serve only the top's synthesis, so that
+# the top's netlist can be made before the slice is routed.
+$(SLICE)/abstract/fle_slice_%.lib: $(SLICE)/final/fle_slice.gds $(call fle_stamp,slice-abstract)
 	mkdir -p $(@D)
-	$(call fle_run,$(SLICE_ORFS),abstract.tcl,abstract_$*,FLE_CORNER=$* FLE_DB=$< \
-	  FLE_SDC=$(SLICE_SDC) FLE_VIEW=$(@D)/fle_slice_$*)
+	$(call fle_run,$(SLICE_DETAIL),abstract.tcl,abstract_$*,FLE_CORNER=$* FLE_DB=$(SLICE)/final/fle_slice.odb \
+	  FLE_SDC=$(SLICE_SDC) FLE_VIEW=$(@D)/fle_slice_$* FLE_PARASITICS=extraction)
 
 $(SLICE)/abstract/fle_slice_slow.lef: $(SLICE)/abstract/fle_slice_slow.lib
 
+$(SLICE)/abstract_place/fle_slice_%.lib: $(SLICE)/place/fle_slice.odb $(call fle_stamp,slice-abstract)
+	mkdir -p $(@D)
+	$(call fle_run,$(SLICE_ORFS),abstract.tcl,abstract_place_$*,FLE_CORNER=$* FLE_DB=$< \
+	  FLE_SDC=$(SLICE_SDC) FLE_VIEW=$(@D)/fle_slice_$* FLE_PARASITICS=placement)
+
+$(SLICE)/abstract_place/fle_slice_slow.lef: $(SLICE)/abstract_place/fle_slice_slow.lib
+
 # top
 
-$(TOP)/synth/fle.v: $(SLICE_VIEWS) $(call fle_stamp,top-synth)
+$(TOP)/synth/fle.v: $(SLICE_PLACED_VIEWS) $(call fle_stamp,top-synth)
 	mkdir -p $(@D)
 	cp $(TOP_SDC) $(@D)/fle.sdc
-	$(call fle_synthesize,fle,$@,$(@D)/fle.sdc,$(@D),fle_slice,$(FLE_RTL),$(SLICE)/abstract/fle_slice_slow.lib,$(SLICE)/abstract/fle_slice_slow.lef)
+	$(call fle_synthesize,fle,$@,$(@D)/fle.sdc,$(@D),fle_slice,$(FLE_RTL),$(SLICE)/abstract_place/fle_slice_slow.lib,$(SLICE)/abstract_place/fle_slice_slow.lef)
 
 $(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(call fle_stamp,top-floorplan)
 	mkdir -p $(@D) $(TOP_RESULTS)
@@ -280,3 +293,6 @@ $(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(
 	  FLE_SDC=$(TOP_SDC) FLE_REPORT=$(@D)/checks.txt) || (rm -f $@; exit 1)
 
 $(SLICE)/place/scan_chains.txt: $(SLICE)/place/fle_slice.odb
+
+# the top from its placed stage to GDS
+-include $(FLE_FLOW)/fle/stages.mk
