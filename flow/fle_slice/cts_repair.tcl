@@ -93,13 +93,20 @@ proc center {box} {
 }
 
 # Each macro goes back onto the tree of the net that it left, which the clock gates of its
-# stage hang on too. Of that tree's nets, the nearest are tried whose drivers lead the mean
-# clock of the registers that feed the macro by up to twice the limit, since the wire to the
-# macro takes part of the lead back. The first that leaves the macro's own lead within the
-# limit at the slow corner is kept, so that the lead covers part of its 50 ps hold.
+# stage hang on too, through a buffer of its own beside its clock pin, so that its pin's
+# load stays off the tree's nets and the registers below them. Of that tree's nets, the
+# nearest are tried whose drivers lead the mean clock of the registers that feed the macro
+# by a buffer's delay up to three times the limit. The first that leaves the macro's own
+# lead within the limit at the slow corner is kept, so that the lead covers part of its
+# 50 ps hold.
 estimate_parasitics -placement
 set lead_limit $::env(FLE_MACRO_LEAD)
-set trials 6
+set clock_master [[ord::get_db] findMaster $::env(FLE_CLOCK_BUFFER)]
+if {$clock_master eq "NULL"} {
+  error "no clock buffer $::env(FLE_CLOCK_BUFFER)"
+}
+set trials 10
+set count 0
 dict for {name old_net} $::fle_macro_clocks {
   set macro [$block findInst $name]
   set clock [$macro findITerm clk]
@@ -127,7 +134,7 @@ dict for {name old_net} $::fle_macro_clocks {
       continue
     }
     set lead [expr {$mean - [late_arrival $driver]}]
-    if {$lead < 0 || $lead > 2 * $lead_limit} {
+    if {$lead < 0 || $lead > 3 * $lead_limit} {
       continue
     }
     lassign [center [[$driver getInst] getBBox]] x y
@@ -137,29 +144,45 @@ dict for {name old_net} $::fle_macro_clocks {
     error "no net of the tree of $old_net leads the registers of macro $name"
   }
 
+  set buffer [odb::dbInst_create $block $clock_master fle_macro_clock_buffer_$count]
+  set net [odb::dbNet_create $block fle_macro_clock_$count]
+  incr count
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  $clock connect $net
+
   set chosen ""
   set best ""
   foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$trials - 1}]] {
-    set net [lindex $candidate 1]
-    $clock connect $net
+    set source [lindex $candidate 1]
+    $input connect $source
     estimate_parasitics -placement
     set lead [expr {$mean - [late_arrival $clock]}]
-    puts [format "macro %s: on %s, lead %.1f ps" $name [$net getName] $lead]
+    puts [format "macro %s: on %s, lead %.1f ps" $name [$source getName] $lead]
     if {$lead >= 0 && $lead <= $lead_limit} {
-      set chosen $net
+      set chosen $source
       break
     }
     if {$best eq "" || abs($lead - $lead_limit / 2.0) < abs([lindex $best 0] - $lead_limit / 2.0)} {
-      set best [list $lead $net]
+      set best [list $lead $source]
     }
-    $clock disconnect
+    $input disconnect
   }
   if {$chosen eq ""} {
     set chosen [lindex $best 1]
-    $clock connect $chosen
+    $input connect $chosen
   }
   puts [format "macro %s: %d feeding registers, mean clock %.1f ps, on %s" $name [llength $arrivals] $mean [$chosen getName]]
 }
+global_connect
 
 estimate_parasitics -placement
 dict for {name old_net} $::fle_macro_clocks {
@@ -169,10 +192,8 @@ dict for {name old_net} $::fle_macro_clocks {
 
 # Port budgets count from the mean clock of the registers on port paths, and every such
 # register must stay within 50 ps of that mean at each corner. Clock gates are left out, as
-# their registers count instead. The registers of the north
-# band sit at the far end of the tree from the south clock pin. A register of the ungated
-# tree that strays from the mean by more than the band moves to the nearest net of the tree
-# that brings it back inside.
+# their registers count instead. The registers of the north band sit at the far end of the
+# tree from the south clock pin.
 set port_band $::env(FLE_PORT_BAND)
 set port_inputs {}
 foreach port [get_ports -quiet *] {
@@ -223,62 +244,133 @@ set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "port registers: %d, mean clock %.1f ps, spread %.1f to %.1f ps" [llength $port_clocks] \
   $port_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
+# worst clock-pin slew on a net, at the slow corner
+proc worst_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      set slew [get_property [timing_pin $iterm] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+set clock_slew $::env(FLE_CLOCK_SLEW)
 set tree_nets [buffer_tree [$block findNet clk]]
 set tree [dict create]
 foreach net $tree_nets {
   dict set tree $net 1
 }
-set moved 0
+
+# Strays are grouped by the leaf net that they hang on, and each group gets a clock buffer
+# at its centre, fed from the nearest net of the tree that leads the
+# mean by about a buffer's delay. A group that no such net brings nearer stays as it was.
+set groups [dict create]
 foreach pin $port_clocks {
   set arrival [late_arrival $pin]
   if {abs($arrival - $port_mean) <= $port_band} {
     continue
   }
   set old_net [$pin getNet]
-  set name "[[$pin getInst] getName]"
   if {![dict exists $tree $old_net]} {
-    puts [format "port register %s: %.1f ps, behind a clock gate, left" $name $arrival]
+    puts [format "port register %s: %.1f ps, behind a clock gate, left" [[$pin getInst] getName] $arrival]
     continue
   }
-  lassign [center [[$pin getInst] getBBox]] pin_x pin_y
+  dict lappend groups $old_net $pin
+}
+
+proc group_error {pins mean} {
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([late_arrival $pin] - $mean))}]
+  }
+  return $worst
+}
+
+set added 0
+dict for {old_net pins} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [center [[$pin getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_x [expr {int($sum_x / [llength $pins])}]
+  set group_y [expr {int($sum_y / [llength $pins])}]
+  set before [group_error $pins $port_mean]
+
   set candidates {}
   foreach net $tree_nets {
-    if {$net eq $old_net} {
-      continue
-    }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
     }
-    set offset [expr {$port_mean - [late_arrival $driver]}]
-    if {$offset < 0 || $offset > 4 * $port_band} {
+    set lead [expr {$port_mean - [late_arrival $driver]}]
+    if {$lead < $port_band || $lead > 6 * $port_band} {
       continue
     }
     lassign [center [[$driver getInst] getBBox]] x y
-    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    lappend candidates [list [expr {abs($x - $group_x) + abs($y - $group_y)}] $net]
   }
-  set best [list [expr {abs($arrival - $port_mean)}] $old_net]
-  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
-    set net [lindex $candidate 1]
+
+  set buffer [odb::dbInst_create $block $clock_master fle_port_clock_buffer_$added]
+  set net [odb::dbNet_create $block fle_port_clock_$added]
+  $net setSigType CLOCK
+  $buffer setLocation $group_x $group_y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  foreach pin $pins {
     $pin disconnect
     $pin connect $net
+  }
+
+  set best [list $before ""]
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
+    set source [lindex $candidate 1]
+    $input disconnect
+    $input connect $source
     estimate_parasitics -placement
-    set error [expr {abs([late_arrival $pin] - $port_mean)}]
+    set error [group_error $pins $port_mean]
+    set slew [expr {max([worst_slew $net], [worst_slew $source])}]
+    puts [format "  from %s: %.1f ps from the mean, slew %.1f ps" [$source getName] $error $slew]
+    if {$slew > $clock_slew} {
+      continue
+    }
     if {$error < [lindex $best 0]} {
-      set best [list $error $net]
+      set best [list $error $source]
     }
     if {$error <= $port_band / 2.0} {
       break
     }
   }
-  $pin disconnect
-  $pin connect [lindex $best 1]
+
+  $input disconnect
+  if {[lindex $best 1] eq ""} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $old_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts [format "port registers on %s: %d, %.1f ps from the mean, left" [$old_net getName] [llength $pins] $before]
+    continue
+  }
+  $input connect [lindex $best 1]
   estimate_parasitics -placement
-  incr moved
-  puts [format "port register %s: %.1f ps, now %.1f ps on %s" $name $arrival [late_arrival $pin] \
-    [[lindex $best 1] getName]]
+  puts [format "port registers on %s: %d, %.1f ps from the mean, now %.1f ps behind %s on %s" \
+    [$old_net getName] [llength $pins] $before [group_error $pins $port_mean] [$buffer getName] [[lindex $best 1] getName]]
+  incr added
 }
-puts "port registers moved on the tree: $moved"
+global_connect
+puts "port register buffers added: $added"
 
 # port budgets and propagated clocks follow the tree
 set ::clock_tree_built 1

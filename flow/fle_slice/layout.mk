@@ -14,3 +14,11 @@ export HOLD_SLACK_MARGIN = 15
 # most that a port register's clock may stray from the mean of all port registers, at the
 # slow corner on estimated wires, inside sign-off's 50 ps
 export FLE_PORT_BAND = 30
+
+# most clock-pin slew at the slow corner on estimated wires that a buffer for stray port
+# registers may leave on its own net and on the net that feeds it; slews at the typical
+# corner run about 0.75 times those at the slow one, which keeps the kit's 60 ps there
+export FLE_CLOCK_SLEW = 65
+
+# the buffer that each macro's clock pin and each group of stray port registers gets
+export FLE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
