@@ -453,3 +453,13 @@ Scan
 chain i mod 9 of that slice, then the slice's output lockup latch, then a segment of top
 flops beside that slice. Chain definitions are written by the flow. The TCK domain and the
 reset synchronizers are not scanned.
+
+Shift runs with ``test_mode`` and ``scan_en`` high at 100 MHz. Every lockup latch is
+transparent while ``clk`` is low and holds while it is high, so a chain's output changes
+only in the low phase. Once the chains are stitched, ``scan_out[i]`` repeats
+``scan_in[i]`` as many cycles later as chain i has flops, at most 1,000. The kit's scan
+flop has an inverting output, so a chain with an odd number of flops delivers its input
+inverted. Until the chains are stitched (in the RTL and the synthesized netlists) a chain
+holds no flops, and ``scan_in[i]`` reaches ``scan_out[i]`` through the lockup latch alone,
+in the same low phase. A shift leaves the registers, the tables, the field selects and the
+BIST fail map undefined, so a core reset in functional mode must follow before lookups.

@@ -1119,8 +1119,12 @@ module fle_tb;
     rst_n = 1'b1;
   endtask
 
+  // the TAP shows no map after its reset until it takes one from a completed run
+  bit status_taken = 1'b0;
+
   task automatic tap_reset_pin();
     trst_n = 1'b0;
+    status_taken = 1'b0;
     #20.0;
     trst_n = 1'b1;
   endtask
@@ -1234,14 +1238,24 @@ module fle_tb;
     update_edge = tap_edge - 20.0;
   endtask
 
+  // Every completed run of a bench run leaves the same map, and MBIST_STATUS keeps it while done is low,
+  // across core resets too. Before the TAP has taken a map since its reset, the map reads zero.
   task automatic check_status(input string when, input bit want_done);
     logic done;
     logic [MAP_BITS-1:0] map;
     read_status(done, map);
     if (done !== want_done) begin
       report_error($sformatf("MBIST_STATUS done %b %s, expected %b", done, when, want_done));
-    end else if (done && map !== expect_map) begin
-      report_error($sformatf("MBIST_STATUS map %h %s, expected %h", map, when, expect_map));
+    end
+    if (done === 1'b1 || status_taken) begin
+      if (map !== expect_map) begin
+        report_error($sformatf("MBIST_STATUS done %b map %h %s, expected %h", done, map, when, expect_map));
+      end
+    end else if (map !== '0 && map !== expect_map) begin
+      report_error($sformatf("MBIST_STATUS done %b map %h %s, expected %h or zeros", done, map, when, expect_map));
+    end
+    if (done === 1'b1) begin
+      status_taken = 1'b1;
     end
   endtask
 
@@ -1769,6 +1783,109 @@ module fle_tb;
     $display("r4_reset: %0d of %0d captures showed done", shown_done, $size(offsets));
   endtask
 
+  // Scan shift at 100 MHz in test mode. Each chain runs from scan_in through the slice's flops to its
+  // lockup latch, open while clk is low, and on through the top's flops to scan_out. The flow stitches
+  // the flops in after placement, so the number of cycles by which scan_out follows scan_in is none in
+  // the RTL and at most the specification's 1,000 after.
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int CHAIN_LIMIT = 1000;
+  localparam int SHIFT_WINDOW = 96;
+  localparam int SHIFT_CYCLES = CHAIN_LIMIT + SHIFT_WINDOW;
+
+  logic [CHAINS-1:0] shift_last [SHIFT_CYCLES];
+  logic [CHAINS-1:0] seen_late [SHIFT_CYCLES];
+
+  function automatic logic [CHAINS-1:0] random_chains();
+    return {random64(), random64()};
+  endfunction
+
+  // scan_in changes twice in each cycle: once while clk is high, when every lockup latch holds, and once
+  // while clk is low, when a latch with no flop before it passes the change at once
+  task automatic scan_path();
+    real functional_period;
+    int depth;
+    int shallow;
+    int deep;
+    functional_period = period_ns;
+    set_sources(0, POOL_MAIN);
+    set_sinks(0);
+    tick(10);
+
+    // slow clock, then test mode and shift
+    @(posedge clk);
+    period_ns = SHIFT_PERIOD_NS;
+    @(posedge clk);
+    #(SHIFT_PERIOD_NS / 4.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+      logic [CHAINS-1:0] closed_before;
+      logic [CHAINS-1:0] closed_after;
+      @(posedge clk);
+      #(SHIFT_PERIOD_NS / 8.0);
+      closed_before = scan_out;
+      #(SHIFT_PERIOD_NS / 8.0);
+      scan_in = random_chains();
+      #(SHIFT_PERIOD_NS / 8.0);
+      closed_after = scan_out;
+      if (closed_after !== closed_before) begin
+        report_error($sformatf("scan_out went from %h to %h while clk was high in shift cycle %0d", closed_before,
+                               closed_after, shift));
+      end
+      #(SHIFT_PERIOD_NS * 3.0 / 8.0);
+      shift_last[shift] = random_chains();
+      scan_in = shift_last[shift];
+      #(SHIFT_PERIOD_NS / 8.0);
+      seen_late[shift] = scan_out;
+    end
+
+    // depth of each chain, from the value that the first flop takes at each rising edge; the scan
+    // flop's output is inverted, so a chain of an odd number of flops delivers its input inverted
+    shallow = NEVER;
+    deep = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      depth = -1;
+      for (int lag = 0; lag <= CHAIN_LIMIT && depth < 0; lag++) begin
+        bit match;
+        match = 1'b1;
+        for (int shift = lag; shift < SHIFT_CYCLES && match; shift++) begin
+          match = seen_late[shift][chain] === (shift_last[shift - lag][chain] ^ lag[0]);
+        end
+        if (match) begin
+          depth = lag;
+        end
+      end
+      if (depth >= 0) begin
+        shallow = (depth < shallow) ? depth : shallow;
+        deep = (depth > deep) ? depth : deep;
+        continue;
+      end
+      for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+        if (seen_late[shift][chain] !== shift_last[shift][chain]) begin
+          report_error($sformatf("scan_out[%0d] does not follow scan_in[%0d] through any chain of up to %0d flops; with none it reads %b for %b in shift cycle %0d",
+                                 chain, chain, CHAIN_LIMIT, seen_late[shift][chain], shift_last[shift][chain], shift));
+          break;
+        end
+      end
+    end
+    $display("scan_path: %0d chains shifted for %0d cycles at %0.1f ns, scan_out follows scan_in after %0d to %0d flops",
+             CHAINS, SHIFT_CYCLES, SHIFT_PERIOD_NS, shallow, deep);
+
+    // shifting leaves the registers in any state, so a core reset in functional mode follows
+    @(posedge clk);
+    #(SHIFT_PERIOD_NS / 4.0);
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    period_ns = functional_period;
+    test_mode = 1'b0;
+    repeat (6) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    set_sinks(100);
+    wait_ready(20, "a core reset after the scan shift");
+  endtask
+
   task automatic run_resets();
     int taken_before [SLICES];
     string outcome;
@@ -1779,6 +1896,7 @@ module fle_tb;
     logic [127:0] value;
     cycle_limit = 150000;
     power_up();
+    scan_path();
     preload(4'b0011, 0);
 
     // core reset alone, with traffic and a TAP access across it
