@@ -114,3 +114,19 @@ Excerpt of R3's report::
     FAIL  ir           2 of 3 items passed      (the stale pending row only)
     ir drop/VDD pass 0.29629 % (at most 0.4), 2.07 mV at clkbuf_leaf_5_clk (39.096, 74.25)
     clocks port_skew/func/SS/clk pass 0.026043 ns (at most 0.05), 0 of 1219 port registers over
+
+The deciding run on R3's layout followed from the project's folder at commit 937a713, with
+the bench of run V2 (commit b8778d9), as ``signoff run signoff/fle_slice.toml --record``
+at eight cores in 45 minutes::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS fle_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are the first row of runs/signoff.csv. The bench's scan step found every chain
+of the final netlist at 853 or 854 flops in the gate-level runs.
