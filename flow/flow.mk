@@ -295,4 +295,4 @@ $(TOP)/place/fle.odb: $(TOP)/floorplan/fle.odb $(SLICE)/place/scan_chains.txt $(
 $(SLICE)/place/scan_chains.txt: $(SLICE)/place/fle_slice.odb
 
 # the top from its placed stage to GDS
--include $(FLE_FLOW)/fle/stages.mk
+include $(FLE_FLOW)/fle/stages.mk

@@ -1,0 +1,9 @@
+source $::env(FLE_FLOW)/fle/slice_abstract.tcl
+
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# the supply straps already take part of M6 and M7
+set_global_routing_layer_adjustment M6-M7 0.05
+
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,13 @@
+# The platform gives M8 and M9 no resistance, which stops the drop analysis. These are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The report reads the extracted wires once, which leaves the fast corner on the slow
+# corner's reading; each corner gets them here.
+rename ::read_spef ::fle_read_spef
+proc ::read_spef {args} {
+  foreach corner $::env(CORNERS) {
+    ::fle_read_spef -corner $corner {*}$args
+  }
+}
