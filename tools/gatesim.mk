@@ -6,11 +6,12 @@ GATESIM_EXE ?= poppy
 GATESIM_THREADS ?= 4
 GATESIM_BUILD ?= $(FLE_BUILD)/gatesim
 
-# final netlists, and the chain definitions that the flow writes when it stitches them
+# final netlists, and the chain definitions: the slice's from its placement, the top's after its
+# clock tree, which adds lockup latches
 GATESIM_SLICE_NETLIST ?= $(FLE_BUILD)/fle_slice/final/fle_slice.v
 GATESIM_SLICE_CHAINS ?= $(FLE_BUILD)/fle_slice/place/scan_chains.txt
 GATESIM_TOP_NETLIST ?= $(FLE_BUILD)/fle/final/fle.v
-GATESIM_TOP_CHAINS ?= $(FLE_BUILD)/fle/place/scan_chains.txt
+GATESIM_TOP_CHAINS ?= $(FLE_BUILD)/fle/final/scan_chains.txt
 
 # slice:macro:bit:value of the stuck read data bit in the faulty BIST run, and a stuck bit in each of
 # the 80 macros for the run that shows every fail bit at the TAP
