@@ -51,14 +51,16 @@ Review of the plan
      - Far chains miss the ``scan_out`` budget through the slice's output latch
      - serious
      - Each chain leaves through top flops beside its slice
-     - shift-mode port timing at SS in sign-off and the shift simulation on the final
-       netlists, not yet run (placed shift timing passes in P5, +323.5 ps at the top)
+     - the shift simulation through every chain of the final netlists at 100 MHz, passing
+       (run G2, ``make gatesim``), and shift-mode timing at SS in sign-off, +474.1 ps in
+       the slice (R3) and +477.2 ps at the top in the flow (T1)
    * - R6
      - The checkerboard bumps break the top's share of the IR drop
      - serious
      - Shares of 0.4% in the slice and 2.0% in the top, M8 and M9 straps sized from the
        first power figure
-     - sign-off ir at the top and in the slice, not yet run
+     - sign-off ir in the slice, 0.30% against its 0.4% share, passing (R3); at the top
+       with the bump feed points, in run T1
    * - R7
      - The north band cannot hold the output FIFO
      - minor
@@ -70,8 +72,8 @@ Review of the plan
      - West-column flops break the 2% chain balance
      - minor
      - Top flops are dealt to the chains in west-to-east placement order
-     - the chain length report on the final netlist, not yet run (P5 placed chains of
-       961 to 963 flops)
+     - the chain definitions written after the top's clock tree and traced in the final
+       netlists, 72 chains of 961 to 963 flops, passing (runs T1 and G2)
 
 **R1.** Slices 1 to 7 run at full rate, so each gets an idle slot only when its waiting
 command forces one. Software sends five writes back to back. With one broadcast register

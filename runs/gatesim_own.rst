@@ -118,3 +118,30 @@ Open points
 The top runs must be repeated on the top's final netlist, which ``GATESIM_TOP_NETLIST``
 names by default. The chain definitions are read from the placement folders, where the
 flow writes them, and the trace shows whether a later netlist still matches them.
+
+Run G2, final netlists
+----------------------
+
+G2 repeated ``make gatesim`` on the final netlists of runs R3 (slice,
+``build/fle_slice/final/fle_slice.v``, MD5 7a8ae1587998) and T1 (top,
+``build/fle/final/fle.v``, MD5 f355fbc04eb5), with the top's chain definitions written
+after its clock tree (``build/fle/final/scan_chains.txt``), at commit 75f1339 and the tool
+layer of the commit that follows it. Every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - slice scan
+     - 9 chains of 853 to 854 flops, 1,809 cycles at 10 ns, no miss
+   * - top scan
+     - 72 chains of 961 to 963 flops through the top and eight slices, 2,027 cycles, no miss,
+       69,255 captured bits none unknown
+   * - BIST through the TAP
+     - done at the fourth read of MBIST_STATUS, 7,090 clk cycles after the start bit's
+       update, 0 of 80 macros failing
+   * - BIST with slice 3 macro 8 stuck
+     - only that macro's bit (39) set
+   * - BIST with a stuck bit in every macro
+     - all 80 bits set
