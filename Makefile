@@ -4,16 +4,19 @@ SIGNOFF ?= signoff
 FLE_CORES ?= 8
 
 include flow/flow.mk
+include flow/checks.mk
+include tools/gatesim.mk
 
 LEVELS = fle_slice fle
 CI = $(FLE_BUILD)/ci
 
-.PHONY: test lane-top lane-slice lane-layout model-test cases bench early targets ci-flow pictures help
+.PHONY: test lane-top lane-slice lane-layout model-test cases bench early targets ci-flow pictures help signoff
 
 help:
 	@echo "make test         the checks that CI runs"
 	@echo "make bench        sign-off's design and bench checks at both levels"
 	@echo "make slice-place  the slice through placement, then top-place for the block"
+	@echo "make signoff      both levels to GDS, sign-off of each, then the project's own checks"
 
 # three lanes side by side: each level's function checks, and the layout checks
 test:
@@ -26,6 +29,18 @@ lane-slice: model-test
 	$(SIGNOFF) run signoff/fle_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/function_fle_slice
 
 lane-layout: ci-flow early targets
+
+# The whole sign-off of both levels, the slice first, then the project's own checks on
+# their reports and on the final netlists. Every part runs, and any failure fails the
+# target. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: slice-abstract top-final
+	status=0; \
+	$(SIGNOFF) run signoff/fle_slice.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/fle.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory gatesim || status=1; \
+	exit $$status
 
 # reference model
 model-test:
@@ -54,5 +69,5 @@ targets: slice-place
 # layout pictures for the README and the documents, scaled from the flow's own
 pictures:
 	mkdir -p doc/images
-	convert $(TOP)/place/layout.png -resize 900x doc/images/fle_placed.png
-	convert $(SLICE)/place/layout.png -resize 360x doc/images/fle_slice_placed.png
+	convert $(TOP)/final/layout.png -resize 900x doc/images/fle_routed.png
+	convert $(SLICE)/final/layout.png -resize 360x doc/images/fle_slice_routed.png

@@ -1,0 +1,34 @@
+# the project's own checks of both final layouts, from each level's sign-off output
+FLE_SIGNOFF_SLICE ?= $(FLE_BUILD)/signoff/fle_slice
+FLE_SIGNOFF_TOP ?= $(FLE_BUILD)/signoff/fle
+FLE_CHAINS_SLICE ?= $(FLE_BUILD)/fle_slice/place/scan_chains.txt
+FLE_CHAINS_TOP ?= $(FLE_BUILD)/fle/place/scan_chains.txt
+FLE_OWN_CHECKS ?= $(FLE_BUILD)/own_checks
+FLE_CHECK_JOBS ?= 4
+
+# OpenSTA times an output delay's reference pin as sign-off does. $(FLE_PNR_EXE) runs the
+# same script about ten times faster, but takes the reference pin's early arrival for
+# setup, 28 ps from sign-off on the slice's output ports, so its calibration fails.
+FLE_CHECK_TIMER ?= sta
+
+FLE_CHECK = $(FLE_PYTHON) $(FLE_ROOT)/scripts/check_layout.py --root $(FLE_ROOT) --platform $(FLE_ASAP7) \
+  --timer $(FLE_CHECK_TIMER) --jobs $(FLE_CHECK_JOBS) \
+  --slice-signoff $(FLE_SIGNOFF_SLICE) --slice-chains $(FLE_CHAINS_SLICE)
+
+FLE_CHECK_SLICE_RUN = $(FLE_CHECK) slice --configuration $(FLE_ROOT)/signoff/fle_slice.toml --work $(FLE_OWN_CHECKS)/fle_slice
+FLE_CHECK_TOP_RUN = $(FLE_CHECK) top --configuration $(FLE_ROOT)/signoff/fle.toml --work $(FLE_OWN_CHECKS)/fle \
+  --top-signoff $(FLE_SIGNOFF_TOP) --top-chains $(FLE_CHAINS_TOP)
+
+.PHONY: own-checks own-checks-slice own-checks-top
+
+own-checks-slice:
+	$(FLE_CHECK_SLICE_RUN)
+
+own-checks-top:
+	$(FLE_CHECK_TOP_RUN)
+
+# both levels run, and either one's failure fails the target
+own-checks:
+	$(FLE_CHECK_SLICE_RUN); slice=$$?; \
+	$(FLE_CHECK_TOP_RUN); top=$$?; \
+	test $$slice -eq 0 && test $$top -eq 0

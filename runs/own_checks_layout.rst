@@ -1,0 +1,175 @@
+Layout checks of the project, run L1
+====================================
+
+The project's own layout checks cover what sign-off does not measure: timing across the
+hierarchy with every slice in place, skew within the core domain measured flat, slew at
+every pin of the clock networks, slice utilization, the top's channels, the SLVT share and
+the scan chains counted through the slices. ``make own-checks-slice`` and ``make
+own-checks-top`` run them on a level's sign-off output folder (``FLE_SIGNOFF_SLICE`` and
+``FLE_SIGNOFF_TOP``, by default build/signoff/fle_slice and build/signoff/fle) and on the
+chain definitions that placement writes (``FLE_CHAINS_SLICE`` and ``FLE_CHAINS_TOP``).
+``make own-checks`` runs both levels. Every item prints PASS or FAIL with its figure, and
+the target fails on any FAIL. A missing file, a timer that stops, a line that is not
+understood or a result with nothing in it fails too. The report is also written to
+build/own_checks/LEVEL/report.txt.
+
+Checks
+------
+
+scripts/check_layout_flat.tcl times one mode at one corner in a session of its own, with
+only that corner's libraries loaded. At the top it links the top's final netlist with the
+slice's, reads the top's parasitics and the slice's under each of the eight instances
+(``read_spef -path``), and reads constraints/fle.sdc as sign-off does, with the mode in
+``SIGNOFF_MODE``. The modes are those of the level's sign-off configuration, five at the
+top and four in the slice, each at SS, TT and FF. The kit's libraries of the corner are
+read with the macros' typical view, which gets the 10% derate at every corner, as the
+specification's section Modes states. The top's constraints do not set it, since its
+sign-off times the slice by its own views. The ICG cells' clock arc carries a condition
+on ENA and SE, under which OpenSTA passes no clock edge where case analysis holds either
+at 1, so a run-time copy of the kit's sequential libraries drops it. scripts/check_layout.py
+plans the sessions, runs four at once and judges what they write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Measures
+     - Limit
+   * - netlist
+     - every slice instance linked with its registers, every loaded driver annotated
+     - no driver without parasitics, no register without a clock
+   * - setup, hold
+     - worst slack by mode and corner; flat, between registers, with port paths shown
+     - 0 ps
+   * - calibration
+     - the slice alone against sign-off's slack figures for it
+     - 5 ps apart
+   * - skew
+     - spread of the clock arrival, midway between early and late, over every clk register
+       and macro clock pin, by corner
+     - 100 ps
+   * - macro_clock
+     - how far each macro's clock runs ahead of the registers that feed its inputs
+     - 60 ps
+   * - clock_slew
+     - slew at every pin of each clock's network, by mode and corner, against the
+       Liberty limit of its pin and any ``set_max_transition`` on the clock
+     - the limits
+   * - utilization
+     - cells, taps and macros of the final slice DEF over its core, fill and decap left out
+     - 53% within one point
+   * - channels
+     - west column, south and north strips, east margin and the gaps between slices in
+       the final top DEF
+     - 12 um
+   * - slvt
+     - SLVT cells by area (the bar) and by count, in each level and the whole block, taps,
+       fill and macros left out
+     - 35%
+   * - scan_chains
+     - chain definitions checked against the final DEF (names, cell types, every scan flop
+       on one chain), lengths through the slices, and the same lengths traced in the DEF's
+       wiring by scripts/check_targets.py
+     - 1,000 flops, 2% of the mean
+
+The specification gives no tolerance for the final slice utilization, so one point is
+taken. The slice alone is judged on every path, as sign-off judges it. Flat, the top's
+port budgets count from the mean clock arrival at every core register, the slices'
+included, and not at the top's own registers as its sign-off does, so port paths are
+printed with their slack and judged only by the top's sign-off. The skew figure over the
+registers alone equals sign-off's clock_skew_ns for the slice (64.0 ps in R3).
+
+Sessions run in OpenSTA. The place-and-route tool runs the same script about ten times
+faster, but takes the early arrival of an output delay's reference pin for setup where
+OpenSTA and sign-off take the late one. On R1's slice at TT its setup slack was 167.0 ps
+against sign-off's 195.4 ps, on the path to ``scan_out[2]``, so its calibration fails.
+The slice's 12 sessions take about 3 minutes. A flat session of the top takes about 11
+minutes and 5 GB, and the top's 15 sessions about 50 minutes.
+
+Results
+-------
+
+The slice was checked on its sign-off output of run R3 (build/signoff/fle_slice,
+SIGNOFF PASS) with the chain definitions of its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - calibration
+     - 12 of 12 within 0.45 ps of sign-off (setup +88.6 ps and hold +35.2 ps at SS, hold
+       +5.2 ps in shift at FF, equal to sign-off's)
+   * - setup, hold
+     - pass in every mode at SS, TT and FF
+   * - skew
+     - 80.9 ps at SS (64.0 over the registers alone), 56.8 at TT, 42.7 at FF
+   * - macro_clock
+     - at most 58.4 ps ahead at SS, 39.7 at TT, 33.2 at FF
+   * - clock_slew
+     - 8,797 pins, highest 103.2 ps at SS, least slack 149.2 ps against Liberty's 227 ps at a
+       macro clock pin; the constraints set no limit on a clock
+   * - utilization
+     - FAIL, 56.7% (5,246.8 um2 of cells, 156.4 of taps, 10,533.6 of macros in 28,119.6)
+   * - slvt
+     - 1.7% of cell area, 2.1% of cells
+   * - scan_chains
+     - 9 chains of 853 to 854 flops, every scan flop on one, equal to the wiring
+
+On R1's sign-off output the same checks also failed skew at SS (104.0 ps with the macros,
+93.5 over the registers alone) and macro_clock at SS (71.5 ps ahead, at stage 4's range
+macro), which R3's tree mends.
+
+The top's checks need its sign-off output folder, with the parasitics of its final layout,
+and had not finished on run T1 when this record was written.
+
+Bad inputs
+----------
+
+Each check was run once on a bad input made in build/. The bad inputs are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - flat timing
+     - a top sign-off folder without parasitics, and no development switch
+     - FAIL timing, cannot run, with each missing SPEF named
+   * - flat timing
+     - a slice constraint file with ``set_clock_uncertainty`` misspelt
+     - FAIL in all 12 sessions, the timer stopped with the Tcl error quoted
+   * - calibration
+     - a slice constraint file without the 5% derates
+     - FAIL in 12 of 12, 52.5 ps from sign-off at SS
+   * - netlist, calibration
+     - ``set_disable_timing`` on one leaf clock buffer of the slice
+     - FAIL, 9 registers have no clock, in every session; calibration 168.4 ps apart
+   * - netlist
+     - the route-stage top with parasitics of its own extraction (below)
+     - FAIL, 436 loaded drivers without parasitics
+   * - skew, macro_clock
+     - R1's slice
+     - FAIL at SS, 104.0 ps and 71.5 ps
+   * - clock_slew
+     - ``set_max_transition -clock_path 40`` on clk in a copy of the slice's constraints
+     - FAIL in 12 of 12, 141.9 ps against 40 at SS
+   * - utilization
+     - the real slice (R1 and R3)
+     - FAIL, 57.0% and 56.7%
+   * - utilization
+     - a sign-off folder without its DEF
+     - FAIL layout, cannot run
+   * - channels
+     - the placed top DEF with slices 4 to 7 moved 8 um east and the die widened
+     - FAIL, a 12.320 um channel
+   * - slvt
+     - the slice's final DEF with every RVT cell made SLVT
+     - FAIL, 98.0% of cell area
+   * - scan_chains
+     - the top's definitions with 40 flops moved into chain 0 (1,003 flops)
+     - FAIL, 4.28% from the mean, and the definitions disagree with the wiring
+   * - scan_chains
+     - the top's definitions with one line that is not understood
+     - FAIL, cannot run, the line named
