@@ -133,10 +133,60 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      - 53
      - 28,120 core
 
+   * - R2
+     - 782dcb2
+     - slice
+     - routed, sign-off
+     - +54.7
+     - 0
+     - +3.8
+     - 0, 2 edges listed
+     - 0
+     - 28,120 core
+   * - R3
+     - 937a713
+     - slice
+     - routed, sign-off PASS
+     - +88.6
+     - 0
+     - +5.3
+     - 0, 1 edge listed
+     - 0
+     - 28,120 core
+   * - T1
+     - 75f1339
+     - top
+     - routed, sign-off
+     - -83.4 (flow)
+     - -4,174 (flow)
+     - +8.0 (flow)
+     - 0, 3 edges listed
+     - see record
+     - 260,428 core
+
+An edge listed at global routing is over its adjusted capacity with free tracks, as the
+router reports it; no edge was short of tracks.
+
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
-(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), own_checks.rst (each project check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1),
+verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesim_own.rst
+(the gate-level scan and BIST runs, G1 of the placed top and G2 of the final netlists),
+own_checks_layout.rst (L1, the layout checks of the project), own_checks.rst (each project
+check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+CI, run C2: ``.ci/run`` on a clean clone of commit 86bf865 with an empty HOME passed in
+16 minutes 13 seconds, beside the top's sign-off run, with coverage now in both function
+lanes. The clone had no lock to compare, so that check was N/A there.
 
 CI, run C1: ``.ci/run`` on a clean clone of commit 4bd06ea with an empty HOME passed in
 9 minutes 31 seconds (model self-test, lock, design, bench and mutants at both levels, the
 slice flow through placement with its stage checks and the equivalence of its netlist,
 the early sign-off runs of both levels, the target check).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ecf7741, its last change (the TAP's update on the falling
+edge of tck). The layouts of R3 and T1 and the bench of V2 were made from it. From here on
+an RTL change needs a reason from a report, a review finding or a failing test, named in
+its commit. The first candidate is the setup miss of T1 into the key skid clock gates.

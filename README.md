@@ -7,57 +7,85 @@ IEEE 1149.1 TAP and a memory BIST scheduler. Each slice takes one 256-bit header
 and looks it up through five cascade stages, each with an exact-match table and a range
 table in two SRAM macros. The slice is the hardened partition, placed eight times.
 
-![Placed top, run P5](doc/images/fle_placed.png)
+![Routed top, run T1](doc/images/fle_routed.png)
 
-The design is not signed off. Both levels are placed within timing. The slice has also
-been routed to GDS and through a first whole sign-off run (run R1), which failed on IR
-drop, one DRC rule and port register skew; those stand in `signoff/pending`.
+The slice is signed off: its whole sign-off run on the routed layout of run R3 ends in
+SIGNOFF PASS. The top is routed to GDS with the eight slices in it (run T1), and its first
+whole sign-off run lists what is still open in `signoff/pending`. The RTL is frozen at
+commit ecf7741 (see below).
 
 ## Targets and measured results
 
 Figures name their run (records in [runs/](runs/index.rst)) and the commit it ran from.
+Slice figures are sign-off's unless marked as the flow's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | bench `test=workload`, V1, e036358 |
-| Latency | 21 cycles at most | 20 | bench `test=workload`, V1, e036358 |
-| BIST through the TAP | under 50,000 cycles, passing on every macro | 5,177 cycles, 80 macros pass | bench `test=bist`, V1, e036358 |
+| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | bench `test=workload`, V2, b8778d9 |
+| Latency | 21 cycles at most | 20 | bench `test=workload`, V2, b8778d9 |
+| BIST through the TAP | under 50,000 cycles, passing on every macro | RTL 5,177 cycles; final netlists 7,090 cycles to done, 80 macros pass | V2, b8778d9; G2, 75f1339 |
 | Cells | about 213,000 | 193,604 synthesized at five stages | S1, f72df50 |
-| Core clock | 1.0 GHz in func, capture, mbist and tap | placed worst slack: slice +46.5 ps, top +63.9 ps | P5, 9e92162 |
-| Scan shift | 100 MHz | placed: slice +413.2 ps, top +323.5 ps | P5, 9e92162 |
-| Hold at FF | closed | slice routed: +6.9 ps func, +0.6 ps shift; top: no clock tree yet | R1, f6bb30a |
-| Skew in the core domain | 100 ps | slice 93.5 ps; top and flat: not yet built | R1, f6bb30a |
-| Slice utilization | 53% | 53.8% placed | P5, 9e92162 |
+| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +88.6 ps at SS | R3, 937a713 |
+| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup -83.7 ps at SS into the key skid clock gates (miss, see below) | T1, 75f1339 |
+| Scan shift | 100 MHz | slice +474.1 ps; top +477.2 ps (flow) | R3, 937a713; T1, 75f1339 |
+| Hold at FF | closed | slice +12.0 ps func, +5.3 ps shift; top passes in sign-off at every corner, +11.4 ps (flow) | R3, 937a713; T1, 75f1339 |
+| Skew in the core domain | 100 ps, measured flat | slice 64.0 ps (registers), 80.9 ps with the macros; flat over the block not yet run on T1 | R3, L1 |
+| Macro clock lead | at most 60 ps | slice 58.4 ps at SS | R3, L1 |
+| Clock insertion delay | handed over | slice 306 ps at SS; top to the slice pins 578 to 603 ps and to the registers about 790 ps at SS (flow) | R3; T1, 75f1339 |
+| Slice utilization | 53% | 53.8% placed, 56.7% routed (miss, see below) | P5; R3, L1 |
 | Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P5, 9e92162 |
 | Outline | about 7:1 | 8.61:1 (1,497.7 x 173.9 um) | P5, 9e92162 |
-| SLVT share | 35% at most | slice 1.5%, top 3.0% | P5, 9e92162 |
-| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 | P5, 9e92162 |
-| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 2.77% at the workload's power, over its share; top not yet run | R1, f6bb30a |
-| Routing layers | slice M2 to M6, top to M7, power M8 and M9 | slice routed on M2 to M6, no router violation; top not yet routed | R1, f6bb30a |
+| SLVT share | 35% at most | slice 1.7% of cell area; top 3.8% of cells (flow) | R3, L1; T1 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963, shifted at 100 MHz through the final netlists | T1, G2 |
+| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.30% at the workload's power; top 8.42% on VDD and 2.79% on VSS at the bump points (miss) | R3; T1 |
+| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed, zero router violations; slice drc clean in sign-off | R3; T1 |
 
 ## What is open
 
-- Timing holds at placement with ideal clocks (run P5); hold is not yet repaired and the
-  shift repair does not yet run after the clock tree and global routing.
+The top's first whole sign-off run (T1) fails on the items below, each in
+`signoff/pending` with its figure and cause. Nothing of the slice is open.
+
+- Setup at SS misses by 83.7 ps on 259 endpoints, all from a slice's `key_ready` into the
+  enable of the key skid clock gates beside it, whose clock pins sit about 170 ps ahead of
+  the registers that they gate. The fix needs the gate's enable from a register of the top
+  or the gate lower in the tree; an RTL change for it needs this report as its reason.
+- Static IR drop at the top is 8.42% on VDD against 2.0%. The top's strips still have the
+  slice's first grid (single M1 rails, M5 straps at 5.4 um), which R2 showed too weak
+  under clock buffers.
+- The lockup step after the top's clock tree puts a lockup latch behind the first stage of
+  the BIST start synchronizer (`crossings`), and `scan_in[7]` and `scan_in[8]` reach
+  slice 0 without a port buffer (`electrical`).
+- The project's flat checks (timing across the hierarchy, flat skew, clock slew, channels,
+  SLVT over the block) are not yet run on T1; a flat session of the top takes about
+  11 minutes and the top's fifteen about 50. On a development layout of the same flow,
+  before T1, flat skew over all registers of the block was 213.9 ps at SS against 100 ps,
+  between the key skid registers and the slices' registers.
+- The final slice utilization is 56.7% against 53% (run L1); hold buffers and the tree
+  add about three points to the 53.8% of placement.
 - The outline is 8.61:1 against about 7:1. The plan's rule chose five stages from the
   first synthesis (run S1), which widens every slice while the height stays fixed by the
   neighbours. Five stages also make the result vector 80 bits and the macro count 80,
   against the 64 bits and 64 macros of the specification's estimate.
-- The slice's first sign-off (run R1) fails ir (2.77% against 0.4%), drc (53 markers of
-  V1.S.3) and clocks (port register skew 74.3 ps against 50 ps at SS). Its gate-level
-  runs pass since the bench's fix (run G1).
-- The top's clock tree, routing and sign-off, flat timing, the scan shift and BIST
-  simulations on the final netlists, and the top's IR drop run are not yet done.
-- Mutant survivors of the bench, with the reason each stays, are in run record V1.
+- Two slice mutants that turn a macro enable on with no read needed survive; no port
+  shows them (run record V2). A third, at the reset synchronizer's test-mode inverter, is
+  equivalent.
+
+## RTL freeze
+
+The RTL is frozen at commit ecf7741. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit (runs/index.rst).
 
 ## Using the repository
 
 `make test` runs what CI runs: the reference model's self-test, sign-off's design,
-bench and mutant checks at both levels, the slice flow through placement with its stage
+bench, coverage and mutant checks at both levels, the slice flow through placement with its stage
 checks and the equivalence of its netlist to the RTL, `signoff run --early` at both
 levels, and the floorplan and scan target check. `make slice-place`, `make top-place` and
 the other stage targets are in `flow/flow.mk`; each stage keeps its database under
-`build/` and reruns only when the content of its inputs changes.
+`build/` and reruns only when the content of its inputs changes. `make signoff` builds
+both levels to GDS with the slice's views, runs sign-off on the slice and then on the top,
+then the project's own layout checks (`flow/checks.mk`) and the gate-level scan and BIST
+runs on the final netlists (`make gatesim`); `SIGNOFF_FLAGS=--record` records the figures.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone
 signs a level off, OpenROAD-flow-scripts with the ASAP7 platform, Verilator and Python 3.
