@@ -155,24 +155,32 @@ The chip's clock tree must deliver ``clk`` to the block's port earlier than to t
 parser's and the action stage's registers by this delay, or the port budgets above shift
 by it (the specification, section Clocks).
 
-The insertion delay is not yet measured. It is measured after clock tree synthesis and
-entered here for each corner.
+The delay below was measured in the top's layout of run T1, on extracted wires with one
+corner loaded at a time, as the flow's own report of each branch gives it. It runs from
+the ``clk`` port through the top's trunk and branches to the slice clock pins, and through
+the slice's own tree (306 ps at SS in the slice's sign-off, run R3) to its registers. The
+top's own registers are held at the same arrival on each branch.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Estimate
-     - Measured
+     - Port to slice clock pins
+     - Port to core registers
    * - SS, 0.63 V, 100 C
      - about 590 ps (the specification, section Clocks)
-     - not yet measured
-   * - TT
-     - none
-     - not yet measured
+     - 578 to 606 ps
+     - about 790 ps (branch means 755 to 800 ps)
    * - FF
      - none
-     - not yet measured
+     - 387 to 405 ps
+     - about 500 ps (branch means 489 to 513 ps)
+
+The typical corner was not measured by the flow. The delay is longer than the estimate
+because the trunk and branches carry delay lines that match the top's registers to the
+slices' registers. It is handed over as it stands, and the chip's tree must lead the
+block's port by it at each corner.
 
 Resets and clocks at the chip
 -----------------------------

@@ -534,9 +534,9 @@ Insertion delay
 
 The insertion delay of ``clk`` from the port to the registers is a budget for each corner.
 It is measured after clock tree synthesis and handed to the parser, the action stage and
-chip clock integration in the integration notes, section Clock insertion delay. No clock
-tree has been built yet, so neither is done. The estimate below is at SS for the outline
-of P5.
+chip clock integration in the integration notes, section Clock insertion delay, where run
+T1 gives about 790 ps at SS and 500 ps at FF. The estimate below, at SS for the outline of
+P5, came before the tree.
 
 .. list-table::
    :header-rows: 1
