@@ -33,6 +33,7 @@ set latch_master [$db findMaster $::env(FLE_LOCKUP_CELL)]
 set added 0
 set rewired 0
 set slice_crossings 0
+set synchronizer_crossings 0
 set output [open $::env(FLE_CHAINS) w]
 puts $output $header
 foreach chain [lsort -integer [dict keys $chains]] {
@@ -67,6 +68,10 @@ foreach chain [lsort -integer [dict keys $chains]] {
         if {$branch ne $launch_branch && $pending_latch eq ""} {
           if {$launch eq ""} {
             incr slice_crossings
+          } elseif {[string match {*sync.stage\[0\]*} [string map {\\ {}} [$launch getName]]]} {
+            # A synchronizer's first stage must feed its second stage and nothing else, so
+            # no latch follows it; shift hold repair covers this crossing.
+            incr synchronizer_crossings
           } else {
             set name "scan_lockup_${chain}_$position"
             set latch [odb::dbInst_create $block $latch_master $name]
@@ -99,7 +104,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $output
 global_connect
-puts "lockup latches: $added added, $rewired moved to their launching flop and its leaf, $slice_crossings chains leave their slice onto another branch through the slice's own latch"
+puts "lockup latches: $added added, $rewired moved to their launching flop and its leaf, $slice_crossings chains leave their slice onto another branch through the slice's own latch, $synchronizer_crossings leave a synchronizer's first stage without one"
 
 # Each branch's top registers are brought to the slice's mean register arrival behind its
 # pin by a delay line, ahead of the tap where they come early and ahead of the slice pin

@@ -29,4 +29,4 @@ export FLE_HOLD_BUFFER_PERCENT = 50
 export FLE_GATE_FANOUT = 32
 
 # slew kept in hand on the scan nets, in percent of the limit
-export FLE_SHIFT_SLEW_MARGIN = 20
+export FLE_SHIFT_SLEW_MARGIN = 30

@@ -15,7 +15,8 @@ TOP_LAYOUT_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/fle/layout.mk $(FLE_FLO
                    $(FLE_FLOW)/fle/clock_arrival.tcl $(FLE_FLOW)/fle/clock_report.tcl
 TOP_CTS_HOOKS = $(TOP_LAYOUT_HOOKS) $(FLE_FLOW)/fle/cts_trunk.tcl $(FLE_FLOW)/fle/cts_repair.tcl $(FLE_ROOT)/tools/top_layout.mk \
                 $(FLE_TOP_TRUNK_TCL)
-TOP_ROUTE_HOOKS = $(TOP_LAYOUT_HOOKS) $(FLE_FLOW)/fle/route.mk $(FLE_FLOW)/fle/fastroute.tcl $(FLE_FLOW)/fle/slice_abstract.tcl
+TOP_ROUTE_HOOKS = $(TOP_LAYOUT_HOOKS) $(FLE_FLOW)/fle/route.mk $(FLE_FLOW)/fle/fastroute.tcl $(FLE_FLOW)/fle/slice_abstract.tcl \
+                  $(FLE_FLOW)/fle/grt_shift.tcl
 TOP_DETAIL_HOOKS = $(TOP_ROUTE_HOOKS) $(FLE_FLOW)/fle/detail.mk $(FLE_FLOW)/fle/final_report.tcl
 
 $(eval $(call fle_stamp_rule,top-slice,$(FLE_FLOW)/fle/slice_latency.tcl $(FLE_FLOW)/fle/slice_lef.py))
