@@ -94,13 +94,32 @@ record was written, 48 minutes in::
 Hold passes at every corner and in every mode, and so do the gate-level runs of the bench
 on the top's final netlist. Each failure stands in signoff/pending with its cause.
 
-The drop is that of the slice's run R1 again, in the top's own rows: the strips and the
-west column have single M1 rails and M5 straps at 5.4 um, and the worst points sit under
-the key skid clock buffers and the trunk in the south strip. The top needs the slice's
-paired rails and straps at 2.7 um below its M7, M8 and M9 mesh. The lockup latch after
+The worst drop sits under a key skid clock buffer in the south strip. The strips and the
+west column keep single M1 rails and M5 straps at 5.4 um, the grid that failed in the
+slice's run R1, which is the probable cause; it was not verified in this pass, and a
+development layout of the same flow, built outside the project's build folder, read
+1.52% on VDD. The lockup latch after
 the synchronizer's first stage comes from the lockup step after the tree, which should
 leave a synchronizer's two stages adjacent on their chain. Neither was mended in this
 pass.
 
 The remaining checks (clocks, drc, routing, levels and the record) had not ended when
 this record was written; their outcome is added below when the run ends.
+
+Weaknesses found
+----------------
+
+These came from reading the layouts and reports of this pass and are not yet mended:
+
+- The slice's abstract covers its own signal pins with the obstructions that
+  ``write_abstract_lef -bloat_occupied_layers`` writes, so the router found no access
+  point on its 4,560 pins. ``flow/fle/slice_lef.py`` opens the obstructions around the
+  pins, and ``flow/fle/slice_abstract.tcl`` puts the slices on that copy before global
+  and detailed routing. The abstract step itself should write the opened LEF.
+- The TAP's registers, which the specification keeps in the west column, were placed along
+  the north strip up to x = 1,265 um, so ``tck`` runs far beyond the west column.
+- Hold repair added 16,651 buffers at the top (11,960 after the tree, 4,691 at global
+  routing): every port path pays
+  the derates on about 800 ps of insertion delay against a minimum outside delay of 0.
+- ``flow/report_layout.tcl`` reads one SPEF for both corners; the flow's figures at FF
+  can therefore differ from sign-off's by a few picoseconds.
