@@ -171,7 +171,8 @@ Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1),
 verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesim_own.rst
 (the gate-level scan and BIST runs, G1 of the placed top and G2 of the final netlists),
-own_checks_layout.rst (L1, the layout checks of the project), own_checks.rst (each project
+own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and on a
+development layout of the top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
 
 CI, run C2: ``.ci/run`` on a clean clone of commit 86bf865 with an empty HOME passed in

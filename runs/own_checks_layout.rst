@@ -1,17 +1,17 @@
 Layout checks of the project, run L1
 ====================================
 
-The project's own layout checks cover what sign-off does not measure: timing across the
-hierarchy with every slice in place, skew within the core domain measured flat, slew at
-every pin of the clock networks, slice utilization, the top's channels, the SLVT share and
-the scan chains counted through the slices. ``make own-checks-slice`` and ``make
+The project's own layout checks cover what sign-off does not measure. They are timing
+across the hierarchy with every slice in place, skew within the core domain measured
+flat, slew at every pin of the clock networks, slice utilization, the top's channels, the
+SLVT share and the scan chains counted through the slices. ``make own-checks-slice`` and ``make
 own-checks-top`` run them on a level's sign-off output folder (``FLE_SIGNOFF_SLICE`` and
 ``FLE_SIGNOFF_TOP``, by default build/signoff/fle_slice and build/signoff/fle) and on the
 chain definitions that placement writes (``FLE_CHAINS_SLICE`` and ``FLE_CHAINS_TOP``).
 ``make own-checks`` runs both levels. Every item prints PASS or FAIL with its figure, and
 the target fails on any FAIL. A missing file, a timer that stops, a line that is not
 understood or a result with nothing in it fails too. The report is also written to
-build/own_checks/LEVEL/report.txt.
+report.txt in build/own_checks/fle_slice or build/own_checks/fle.
 
 Checks
 ------
@@ -39,7 +39,7 @@ plans the sessions, runs four at once and judges what they write.
      - every slice instance linked with its registers, every loaded driver annotated
      - no driver without parasitics, no register without a clock
    * - setup, hold
-     - worst slack by mode and corner; flat, between registers, with port paths shown
+     - worst slack by mode and corner, flat between registers, with port paths shown
      - 0 ps
    * - calibration
      - the slice alone against sign-off's slack figures for it
@@ -108,7 +108,7 @@ SIGNOFF PASS) with the chain definitions of its placement.
      - at most 58.4 ps ahead at SS, 39.7 at TT, 33.2 at FF
    * - clock_slew
      - 8,797 pins, highest 103.2 ps at SS, least slack 149.2 ps against Liberty's 227 ps at a
-       macro clock pin; the constraints set no limit on a clock
+       macro clock pin, and the constraints set no limit on a clock
    * - utilization
      - FAIL, 56.7% (5,246.8 um2 of cells, 156.4 of taps, 10,533.6 of macros in 28,119.6)
    * - slvt
@@ -120,8 +120,56 @@ On R1's sign-off output the same checks also failed skew at SS (104.0 ps with th
 93.5 over the registers alone) and macro_clock at SS (71.5 ps ahead, at stage 4's range
 macro), which R3's tree mends.
 
-The top's checks need its sign-off output folder, with the parasitics of its final layout,
-and had not finished on run T1 when this record was written.
+The top was checked on a development layout of the same flow, not on run T1: a top
+routed in a build folder outside the project's, against the slice's R1 layout (same
+ports), whose partial sign-off output gave the netlist and parasitics, with R3's slice
+folder. These figures show the kind of miss and are not T1's; the checks have not yet run
+on T1's sign-off output. The 15 sessions took 52 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - netlist
+     - 322,423 cells flat, 8 slices of 7,694 clk registers and 7,906 in the top, every
+       loaded driver annotated
+   * - setup
+     - FAIL at SS in func, mbist and tap, -43.2 ps between registers, from
+       ``g_slice[5].u_slice/u_reset_sync.stage[1]`` to the enable of
+       ``g_slice[5].u_key_skid.u_skid_gate.u_icg``, launched at 958.6 ps and captured at
+       662.8 ps. Capture has +32.9 ps, shift +822.5 ps, TT +146.4 ps and FF +214.2 ps.
+   * - ports, not judged here
+     - -119.1 ps at SS, ``key_header[381]`` to ``g_slice[1].u_key_skid.skid_data[141]``
+   * - hold
+     - pass, +35.2 ps at SS, +22.6 ps at TT, +12.0 ps at FF
+   * - skew
+     - FAIL, 206.6 ps at SS, 150.4 at TT, 117.8 at FF, from the top's skid registers
+       (768.3 ps at SS) to the slices' registers (974.9 ps)
+   * - macro_clock
+     - at most 58.4 ps ahead at SS
+   * - clock_slew
+     - 80,430 pins, highest 103.2 ps at SS, least slack 149.2 ps against Liberty, and the
+       constraints set no limit on a clock
+   * - channels
+     - west column 11.664 um, south strip 10.800, north strip 8.100, east margin 4.320,
+       between slices 4.320
+   * - slvt
+     - top 4.3% of cell area (4.6% of cells), whole block 2.0% (2.4%)
+   * - scan_chains
+     - 72 chains of 961 to 963 flops through the slices, 0.12% from the mean at most,
+       equal to the wiring
+
+Flat, the top's tree reaches its strip registers about 200 ps before the slices'
+registers at SS, while the slice's port budgets take those registers within 50 ps of the
+slice's mean arrival (the specification, section Slice port budgets). The failing path
+crosses that gap from a slice output to a top clock gate, which neither level's sign-off
+sees.
+
+Before the top was routed, the checks were tried on its placed netlist with the
+development switch ``--without-top-parasitics``, which the make targets never set. With no
+tree at the top, that run measured 894.6 ps of skew and missed setup and hold by over a
+nanosecond.
 
 Bad inputs
 ----------
@@ -145,10 +193,11 @@ Each check was run once on a bad input made in build/. The bad inputs are not ke
      - FAIL in 12 of 12, 52.5 ps from sign-off at SS
    * - netlist, calibration
      - ``set_disable_timing`` on one leaf clock buffer of the slice
-     - FAIL, 9 registers have no clock, in every session; calibration 168.4 ps apart
+     - FAIL, 9 registers have no clock in every session, and calibration 168.4 ps apart
    * - netlist
-     - the route-stage top with parasitics of its own extraction (below)
-     - FAIL, 436 loaded drivers without parasitics
+     - the top's route stage with parasitics from a plain extraction of its DEF, in which
+       coupling nodes name nets that share their name with an instance
+     - FAIL, 436 loaded drivers without parasitics, all on clock nets
    * - skew, macro_clock
      - R1's slice
      - FAIL at SS, 104.0 ps and 71.5 ps

@@ -103,8 +103,15 @@ the synchronizer's first stage comes from the lockup step after the tree, which 
 leave a synchronizer's two stages adjacent on their chain. Neither was mended in this
 pass.
 
-The remaining checks (clocks, drc, routing, levels and the record) had not ended when
-this record was written; their outcome is added below when the run ends.
+The deck of drc runs on 540 windows of the top, and had finished 46 of them in the ten
+minutes after lvs, which puts the whole check at about two hours at ten cores. The run
+was stopped there, so it wrote no report and no record. Its remaining checks (clocks,
+routing, levels, goals, sdc, constrained and exceptions) were run again on the same layout
+with ``--only`` and their own output folder (build/so_top/rest).
+
+Of those, routing passed (6 of 6 items, zero router violations in sign-off's own check);
+clocks, levels, goals, sdc, constrained and exceptions were still running in their
+single-threaded timing sessions when this pass ended, so they have no outcome yet.
 
 Weaknesses found
 ----------------

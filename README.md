@@ -55,11 +55,15 @@ The top's first whole sign-off run (T1) fails on the items below, each in
 - The lockup step after the top's clock tree puts a lockup latch behind the first stage of
   the BIST start synchronizer (`crossings`), and `scan_in[7]` and `scan_in[8]` reach
   slice 0 without a port buffer (`electrical`).
+- The top's drc did not finish in this pass: its deck runs on 540 windows, about two
+  hours at ten cores, and the run was stopped after 46. The top therefore has no complete
+  sign-off report yet.
 - The project's flat checks (timing across the hierarchy, flat skew, clock slew, channels,
   SLVT over the block) are not yet run on T1; a flat session of the top takes about
   11 minutes and the top's fifteen about 50. On a development layout of the same flow,
-  before T1, flat skew over all registers of the block was 213.9 ps at SS against 100 ps,
-  between the key skid registers and the slices' registers.
+  built outside the project's build folder, flat skew over all registers of the block was
+  206.6 ps at SS against 100 ps, between the top's skid registers and the slices'
+  registers, and flat setup missed by 43.2 ps (run L1).
 - The final slice utilization is 56.7% against 53% (run L1); hold buffers and the tree
   add about three points to the 53.8% of placement.
 - The outline is 8.61:1 against about 7:1. The plan's rule chose five stages from the
