@@ -69,12 +69,18 @@ set outside [at_mean_arrival clk]
 set key_in [get_ports {key_valid key_header* key_tag*}]
 set_input_delay {*}$outside -max 150 $key_in
 set_input_delay {*}$outside -min -25 $key_in
-set_output_delay {*}$outside -max 100 [get_ports key_ready]
 set_output_delay {*}$outside -min -50 [get_ports key_ready]
+
+# key_ready and res_valid do not end on a register at the top: through about 110 ps of
+# the skid register's logic they reach the enables of its clock gates, whose clock pins
+# sit about 130 ps ahead of the registers that they gate, and the gate's setup is 70 ps
+# at SS. Run T1 missed by 84 ps there (key_ready, -83.7 ps) and met by 15 ps (res_valid)
+# with the budget of 100 above: 50 + 110 + 130 + 70 = 360, taken as 450.
+set_output_delay {*}$outside -max 450 [get_ports {key_ready res_valid}]
 
 # result bus, to the result skid register
 set res_out [get_ports {res_valid res_vector* res_tag*}]
-set_output_delay {*}$outside -max 100 $res_out
+set_output_delay {*}$outside -max 100 [get_ports {res_vector* res_tag*}]
 set_output_delay {*}$outside -min -50 $res_out
 set_input_delay {*}$outside -max 150 [get_ports res_ready]
 set_input_delay {*}$outside -min -25 [get_ports res_ready]
