@@ -109,6 +109,8 @@ $(eval $(call fle_stamp_rule,slice-cts,$(SLICE_CTS_HOOKS)))
 $(eval $(call fle_stamp_rule,slice-grt,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl))
 $(eval $(call fle_stamp_rule,slice-route,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
   $(FLE_FLOW)/fle_slice/detail.mk))
+$(eval $(call fle_stamp_rule,slice-eco,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
+  $(FLE_FLOW)/fle_slice/detail.mk $(FLE_FLOW)/eco.tcl $(FLE_FLOW)/load_stage.tcl))
 $(eval $(call fle_stamp_rule,slice-final,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
   $(FLE_FLOW)/fle_slice/detail.mk))
 $(eval $(call fle_stamp_rule,top-synth,$(FLE_RTL) $(TOP_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk))
@@ -116,7 +118,7 @@ $(eval $(call fle_stamp_rule,top-floorplan,$(TOP_FLOORPLAN_HOOKS)))
 $(eval $(call fle_stamp_rule,top-place,$(TOP_PLACE_HOOKS)))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-abstract-place top-synth top-floorplan top-place slice-ci \
-        slice-cts slice-grt slice-route slice-final
+        slice-cts slice-grt slice-route slice-eco slice-final
 
 slice-synth: $(SLICE)/synth/fle_slice.v
 slice-floorplan: $(SLICE)/floorplan/fle_slice.odb
@@ -124,6 +126,7 @@ slice-place: $(SLICE)/place/fle_slice.odb
 slice-cts: $(SLICE)/cts/fle_slice.odb
 slice-grt: $(SLICE)/grt/fle_slice.odb
 slice-route: $(SLICE)/route/fle_slice.odb
+slice-eco: $(SLICE)/eco/fle_slice.odb
 slice-final: $(SLICE)/final/fle_slice.gds
 slice-abstract: $(SLICE_VIEWS)
 slice-abstract-place: $(SLICE_PLACED_VIEWS)
@@ -217,8 +220,22 @@ $(SLICE)/route/fle_slice.odb: $(SLICE)/grt/fle_slice.odb $(call fle_stamp,slice-
 	$(call fle_run,$(SLICE_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
 	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
 
+# timing ECO on the routed wires, with a hold margin for the top's flat timing, which read
+# hold inside a block 4 to 6 ps worse than the block alone
+FLE_SLICE_ECO_HOLD_MARGIN = 6
+$(SLICE)/eco/fle_slice.odb: $(SLICE)/route/fle_slice.odb $(call fle_stamp,slice-eco)
+	mkdir -p $(@D)
+	$(call fle_run,$(SLICE_DETAIL),eco.tcl,5_eco,FLE_DB=$< FLE_SDC=$(SLICE_SDC) FLE_ECO_DB=$@ \
+	  FLE_ECO_HOLD_MARGIN=$(FLE_SLICE_ECO_HOLD_MARGIN)) || (rm -f $@; exit 1)
+	grep "^eco " $(SLICE)/orfs/logs/asap7/fle_slice/base/5_eco.log > $(@D)/eco.txt
+	cp $(<D)/fle_slice.sdc $(@D)/fle_slice.sdc
+	$(call fle_run,$(SLICE_DETAIL),write_def.tcl,5_def,FLE_DB=$@ FLE_DEF=$(@D)/fle_slice.def)
+	$(call fle_layout_timing,$(SLICE_DETAIL),$(@D),$(SLICE_SDC),$(SLICE_MODES),extraction)
+	$(call fle_run,$(SLICE_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
+	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
+
 # final database, DEF, netlist and GDS; the GDS keeps pin shapes on the kit's pin datatype
-$(SLICE)/final/fle_slice.gds: $(SLICE)/route/fle_slice.odb $(call fle_stamp,slice-final)
+$(SLICE)/final/fle_slice.gds: $(SLICE)/eco/fle_slice.odb $(call fle_stamp,slice-final)
 	mkdir -p $(@D) $(SLICE_RESULTS)
 	cp $< $(SLICE_RESULTS)/5_route.odb
 	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/5_route.sdc

@@ -23,14 +23,16 @@ $(eval $(call fle_stamp_rule,top-slice,$(FLE_FLOW)/fle/slice_latency.tcl $(FLE_F
 $(eval $(call fle_stamp_rule,top-cts,$(TOP_CTS_HOOKS)))
 $(eval $(call fle_stamp_rule,top-grt,$(TOP_ROUTE_HOOKS)))
 $(eval $(call fle_stamp_rule,top-route,$(TOP_DETAIL_HOOKS)))
+$(eval $(call fle_stamp_rule,top-eco,$(TOP_DETAIL_HOOKS) $(FLE_FLOW)/eco.tcl))
 $(eval $(call fle_stamp_rule,top-final,$(TOP_DETAIL_HOOKS) $(FLE_FLOW)/picture.tcl))
 
-.PHONY: top-slice top-cts top-grt top-route top-final
+.PHONY: top-slice top-cts top-grt top-route top-eco top-final
 
 top-slice: $(TOP_SLICE_INPUTS)
 top-cts: $(TOP)/cts/fle.odb
 top-grt: $(TOP)/grt/fle.odb
 top-route: $(TOP)/route/fle.odb
+top-eco: $(TOP)/eco/fle.odb
 top-final: $(TOP)/final/fle.gds
 
 # $(call top_clocks,orfs,stage folder,parasitics): each branch's insertion delay against the slice's
@@ -103,8 +105,21 @@ $(TOP)/route/fle.odb: $(TOP)/grt/fle.odb $(call fle_stamp,top-route)
 	$(call fle_run,$(TOP_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
 	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
 
+# timing ECO on the routed wires (flow/eco.tcl)
+FLE_TOP_ECO_HOLD_MARGIN = 3
+$(TOP)/eco/fle.odb: $(TOP)/route/fle.odb $(call fle_stamp,top-eco)
+	mkdir -p $(@D)
+	$(call fle_run,$(TOP_DETAIL),eco.tcl,5_eco,FLE_DB=$< FLE_SDC=$(TOP_SDC) FLE_ECO_DB=$@ \
+	  FLE_ECO_HOLD_MARGIN=$(FLE_TOP_ECO_HOLD_MARGIN)) || (rm -f $@; exit 1)
+	grep "^eco " $(TOP_LOGS)/5_eco.log > $(@D)/eco.txt
+	cp $(<D)/fle.sdc $(@D)/fle.sdc
+	$(call fle_run,$(TOP_DETAIL),write_def.tcl,5_def,FLE_DB=$@ FLE_DEF=$(@D)/fle.def)
+	$(call fle_layout_timing,$(TOP_DETAIL),$(@D),$(TOP_SDC),$(TOP_MODES),extraction)
+	$(call fle_run,$(TOP_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
+	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
+
 # final database, DEF, netlist and GDS with the routed slice in it
-$(TOP)/final/fle.gds: $(TOP)/route/fle.odb $(SLICE)/final/fle_slice.gds $(call fle_stamp,top-final)
+$(TOP)/final/fle.gds: $(TOP)/eco/fle.odb $(SLICE)/final/fle_slice.gds $(call fle_stamp,top-final)
 	mkdir -p $(@D) $(TOP_RESULTS)
 	cp $< $(TOP_RESULTS)/5_route.odb
 	cp $(<D)/fle.sdc $(TOP_RESULTS)/5_route.sdc
