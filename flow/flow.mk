@@ -78,7 +78,8 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/fle/base
 TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
 TOP_FLOORPLAN_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                       $(FLE_FLOW)/fle/macro_place.tcl $(FLE_FLOW)/fle/pdn.tcl $(FLE_FLOW)/fle/pins.tcl
-TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/shift_repair.tcl \
+TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/fle/west_column.tcl \
+                  $(FLE_FLOW)/shift_repair.tcl \
                   $(FLE_TOP_PLACE_TCL) $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef \
               $(foreach corner,slow typical fast,$(SLICE)/abstract/fle_slice_$(corner).lib)
@@ -282,7 +283,7 @@ $(TOP)/synth/fle.v: $(SLICE_PLACED_VIEWS) $(call fle_stamp,top-synth)
 	cp $(TOP_SDC) $(@D)/fle.sdc
 	$(call fle_synthesize,fle,$@,$(@D)/fle.sdc,$(@D),fle_slice,$(FLE_RTL),$(SLICE)/abstract_place/fle_slice_slow.lib,$(SLICE)/abstract_place/fle_slice_slow.lef)
 
-$(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(call fle_stamp,top-floorplan)
+$(TOP)/floorplan/fle.odb: $(TOP)/synth/fle.v $(SLICE_VIEWS) $(TOP)/slice_lef/fle_slice_open.lef $(call fle_stamp,top-floorplan)
 	mkdir -p $(@D) $(TOP_RESULTS)
 	$(FLE_PYTHON) $(FLE_FLOW)/floorplan.py top --netlist $< --out $(@D) \
 	  $(foreach lef,$(FLE_SYNTH_LEFS) $(SLICE)/abstract/fle_slice_slow.lef,--lef $(lef)) --tap-cell $(FLE_TAP_CELL)

@@ -11,9 +11,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 
-# the slice enters as a block, one timing view a corner
+# The slice enters as a block, one timing view a corner. Its LEF is the routed slice's
+# abstract opened at its pins (flow/fle/slice_lef.py), from the floorplan on: with the
+# blocked abstract read first as well, the repairs put the slices back on it, and a
+# timing ECO's detailed routing then found no way into their pins (run T2, 2,276 open
+# nets).
 FLE_SLICE_VIEWS = $(FLE_BUILD)/fle_slice/abstract
-export ADDITIONAL_LEFS = $(FLE_SLICE_VIEWS)/fle_slice_slow.lef
+export ADDITIONAL_LEFS = $(FLE_BUILD)/fle/slice_lef/fle_slice_open.lef
 export ADDITIONAL_LIBS = $(FLE_SLICE_VIEWS)/fle_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLE_SLICE_VIEWS)/fle_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLE_SLICE_VIEWS)/fle_slice_fast.lib

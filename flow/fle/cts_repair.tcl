@@ -73,7 +73,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
             # no latch follows it; shift hold repair covers this crossing.
             incr synchronizer_crossings
           } else {
+            # placement's latches take the same names, at their own positions
             set name "scan_lockup_${chain}_$position"
+            set copy 0
+            while {[$block findInst $name] ne "NULL"} {
+              set name "scan_lockup_${chain}_${position}_[incr copy]"
+            }
             set latch [odb::dbInst_create $block $latch_master $name]
             set input [chain_input $flop]
             set net [$input getNet]

@@ -48,6 +48,38 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
 }
 set per_slice [expr {$chains / [dict size $slices]}]
 
+# Each scan input gets a buffer of its own. The port buffering of the flow passes these
+# ports by, since the func mode holds them constant, and in run T1 two of them met a
+# slice's pins with nothing between. The buffers stand in the west column with the TAP
+# and the BIST scheduler, fixed there by flow/fle/west_column.tcl at the height of the
+# slice pins that they drive.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set ::fle_scan_in_buffers {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "scan_in\[$chain\] drives nothing"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex $loads 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend ::fle_scan_in_buffers $buffer
+}
+source $::env(FLE_FLOW)/fle/west_column.tcl
+
 # flops of each slice chain, from the slice's chain definitions, where the latch comes last
 set slice_lengths {}
 set definitions [open $::env(FLE_SLICE_CHAINS)]
