@@ -52,15 +52,16 @@ Review of the plan
      - serious
      - Each chain leaves through top flops beside its slice
      - the shift simulation through every chain of the final netlists at 100 MHz, passing
-       (run G2, ``make gatesim``), and shift-mode timing at SS in sign-off, +474.1 ps in
-       the slice (R3) and +477.2 ps at the top in the flow (T1)
+       (runs G2 and G3, ``make gatesim``), and shift-mode timing at SS in sign-off,
+       +294.2 ps in the slice (R4) and +389.1 ps at the top (T3)
    * - R6
      - The checkerboard bumps break the top's share of the IR drop
      - serious
      - Shares of 0.4% in the slice and 2.0% in the top, M8 and M9 straps sized from the
        first power figure
-     - sign-off ir in the slice, 0.30% against its 0.4% share, passing (R3); at the top
-       with the bump feed points, in run T1
+     - sign-off ir in the slice, 0.30% against its 0.4% share, passing (R4); at the top
+       with the bump feed points, 1.16% on VDD and 1.08% on VSS against its 2.0% share,
+       passing (T3), after T1's 8.42% led to wider M8 and M9 straps
    * - R7
      - The north band cannot hold the output FIFO
      - minor
@@ -73,7 +74,7 @@ Review of the plan
      - minor
      - Top flops are dealt to the chains in west-to-east placement order
      - the chain definitions written after the top's clock tree and traced in the final
-       netlists, 72 chains of 961 to 963 flops, passing (runs T1 and G2)
+       netlists, 72 chains of 961 to 963 flops, passing (runs T1, G2, T2 and G3)
 
 **R1.** Slices 1 to 7 run at full rate, so each gets an idle slot only when its waiting
 command forces one. Software sends five writes back to back. With one broadcast register

@@ -155,11 +155,12 @@ The chip's clock tree must deliver ``clk`` to the block's port earlier than to t
 parser's and the action stage's registers by this delay, or the port budgets above shift
 by it (the specification, section Clocks).
 
-The delay below was measured in the top's layout of run T1, on extracted wires with one
-corner loaded at a time, as the flow's own report of each branch gives it. It runs from
-the ``clk`` port through the top's trunk and branches to the slice clock pins, and through
-the slice's own tree (306 ps at SS in the slice's sign-off, run R3) to its registers. The
-top's own registers are held at the same arrival on each branch.
+The delay below was measured in the top's layout of run T3, on extracted wires with one
+corner loaded at a time, as the flow's own report of each branch gives it
+(build/fle/final/clock_branches.txt). It runs from the ``clk`` port through the top's trunk
+and branches to the slice clock pins, and through the slice's own tree (303 ps at SS in
+the slice's sign-off, run R4) to its registers. The top's own registers are held near the
+same arrival on each branch.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +171,12 @@ top's own registers are held at the same arrival on each branch.
      - Port to core registers
    * - SS, 0.63 V, 100 C
      - about 590 ps (the specification, section Clocks)
-     - 578 to 606 ps
-     - about 790 ps (branch means 755 to 800 ps)
+     - 602 to 655 ps
+     - about 815 ps (slice registers 790 to 843 ps, top branch registers 758 to 837 ps)
    * - FF
      - none
-     - 387 to 405 ps
-     - about 500 ps (branch means 489 to 513 ps)
+     - 403 to 441 ps
+     - about 520 ps (slice registers 501 to 540 ps, top branch registers 496 to 549 ps)
 
 The typical corner was not measured by the flow. The delay is longer than the estimate
 because the trunk and branches carry delay lines that match the top's registers to the

@@ -145,3 +145,17 @@ layer of the commit that follows it. Every run passed.
      - only that macro's bit (39) set
    * - BIST with a stuck bit in every macro
      - all 80 bits set
+
+G3 (the final netlists of R4 and T2)
+------------------------------------
+
+``make gatesim`` ran again on the slice's final netlist of run R4 (after its ECO stage)
+and the top's final netlist of run T2, with the top's chain definitions after its clock
+tree, on commit 2ef3214's flow and the working copy of the top's flow that became commit
+ed5a020. Every run passed, with the same figures as G2: the slice's 9 chains of 853 to
+854 flops (1,809 cycles, no miss; 4,472 buffers and 196 inverters on the chains), the
+top's 72 chains of 961 to 963 flops (2,027 cycles, no miss, 69,255 captured bits none
+unknown; the new scan input buffers among 38,607 buffers on the chains), and BIST through
+the TAP done 7,090 cycles after the start bit's update with 0, 1 (slice 3 macro 8) and 80
+of 80 macros failing as set. T3 differs from T2 in the ECO's cells only; its own sign-off
+ran the bench's gate-level items on its final netlist (gatesim, 24 of 24).

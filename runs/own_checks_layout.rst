@@ -222,3 +222,31 @@ Each check was run once on a bad input made in build/. The bad inputs are not ke
    * - scan_chains
      - the top's definitions with one line that is not understood
      - FAIL, cannot run, the line named
+
+L2 (R4's slice, and the top of T2 flat)
+---------------------------------------
+
+``make own-checks-slice`` on the sign-off output of run R4, and ``make own-checks-top``
+on the output of T2's sign-off checks (build/so_top/t2q) with R4's slice, three sessions
+at a time. T3 differs from T2 in the ECO's cells only, and was not checked here.
+
+Slice (R4), every item passes but two:
+
+- timing at every corner and mode passes and agrees with sign-off within 1.53 ps;
+- skew 61.9 ps at SS over the registers and macros (45.9 over the registers alone);
+- FAIL macro_clock at SS: 61.9 ps (at most 60), g_stage[0]'s exact-match macro against
+  ``u_bist.bist_row[5]``; 43.9 ps at TT and 34.3 ps at FF pass;
+- FAIL utilization: 56.6% of the core (target 53 +/- 1);
+- SLVT 1.1% of cell area; chains and clock slew pass.
+
+Top, flat over the block (324,953 cells, each slice with its own parasitics):
+
+- timing between registers passes in every mode at every corner: setup +13.9 ps at SS,
+  hold +12.6 ps at FF (ports are judged by the top's sign-off; flat, their budgets count
+  from the mean over every register, slices included);
+- FAIL skew: 204.4 ps at SS, 146.6 at TT, 120.1 at FF (at most 100), from
+  ``g_slice[4].u_result_skid.main_valid`` at 778.2 ps to a register of slice 1 at
+  982.6 ps; the cause is the slice latency behind the top's delay lines (top_route_t2_t3.rst);
+- FAIL macro_clock at SS, 61.9 ps, the slice's own miss;
+- clock slew, channels (4.32 to 11.664 um), SLVT (9.0% of the top's cell area, 2.1% over
+  the block) and the 72 chains (961 to 963 flops, 0.12% from the mean) pass.
