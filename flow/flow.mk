@@ -111,7 +111,7 @@ $(eval $(call fle_stamp_rule,slice-grt,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_sli
 $(eval $(call fle_stamp_rule,slice-route,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
   $(FLE_FLOW)/fle_slice/detail.mk))
 $(eval $(call fle_stamp_rule,slice-eco,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
-  $(FLE_FLOW)/fle_slice/detail.mk $(FLE_FLOW)/eco.tcl $(FLE_FLOW)/load_stage.tcl))
+  $(FLE_FLOW)/fle_slice/detail.mk $(FLE_ROOT)/tools/eco.tcl $(FLE_FLOW)/load_stage.tcl))
 $(eval $(call fle_stamp_rule,slice-final,$(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/route.mk $(FLE_FLOW)/fle_slice/fastroute.tcl \
   $(FLE_FLOW)/fle_slice/detail.mk))
 $(eval $(call fle_stamp_rule,top-synth,$(FLE_RTL) $(TOP_SDC) $(FLE_ROOT)/tools/synth.tcl $(FLE_ROOT)/tools/flow.mk))
@@ -221,12 +221,12 @@ $(SLICE)/route/fle_slice.odb: $(SLICE)/grt/fle_slice.odb $(call fle_stamp,slice-
 	$(call fle_run,$(SLICE_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
 	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
 
-# timing ECO on the routed wires, with a hold margin for the top's flat timing, which read
-# hold inside a block 4 to 6 ps worse than the block alone
+# timing ECO on the routed wires (tools/eco.tcl), with a hold margin for the top's flat
+# timing, which read hold inside a block 4 to 6 ps worse than the block alone
 FLE_SLICE_ECO_HOLD_MARGIN = 6
 $(SLICE)/eco/fle_slice.odb: $(SLICE)/route/fle_slice.odb $(call fle_stamp,slice-eco)
 	mkdir -p $(@D)
-	$(call fle_run,$(SLICE_DETAIL),eco.tcl,5_eco,FLE_DB=$< FLE_SDC=$(SLICE_SDC) FLE_ECO_DB=$@ \
+	$(call fle_run,$(SLICE_DETAIL),../tools/eco.tcl,5_eco,FLE_DB=$< FLE_SDC=$(SLICE_SDC) FLE_ECO_DB=$@ \
 	  FLE_ECO_HOLD_MARGIN=$(FLE_SLICE_ECO_HOLD_MARGIN)) || (rm -f $@; exit 1)
 	grep "^eco " $(SLICE)/orfs/logs/asap7/fle_slice/base/5_eco.log > $(@D)/eco.txt
 	cp $(<D)/fle_slice.sdc $(@D)/fle_slice.sdc

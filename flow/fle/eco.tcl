@@ -1,4 +1,4 @@
-# The top's timing ECO: flow/eco.tcl with the late port budgets read as sign-off reads them.
+# The top's timing ECO: tools/eco.tcl with the late port budgets read as sign-off reads them.
 #
 # Port delays count from the clock's arrival at a reference register (at_mean_arrival).
 # Sign-off launches an input's late path at that register's late clock arrival, the
@@ -31,4 +31,4 @@ proc set_input_delay {args} {
   fle_sdc_set_input_delay {*}$args
 }
 
-source $::env(FLE_FLOW)/eco.tcl
+source $::env(FLE_FLOW)/../tools/eco.tcl

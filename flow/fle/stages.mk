@@ -23,7 +23,7 @@ $(eval $(call fle_stamp_rule,top-slice,$(FLE_FLOW)/fle/slice_latency.tcl $(FLE_F
 $(eval $(call fle_stamp_rule,top-cts,$(TOP_CTS_HOOKS)))
 $(eval $(call fle_stamp_rule,top-grt,$(TOP_ROUTE_HOOKS)))
 $(eval $(call fle_stamp_rule,top-route,$(TOP_DETAIL_HOOKS)))
-$(eval $(call fle_stamp_rule,top-eco,$(TOP_DETAIL_HOOKS) $(FLE_FLOW)/eco.tcl $(FLE_FLOW)/fle/eco.tcl))
+$(eval $(call fle_stamp_rule,top-eco,$(TOP_DETAIL_HOOKS) $(FLE_ROOT)/tools/eco.tcl $(FLE_FLOW)/fle/eco.tcl))
 $(eval $(call fle_stamp_rule,top-final,$(TOP_DETAIL_HOOKS) $(FLE_FLOW)/picture.tcl))
 
 .PHONY: top-slice top-cts top-grt top-route top-eco top-final
@@ -105,7 +105,7 @@ $(TOP)/route/fle.odb: $(TOP)/grt/fle.odb $(call fle_stamp,top-route)
 	$(call fle_run,$(TOP_DETAIL),check_layout.tcl,5_layout,FLE_STAGE=route FLE_DB=$@ \
 	  FLE_REPORT=$(@D)/layout.txt) || (rm -f $@; exit 1)
 
-# timing ECO on the routed wires (flow/eco.tcl), late input budgets as sign-off reads them
+# timing ECO on the routed wires (tools/eco.tcl), late input budgets as sign-off reads them
 FLE_TOP_ECO_HOLD_MARGIN = 3
 $(TOP)/eco/fle.odb: $(TOP)/route/fle.odb $(call fle_stamp,top-eco)
 	mkdir -p $(@D)
