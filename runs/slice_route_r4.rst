@@ -21,15 +21,16 @@ ahead of the registers it gates, with 70 ps of setup. The slice's constraints no
 as 450; commit 29c14ea). No RTL changed.
 
 The first layout of R4 missed hold by 0.1 ps at FF in sign-off, on ``cfg_data[126]`` into
-a command register, which had +15.2 ps at FF on global routes (the flow's figure) and
-+0.6 ps once routed. The flow now has a timing ECO stage between detailed routing and the
-final database (``flow/eco.tcl``, commit 2ef3214): on the routed layout's extracted wires
-it repairs setup and hold in the func and shift modes with the place-and-route program's
-routed repair, which routes each round, extracts again and undoes rounds that lose or
-leave router violations, and then fills the rows again. The slice's hold margin there is
-6 ps, since the top's flat timing read hold inside a block 4 to 6 ps worse than the block
-alone. On R4 the stage found 8 ends under the margin, put in 555 hold buffers (cells
-33,688 to 34,243, cell area 5,170.1 to 5,219.3 um2) and left no router violation::
+a command register, which had +15.2 ps at FF on global routes (the flow's figure) and +0.6
+ps once routed. The flow now has a timing ECO stage between detailed routing and the final
+database (``flow/eco.tcl`` at commit 2ef3214, now ``tools/eco.tcl``): on the routed
+layout's extracted wires it repairs setup and hold in the func and shift modes with the
+place-and-route program's routed repair, which routes each round, extracts again and
+undoes rounds that lose or leave router violations, and then fills the rows again. The
+slice's hold margin there is 6 ps, since the top's flat timing read hold inside a block 4
+to 6 ps worse than the block alone. On R4 the stage found 8 ends under the margin, put in
+555 hold buffers (cells 33,688 to 34,243, cell area 5,170.1 to 5,219.3 um2) and left no
+router violation::
 
     eco before: slow setup 57.1 hold -0.9 fast setup 193.7 hold 0.6 ...
     eco after: slow setup 57.0 hold 27.5 fast setup 193.6 hold 12.5 ...
