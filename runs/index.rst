@@ -163,17 +163,63 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      - 0, 3 edges listed
      - see record
      - 260,428 core
+   * - R4
+     - 2ef3214
+     - slice
+     - routed, ECO, sign-off PASS
+     - +64.4
+     - 0
+     - +12.6
+     - 0, 2 edges listed
+     - 0
+     - 28,120 core
+   * - T2
+     - ed5a020
+     - top
+     - routed, ECO, sign-off of slack, electrical, crossings, ir
+     - -29.1
+     - -11,050
+     - +13.3
+     - 0, 3 edges listed
+     -
+     - 260,428 core
+   * - T3
+     - 15e99e5
+     - top
+     - routed, ECO, sign-off
+     - +12.6
+     - 0
+     - +13.3
+     - 0, 3 edges listed
+     - see record
+     - 260,428 core
+   * - T4
+     - 63c6b43
+     - top
+     - routed, ECO (scratch build, no sign-off)
+     - -56.3 (flow, as sign-off launches inputs)
+     - -71,357 (flow)
+     - +7.6 (flow)
+     - 0, 2 edges listed
+     -
+     - 260,428 core
 
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
-(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1),
+(P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
+top_route_t2_t3.rst (T2, T3 and T4),
 verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesim_own.rst
-(the gate-level scan and BIST runs, G1 of the placed top and G2 of the final netlists),
-own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and on a
-development layout of the top), own_checks.rst (each project
+(the gate-level scan and BIST runs, G1 of the placed top, G2 and G3 of the final
+netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and
+on a development layout of the top; L2 on R4's slice and T2's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+CI, run C3: ``.ci/run`` on a clean clone of commit 63c6b43 with an empty HOME passed in
+13 minutes 47 seconds, beside the top's sign-off run of T3. The later commits move the
+ECO script into the tool layer and change documents and records; CI reaches neither the
+ECO stage nor the top's layout.
 
 CI, run C2: ``.ci/run`` on a clean clone of commit 86bf865 with an empty HOME passed in
 16 minutes 13 seconds, beside the top's sign-off run, with coverage now in both function
@@ -190,4 +236,6 @@ RTL freeze
 The RTL is frozen at commit ecf7741, its last change (the TAP's update on the falling
 edge of tck). The layouts of R3 and T1 and the bench of V2 were made from it. From here on
 an RTL change needs a reason from a report, a review finding or a failing test, named in
-its commit. The first candidate is the setup miss of T1 into the key skid clock gates.
+its commit. T1's setup miss into the key skid clock gates, the first candidate, closed
+without one: the slice's constraints now give key_ready and res_valid the budget that
+the top's clock gates need (R4, T3). No RTL changed in R4 to T4.

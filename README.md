@@ -7,72 +7,74 @@ IEEE 1149.1 TAP and a memory BIST scheduler. Each slice takes one 256-bit header
 and looks it up through five cascade stages, each with an exact-match table and a range
 table in two SRAM macros. The slice is the hardened partition, placed eight times.
 
-![Routed top, run T1](doc/images/fle_routed.png)
+![Routed top, run T3](doc/images/fle_routed.png)
 
-The slice is signed off: its whole sign-off run on the routed layout of run R3 ends in
-SIGNOFF PASS. The top is routed to GDS with the eight slices in it (run T1), and its first
-whole sign-off run lists what is still open in `signoff/pending`. The RTL is frozen at
-commit ecf7741 (see below).
+The slice is signed off: its whole sign-off run on the routed layout of run R4 ends in
+SIGNOFF PASS. The top is routed to GDS with the eight slices in it (run T3). Its whole
+sign-off run passed 28 checks, drc, lvs, ir and every timing item among them, and failed
+only on a stale row of the pending list, so the top is not yet signed off (below). What
+the project's own checks leave open is listed below and in `signoff/pending`. The RTL is
+frozen at commit ecf7741 (see below); no RTL changed since.
 
 ## Targets and measured results
 
 Figures name their run (records in [runs/](runs/index.rst)) and the commit it ran from.
-Slice figures are sign-off's unless marked as the flow's.
+Figures are sign-off's unless marked as the flow's or the project's own checks' (L2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | bench `test=workload`, V2, b8778d9 |
-| Latency | 21 cycles at most | 20 | bench `test=workload`, V2, b8778d9 |
-| BIST through the TAP | under 50,000 cycles, passing on every macro | RTL 5,177 cycles; final netlists 7,090 cycles to done, 80 macros pass | V2, b8778d9; G2, 75f1339 |
-| Cells | about 213,000 | 193,604 synthesized at five stages | S1, f72df50 |
-| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +88.6 ps at SS | R3, 937a713 |
-| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup -83.7 ps at SS into the key skid clock gates (miss, see below) | T1, 75f1339 |
-| Scan shift | 100 MHz | slice +474.1 ps; top +477.2 ps (flow) | R3, 937a713; T1, 75f1339 |
-| Hold at FF | closed | slice +12.0 ps func, +5.3 ps shift; top passes in sign-off at every corner, +11.4 ps (flow) | R3, 937a713; T1, 75f1339 |
-| Skew in the core domain | 100 ps, measured flat | slice 64.0 ps (registers), 80.9 ps with the macros; flat over the block not yet run on T1 | R3, L1 |
-| Macro clock lead | at most 60 ps | slice 58.4 ps at SS | R3, L1 |
-| Clock insertion delay | handed over | slice 306 ps at SS; top to the slice pins 578 to 603 ps and to the registers about 790 ps at SS (flow) | R3; T1, 75f1339 |
-| Slice utilization | 53% | 53.8% placed, 56.7% routed (miss, see below) | P5; R3, L1 |
-| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P5, 9e92162 |
+| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | sign-off bench of R4, 2ef3214 |
+| Latency | 21 cycles at most | 20 | sign-off bench of R4, 2ef3214 |
+| BIST through the TAP | under 50,000 cycles, passing on every macro | RTL 5,177 cycles; final netlists 7,090 cycles to done, 80 macros pass | R4, 2ef3214; G3 on T2's and R4's final netlists |
+| Cells | about 213,000 | 193,604 synthesized at five stages; 324,953 in the final layout with tree, hold and repair cells | S1, f72df50; L2 |
+| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +64.4 ps at SS | R4, 2ef3214 |
+| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +12.6 ps at SS in every mode | T3, 15e99e5 |
+| Scan shift | 100 MHz | slice +294.2 ps, top +389.1 ps at SS | R4; T3 |
+| Hold | met at every corner | slice +12.6 ps, top +13.3 ps at FF | R4; T3 |
+| Skew in the core domain | 100 ps, measured flat | slice 45.9 ps alone; 204.4 ps flat over the block at SS (miss, see below) | R4; L2 on T2 |
+| Power | none given | 397.7 mW at TT over the workload's window, the slices 46.8 mW each | T3 |
+| Macro clock lead | at most 60 ps | 61.9 ps at SS (miss, see below) | R4, L2 |
+| Clock insertion delay | handed over | slice 303 ps at SS; top to the core registers about 815 ps at SS and 520 ps at FF (flow) | R4; T3 |
+| Slice utilization | 53% | 53.8% placed, 56.6% routed (miss, see below) | P5; R4, L2 |
+| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P5, L2 |
 | Outline | about 7:1 | 8.61:1 (1,497.7 x 173.9 um) | P5, 9e92162 |
-| SLVT share | 35% at most | slice 1.7% of cell area; top 3.8% of cells (flow) | R3, L1; T1 |
-| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963, shifted at 100 MHz through the final netlists | T1, G2 |
-| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.30% at the workload's power; top 8.42% on VDD and 2.79% on VSS at the bump points (miss) | R3; T1 |
-| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed, zero router violations; slice drc clean in sign-off | R3; T1 |
+| SLVT share | 35% at most | slice 1.1%, top 9.0%, block 2.1% of cell area | R4, L2 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops, shifted at 100 MHz through the final netlists | L2; G3 |
+| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.30%; top 1.16% on VDD and 1.08% on VSS at the bump points | R4; T3 |
+| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed with zero router violations; drc passes at both levels (the top's on 540 of its 2,700 windows) | R4; T3 |
 
 ## What is open
 
-The top's first whole sign-off run (T1) fails on the items below, each in
-`signoff/pending` with its figure and cause. Nothing of the slice is open.
+- The top is not signed off. The whole sign-off run on T3 (2 hours 13 minutes) passed
+  28 checks and failed only on `slack`, whose every item passed: the pending row of T1's
+  setup miss was still in the list, and sign-off fails a pending row under which nothing
+  fails. The row is removed; a whole run without it was not made in this pass.
 
-- Setup at SS misses by 83.7 ps on 259 endpoints, all from a slice's `key_ready` into the
-  enable of the key skid clock gates beside it, whose clock pins sit about 170 ps ahead of
-  the registers that they gate. The fix needs the gate's enable from a register of the top
-  or the gate lower in the tree; an RTL change for it needs this report as its reason.
-- Static IR drop at the top is 8.42% on VDD against 2.0%. The top's strips still have the
-  slice's first grid (single M1 rails, M5 straps at 5.4 um), which R2 showed too weak
-  under clock buffers.
-- The lockup step after the top's clock tree puts a lockup latch behind the first stage of
-  the BIST start synchronizer (`crossings`), and `scan_in[7]` and `scan_in[8]` reach
-  slice 0 without a port buffer (`electrical`).
-- The top's drc did not finish in this pass: its deck runs on 540 windows, about two
-  hours at ten cores, and the run was stopped after 46. The top therefore has no complete
-  sign-off report yet.
-- The project's flat checks (timing across the hierarchy, flat skew, clock slew, channels,
-  SLVT over the block) are not yet run on T1; a flat session of the top takes about
-  11 minutes and the top's fifteen about 50. On a development layout of the same flow,
-  built outside the project's build folder, flat skew over all registers of the block was
-  206.6 ps at SS against 100 ps, between the top's skid registers and the slices'
-  registers, and flat setup missed by 43.2 ps (run L1).
-- The final slice utilization is 56.7% against 53% (run L1); hold buffers and the tree
-  add about three points to the 53.8% of placement.
+- Flat skew over the block is 204.4 ps at SS against 100 ps (run L2, on T2's layout). The
+  top balanced its registers to a slice latency that left the slice's wires out (187.4
+  against 276.1 ps), so they came about 100 ps ahead of the slices' registers. The script
+  is mended (commit 63c6b43), and a layout built with it (run T4) puts the top's registers
+  on the eight slice branches within 20 ps of the slices'. T4's timing is not closed
+  (-56.3 ps on the key bus's input ports as sign-off launches them) and it has had no
+  sign-off run, so T3 stays the top's layout, with this miss.
+- A slice macro is clocked 61.9 ps ahead of a register that feeds it at SS, against 60 ps
+  (run R4, in every slice); the macro clock buffers aim at 0 to 50 ps on estimated wires.
+- The final slice utilization is 56.6% against 53% (run R4); hold buffers, the tree and
+  the ECO's 555 hold buffers add about three points to the 53.8% of placement.
 - The outline is 8.61:1 against about 7:1. The plan's rule chose five stages from the
   first synthesis (run S1), which widens every slice while the height stays fixed by the
   neighbours. Five stages also make the result vector 80 bits and the macro count 80,
   against the 64 bits and 64 macros of the specification's estimate.
+- The configuration decoder is placed beside slice 0 in the south strip, not in the west
+  column that the plan gives it: with its registers in the column, 1,037 nets had to cross
+  the edge of the column's lowest 49 um against 918 tracks (run T2). The TAP, the BIST
+  scheduler, the west reset synchronizer and the scan port buffers are in the column.
 - Two slice mutants that turn a macro enable on with no read needed survive; no port
   shows them (run record V2). A third, at the reset synchronizer's test-mode inverter, is
   equivalent.
+- The place-and-route timer launches an input port's late path at the reference
+  register's early clock arrival, sign-off at its late one; the top's ECO stage corrects
+  its late input budgets for it (commit 15e99e5), the earlier repairs do not.
 
 ## RTL freeze
 
