@@ -250,3 +250,18 @@ Top, flat over the block (324,953 cells, each slice with its own parasitics):
 - FAIL macro_clock at SS, 61.9 ps, the slice's own miss;
 - clock slew, channels (4.32 to 11.664 um), SLVT (9.0% of the top's cell area, 2.1% over
   the block) and the 72 chains (961 to 963 flops, 0.12% from the mean) pass.
+
+L3 (the top of T4 flat)
+-----------------------
+
+``make own-checks-top`` on the layout and parasitics of T4's sign-off timing run
+(/var/cache/pakse-fle/so_t4) with R4's slice, two sessions at a time. T4 is the top built
+with the slice latency that reads the slice's wires (commit 63c6b43).
+
+- timing between registers passes in every mode at every corner: setup +64.4 ps at SS,
+  hold +12.1 ps at FF;
+- FAIL skew at SS: 106.0 ps (at most 100), from the lockup latch ``scan_lockup_61_3`` at
+  854.6 ps to a register of slice 1 at 960.6 ps; 73.1 ps at TT and 62.8 ps at FF pass;
+- FAIL macro_clock at SS, 61.9 ps, the slice's own miss;
+- SLVT 5.0% of the top's cell area and 1.6% over the block, channels and the 72 chains
+  (961 to 963 flops) pass.

@@ -202,4 +202,14 @@ alone (``signoff run signoff/fle.toml --only slack,clocks -D build=... --out
 
 So the correction of the late input budgets over-reaches: the gap between the reference
 register's early and late arrival overstates what sign-off adds, and the flow's -56.3 ps
-was a pass. T4 had no whole sign-off run, so it is not signed off; FLAT_T4
+was a pass.
+
+The project's flat checks on T4 (run L3, ``make own-checks-top`` on that run's layout and
+parasitics with R4's slice): timing between registers passes everywhere (setup +64.4 ps at
+SS, hold +12.1 ps at FF); flat skew is 106.0 ps at SS (from 204.4 in T2), 73.1 ps at TT
+and 62.8 ps at FF, from the lockup latch ``scan_lockup_61_3`` at 854.6 ps to a register of
+slice 1 at 960.6 ps, so the SS figure still misses by 6 ps; the macro clock lead is the
+slice's 61.9 ps. The latch stands in the north strip, whose taps the delay lines put
+within 16 ps of the slices' registers on the tree's estimated wires, and which came 23.5
+to 46.2 ps ahead of them once routed; balancing them on extracted wires is the next
+step. A whole sign-off run of T4 followed (see the README for its outcome).

@@ -48,15 +48,16 @@ Figures are sign-off's unless marked as the flow's or the project's own checks' 
 - The top is not signed off. The whole sign-off run on T3 (2 hours 13 minutes) passed
   28 checks and failed only on `slack`, whose every item passed: the pending row of T1's
   setup miss was still in the list, and sign-off fails a pending row under which nothing
-  fails. The row is removed; a whole run without it was not made in this pass.
-
-- Flat skew over the block is 204.4 ps at SS against 100 ps (run L2, on T2's layout). The
-  top balanced its registers to a slice latency that left the slice's wires out (187.4
-  against 276.1 ps), so they came about 100 ps ahead of the slices' registers. The script
-  is mended (commit 63c6b43), and a layout built with it (run T4) puts the top's registers
-  on the eight slice branches within 20 ps of the slices'. T4's timing is not closed
-  (-56.3 ps on the key bus's input ports as sign-off launches them) and it has had no
-  sign-off run, so T3 stays the top's layout, with this miss.
+  fails. The row is removed.
+- Flat skew over the block is 204.4 ps at SS against 100 ps on T3's clock tree (run L2).
+  The top balanced its registers to a slice latency that left the slice's wires out
+  (187.4 against 276.1 ps), so they came about 100 ps ahead of the slices' registers. The
+  script is mended (commit 63c6b43). The top built with it, run T4, reads 106.0 ps at SS
+  (73.1 at TT and 62.8 at FF pass; run L3), from a scan lockup latch in the north strip,
+  whose taps came 23.5 to 46.2 ps ahead of the slices' registers once routed; its timing
+  passes in sign-off (setup +4.7 ps, hold +12.1 ps). T4's whole sign-off run started at
+  09:38 and had passed 22 checks, slack, ir and lvs among them, when this pass ended
+  during its drc; it is no sign-off, and T3 stays the top's layout of record.
 - A slice macro is clocked 61.9 ps ahead of a register that feeds it at SS, against 60 ps
   (run R4, in every slice); the macro clock buffers aim at 0 to 50 ps on estimated wires.
 - The final slice utilization is 56.6% against 53% (run R4); hold buffers, the tree and
@@ -73,8 +74,10 @@ Figures are sign-off's unless marked as the flow's or the project's own checks' 
   shows them (run record V2). A third, at the reset synchronizer's test-mode inverter, is
   equivalent.
 - The place-and-route timer launches an input port's late path at the reference
-  register's early clock arrival, sign-off at its late one; the top's ECO stage corrects
-  its late input budgets for it (commit 15e99e5), the earlier repairs do not.
+  register's early clock arrival, sign-off at its late one. The top's ECO stage grows its
+  late input budgets by the reference register's whole early-to-late gap (commit 15e99e5),
+  which over-reaches where sign-off credits the clock path that the two share: T4's flow
+  read -56.3 ps in those terms and sign-off +4.7 ps. The earlier repairs do not correct.
 
 ## RTL freeze
 
