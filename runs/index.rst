@@ -213,8 +213,11 @@ top_route_t2_t3.rst (T2, T3 and T4),
 verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesim_own.rst
 (the gate-level scan and BIST runs, G1 of the placed top, G2 and G3 of the final
 netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and
-on a development layout of the top; L2 on R4's slice and T2's top), own_checks.rst (each project
+on a development layout of the top; L2 on R4's slice and T2's top; L3 on T4's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+CI, run C4: ``.ci/run`` on a clean clone of commit 8224ef7 with an empty HOME passed in
+14 minutes 28 seconds, beside T4's sign-off run.
 
 CI, run C3: ``.ci/run`` on a clean clone of commit 63c6b43 with an empty HOME passed in
 13 minutes 47 seconds, beside the top's sign-off run of T3. The later commits move the

@@ -212,4 +212,13 @@ slice 1 at 960.6 ps, so the SS figure still misses by 6 ps; the macro clock lead
 slice's 61.9 ps. The latch stands in the north strip, whose taps the delay lines put
 within 16 ps of the slices' registers on the tree's estimated wires, and which came 23.5
 to 46.2 ps ahead of them once routed; balancing them on extracted wires is the next
-step. A whole sign-off run of T4 followed (see the README for its outcome).
+step.
+
+T4's whole sign-off run (``signoff run signoff/fle.toml -j 12 --record -D build=... --out
+/var/cache/pakse-fle/build_t4/signoff/fle``, from 09:38) passed 22 checks: lock, size,
+structure, design, equiv, bench, coverage, rtl, crossings, gatesim, placement, power,
+mutants, parasitics, electrical, slack (105 of 105), corners, grid, macros, lvs, ir
+(1.15% on VDD, 1.07% on VSS) and routing. It was stopped at 11:04, at the end of this
+pass, with its drc at 293 of 540 windows and clocks, sdc, constrained and exceptions
+still running, so it wrote no verdict and no figures; the top's rows of
+runs/signoff.csv stay T3's.

@@ -55,9 +55,11 @@ Figures are sign-off's unless marked as the flow's or the project's own checks' 
   script is mended (commit 63c6b43). The top built with it, run T4, reads 106.0 ps at SS
   (73.1 at TT and 62.8 at FF pass; run L3), from a scan lockup latch in the north strip,
   whose taps came 23.5 to 46.2 ps ahead of the slices' registers once routed; its timing
-  passes in sign-off (setup +4.7 ps, hold +12.1 ps). T4's whole sign-off run started at
-  09:38 and had passed 22 checks, slack, ir and lvs among them, when this pass ended
-  during its drc; it is no sign-off, and T3 stays the top's layout of record.
+  passes in sign-off (setup +4.7 ps, hold +12.1 ps). T4's whole sign-off run passed 22
+  checks (slack, ir at 1.15%, lvs, routing, gatesim and mutants among them) and was
+  stopped in its drc (293 of 540 windows), with clocks, sdc, constrained and exceptions
+  still running, when this pass ended; it is no sign-off, and T3 stays the top's layout
+  of record.
 - A slice macro is clocked 61.9 ps ahead of a register that feeds it at SS, against 60 ps
   (run R4, in every slice); the macro clock buffers aim at 0 to 50 ps on estimated wires.
 - The final slice utilization is 56.6% against 53% (run R4); hold buffers, the tree and
