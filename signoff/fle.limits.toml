@@ -60,3 +60,7 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+[[goal]]
+figure = "die_area_um2"
+max = 261000
