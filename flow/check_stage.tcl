@@ -74,7 +74,8 @@ foreach inst [$block getInsts] {
   if {$x % $grid != 0 || $y % $grid != 0} {
     fail "macro $name is off the manufacturing grid"
   }
-  if {[$inst getOrient] ne "R0"} {
+  # mirrored about the y axis, a macro keeps its pins on a side edge
+  if {[$inst getOrient] ni {R0 MY}} {
     fail "macro $name is turned [$inst getOrient]"
   }
   foreach other $macros {

@@ -13,7 +13,8 @@ FLE_CHECK_TIMER ?= sta
 
 FLE_CHECK = $(FLE_PYTHON) $(FLE_ROOT)/scripts/check_layout.py --root $(FLE_ROOT) --platform $(FLE_ASAP7) \
   --timer $(FLE_CHECK_TIMER) --jobs $(FLE_CHECK_JOBS) \
-  --slice-signoff $(FLE_SIGNOFF_SLICE) --slice-chains $(FLE_CHAINS_SLICE)
+  --slice-signoff $(FLE_SIGNOFF_SLICE) --slice-chains $(FLE_CHAINS_SLICE) \
+  --slice-floorplan $(SLICE)/floorplan/fle_slice.def --slice-route $(SLICE)/route/fle_slice.def
 
 FLE_CHECK_SLICE_RUN = $(FLE_CHECK) slice --configuration $(FLE_ROOT)/signoff/fle_slice.toml --work $(FLE_OWN_CHECKS)/fle_slice
 FLE_CHECK_TOP_RUN = $(FLE_CHECK) top --configuration $(FLE_ROOT)/signoff/fle.toml --work $(FLE_OWN_CHECKS)/fle \

@@ -17,6 +17,8 @@ from pathlib import Path
 #   block north strip      8 um   result retiming, scan and BIST routes
 #   slice spacing          4 um   channel between slices
 #   widest block channel   12 um
+#   slices in a row        8
+#   block aspect ratio     7:1    the slice's height follows from it
 #
 # The slice's bands hold the registers that the plan puts there (input
 # register, key selectors and command queue in the south band, the result
@@ -31,6 +33,8 @@ TOP_SOUTH_UM = 10.0
 TOP_NORTH_UM = 8.0
 TOP_GAP_UM = 4.0
 TOP_MAX_CHANNEL_UM = 12.0
+SLICES = 8
+BLOCK_ASPECT = 7.0
 
 SITE_UM = 0.054
 ROW_UM = 0.27
@@ -41,6 +45,7 @@ MACRO_X_GRID_UM = 0.432
 
 SOUTH_BAND = re.compile(r"^(u_input|u_select|u_command)\.")
 NORTH_BAND = re.compile(r"^u_output\.(res_vector|res_tag|res_valid)")
+FIFO = re.compile(r"^u_output\.")
 STAGE = re.compile(r"^g_stage\[(\d+)\]\.")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
 SCAN_TWIN = re.compile(r"^DFFHQNx(\d)(_ASAP7_75t_\w+)$")
@@ -89,7 +94,7 @@ def scan_master(master, sizes):
 def netlist_figures(netlist, sizes, macro_masters):
     figures = {"cells": 0, "cell_area": 0.0, "flops": 0, "flop_area": 0.0,
                "macros": [], "macro_area": 0.0, "south_flops": 0.0,
-               "north_flops": 0.0, "stage_flops": {}}
+               "north_flops": 0.0, "fifo_flops": 0.0, "stage_flops": {}, "stage_area": {}}
     for master, name in read_instances(netlist):
         if master in macro_masters:
             width, height = sizes[master]
@@ -109,10 +114,13 @@ def netlist_figures(netlist, sizes, macro_masters):
                 figures["south_flops"] += width * height
             elif NORTH_BAND.match(name):
                 figures["north_flops"] += width * height
+            elif FIFO.match(name):
+                figures["fifo_flops"] += width * height
             stage = STAGE.match(name)
             if stage:
                 index = int(stage.group(1))
                 figures["stage_flops"][index] = figures["stage_flops"].get(index, 0) + 1
+                figures["stage_area"][index] = figures["stage_area"].get(index, 0.0) + width * height
     return figures
 
 
@@ -121,6 +129,29 @@ def tap_area(width, height, sizes, tap_master):
     rows = height / ROW_UM
     per_row = math.ceil(width / TAP_PITCH_UM) + 2
     return rows * per_row * tap_width * tap_height
+
+
+def block_height(slice_area):
+    """Slice height at which the block of SLICES in a row meets the aspect ratio."""
+    fixed_width = TOP_WEST_UM + (SLICES - 1) * TOP_GAP_UM + TOP_GAP_UM
+    fixed_height = TOP_SOUTH_UM + TOP_NORTH_UM
+    a = BLOCK_ASPECT
+    b = BLOCK_ASPECT * fixed_height - fixed_width
+    return (-b + math.sqrt(b * b + 4 * a * SLICES * slice_area)) / (2 * a)
+
+
+def arrange_columns(stages):
+    """Column orientations and the channels between them, west to east.
+
+    Columns stand back to back in pairs, the first facing west and the second east, so that
+    two stages share each channel. The first column faces east, and a channel stands east of
+    every east-facing column.
+    """
+    orients = ["MY" if stage % 2 == 0 else "R0" for stage in range(stages)]
+    channels = []
+    for stage in range(0, stages, 2):
+        channels.append({"after": stage, "stages": [stage, stage + 1] if stage + 1 < stages else [stage]})
+    return orients, channels
 
 
 def plan_slice(args, sizes):
@@ -133,50 +164,75 @@ def plan_slice(args, sizes):
         sys.exit(f"floorplan: {len(figures['macros'])} macros for {stages} stages")
 
     logic_share = figures["cell_area"] / figures["flop_area"]
-    south_area = figures["south_flops"] * logic_share
     north_area = figures["north_flops"] * logic_share
 
-    # utilization sets the core; taps depend on the outline, so settle it twice
+    # utilization sets the core and the block's aspect its height; taps follow the outline
     taps = 0.0
-    width = height = 0.0
     for _ in range(3):
         core_area = (figures["macro_area"] + figures["cell_area"] + taps) / SLICE_UTILIZATION
-        density = figures["cell_area"] / (core_area - figures["macro_area"])
-        stack = exact[1] + range_[1]
-        width = core_area / (stack + 20.0) if width == 0 else width
-        for _ in range(20):
-            south = snap_up(south_area / (density * width) + ROW_HALO_UM, MACRO_Y_GRID_UM)
-            range_y = south
-            exact_y = snap_up(range_y + range_[1], MACRO_Y_GRID_UM)
-            north = snap_up(north_area / (density * width / stages) + ROW_HALO_UM, ROW_UM)
-            height = snap_up(exact_y + exact[1] + north, ROW_UM)
-            width = core_area / height
+        height = snap_up(block_height(core_area), ROW_UM)
+        width = core_area / height
         taps = tap_area(width, height, sizes, args.tap_cell)
+    density = figures["cell_area"] / (core_area - figures["macro_area"])
 
-    pitch = snap_up(width / stages, MACRO_X_GRID_UM)
-    channel = pitch - macro_width
+    # channels share the logic width by the registers of the stages they serve, the output
+    # fifo counting with the last stage
+    orients, channels = arrange_columns(stages)
+    pair_pitch = snap_up(macro_width, MACRO_X_GRID_UM)
+    logic_width = width - stages * macro_width
+    weights = []
+    for channel in channels:
+        weight = sum(figures["stage_area"][stage] for stage in channel["stages"])
+        if stages - 1 in channel["stages"]:
+            weight += figures["fifo_flops"]
+        weights.append(weight)
+    x = 0.0
     columns = {}
-    for stage in range(stages):
-        x = snap_down(channel + stage * pitch, SITE_UM)
-        columns[stage] = {"x": round(x, 4), "exact_y": round(exact_y, 4), "range_y": round(range_y, 4)}
-    width = snap_up(columns[stages - 1]["x"] + macro_width, SITE_UM)
-    rows_beside = channel - 2 * ROW_HALO_UM
-    if rows_beside < MIN_TAPPED_ROW_UM:
-        sys.exit(f"floorplan: channel rows of {rows_beside:.2f} um get no taps")
+    for index, channel in enumerate(channels):
+        stage = channel["after"]
+        if stage > 0:
+            x = columns[stage - 1]["x"] + pair_pitch
+        columns[stage] = {"x": round(x, 4), "orient": orients[stage]}
+        channel["x0"] = round(x + macro_width, 4)
+        x = snap_up(x + macro_width + logic_width * weights[index] / sum(weights), MACRO_X_GRID_UM)
+        channel["x1"] = round(x, 4)
+        if stage + 1 < stages:
+            columns[stage + 1] = {"x": round(x, 4), "orient": orients[stage + 1]}
+            x += macro_width
+    width = snap_up(x, SITE_UM)
+
+    north = snap_up(north_area / (density * (width - columns[stages - 1]["x"])) + ROW_HALO_UM, ROW_UM)
+    exact_y = snap_down(height - north - exact[1], MACRO_Y_GRID_UM)
+    range_y = snap_down(exact_y - range_[1], MACRO_Y_GRID_UM)
+    north = height - exact_y - exact[1]
+    for column in columns.values():
+        column["exact_y"] = round(exact_y, 4)
+        column["range_y"] = round(range_y, 4)
+
+    narrowest = None
+    for channel in channels:
+        halos = (channel["x0"] > 0) + (channel["x1"] < width)
+        rows = channel["x1"] - channel["x0"] - halos * ROW_HALO_UM
+        channel["rows"] = round(rows, 4)
+        narrowest = rows if narrowest is None else min(narrowest, rows)
+    if narrowest < MIN_TAPPED_ROW_UM:
+        sys.exit(f"floorplan: channel rows of {narrowest:.2f} um get no taps")
 
     core = width * height
     taps = tap_area(width, height, sizes, args.tap_cell)
     utilization = (figures["macro_area"] + figures["cell_area"] + taps) / core
+    block_width = TOP_WEST_UM + SLICES * width + SLICES * TOP_GAP_UM
+    block_aspect = block_width / (height + TOP_SOUTH_UM + TOP_NORTH_UM)
     geometry = {
         "level": "slice",
         "die": [0, 0, round(width, 4), round(height, 4)],
         "core": [0, 0, round(width, 4), round(height, 4)],
         "stages": stages,
-        "pitch": round(pitch, 4),
-        "channel": round(channel, 4),
-        "south": round(south, 4),
-        "north": round(height - exact_y - exact[1], 4),
+        "south": round(range_y, 4),
+        "north": round(north, 4),
         "columns": columns,
+        "channels": {index: {key: channel[key] for key in ("x0", "x1", "stages")}
+                     for index, channel in enumerate(channels)},
         "exact_macro": args.exact_macro,
         "range_macro": args.range_macro,
     }
@@ -187,17 +243,20 @@ def plan_slice(args, sizes):
         ("taps, estimated", "", f"{taps:.1f} um2"),
         ("core at utilization", f"{SLICE_UTILIZATION:.2f}", f"{core:.1f} um2"),
         ("outline", f"{width:.3f} x {height:.3f}", f"aspect {height / width:.2f}"),
+        ("block outline, estimated", f"{block_width:.1f} um wide", f"aspect {block_aspect:.2f}:1"),
         ("utilization", "", f"{100 * utilization:.1f} %"),
         ("logic density", "", f"{100 * figures['cell_area'] / (core - figures['macro_area']):.1f} %"),
         ("logic per register area", f"{logic_share:.2f}", ""),
-        ("south band", f"{south_area:.1f} um2", f"{south:.2f} um"),
-        ("north band", f"{north_area:.1f} um2", f"{geometry['north']:.2f} um"),
-        ("column pitch", f"{stages} stages", f"{pitch:.3f} um"),
-        ("logic channel", "", f"{channel:.3f} um"),
-        ("channel rows beside macros", f"halo {ROW_HALO_UM}", f"{rows_beside:.3f} um"),
+        ("south band", "", f"{range_y:.2f} um"),
+        ("north band", f"{north_area:.1f} um2", f"{north:.2f} um"),
     ]
+    for index, channel in enumerate(channels):
+        served = "+".join(str(stage) for stage in channel["stages"])
+        table.append((f"channel {index}, stages {served}", f"{channel['x0']:.3f}-{channel['x1']:.3f}",
+                      f"rows {channel['rows']:.3f} um"))
     for stage in range(stages):
-        table.append((f"stage {stage} registers", f"{figures['stage_flops'][stage]}", ""))
+        table.append((f"stage {stage} column", f"{columns[stage]['orient']} at {columns[stage]['x']:.3f}",
+                      f"{figures['stage_flops'][stage]} registers"))
     return geometry, table
 
 

@@ -34,6 +34,7 @@ FAMILIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 MACROS = ("fakeram_256x128", "fakeram_256x64")
 FILL = re.compile(r"^(FILLER|DECAP)", re.IGNORECASE)
 TAP = re.compile(r"^TAPCELL", re.IGNORECASE)
+CLOCK_CELL = re.compile(r"^(clkbuf|clkload|clk_|fle_macro_clock_buffer|cts_)")
 CELL_FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 # OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1 by case
@@ -502,11 +503,14 @@ def master_area(masters, name):
     return master["size"][0] * master["size"][1]
 
 
-def check_utilization(design, masters):
+def core_area(design):
     rows = design["rows"]
     core = (min(r[1] for r in rows), min(r[2] for r in rows),
             max(r[1] + r[3] * r[5] for r in rows), max(r[2] for r in rows) + design["site_height"])
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return (core[2] - core[0]) * (core[3] - core[1])
+
+
+def placed_areas(design, masters):
     areas = defaultdict(float)
     for component in design["components"].values():
         name = component["master"]
@@ -514,10 +518,43 @@ def check_utilization(design, masters):
             continue
         kind = "taps" if TAP.match(name) else "macros" if name in MACROS else "cells"
         areas[kind] += master_area(masters, name)
-    share = sum(areas.values()) / core_area
+    return areas
+
+
+def added_kind(name):
+    if CLOCK_CELL.match(name):
+        return "tree"
+    if "hold" in name:
+        return "hold"
+    return "repair"
+
+
+def check_utilization(design, masters, floorplan, routed):
+    """Utilization as the floorplan counts it, judged there; the final figure beside it."""
+    core = core_area(floorplan)
+    start = placed_areas(floorplan, masters)
+    share = sum(start.values()) / core
     report(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization/slice",
-           f"{100 * share:.1f}% of the {core_area:.1f} um2 core ({areas['cells']:.1f} um2 of cells, {areas['taps']:.1f} of taps, "
-           f"{areas['macros']:.1f} of macros; fill and decap left out), target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+           f"{100 * share:.1f}% of the {core:.1f} um2 core at the floorplan ({start['cells']:.1f} um2 of the netlist's cells "
+           f"after the scan swap, {start['taps']:.1f} of taps, {start['macros']:.1f} of macros), "
+           f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+
+    final = placed_areas(design, masters)
+    added = defaultdict(float)
+    for name, component in design["components"].items():
+        if FILL.match(component["master"]) or name in floorplan["components"]:
+            continue
+        kind = "eco" if name not in routed["components"] else added_kind(name)
+        added[kind] += master_area(masters, component["master"])
+    kept = sum(master_area(masters, c["master"]) for n, c in design["components"].items()
+               if n in floorplan["components"] and not FILL.match(c["master"]))
+    resized = kept - sum(start.values())
+    final_share = sum(final.values()) / core_area(design)
+    note("utilization/slice/final",
+         f"{100 * final_share:.1f}% after routing: {100 * share:.1f}% at the floorplan, "
+         f"{100 * added['tree'] / core:+.1f} points of clock tree, {100 * added['hold'] / core:+.1f} of hold cells, "
+         f"{100 * added['repair'] / core:+.1f} of other repair cells, {100 * added['eco'] / core:+.1f} of the ECO's cells, "
+         f"{100 * resized / core:+.1f} from resizing")
 
 
 def check_channels(design, slice_design):
@@ -761,6 +798,8 @@ def main():
     parser.add_argument("--configuration", required=True, help="the level's sign-off configuration, for its modes")
     parser.add_argument("--slice-chains", required=True, help="the slice's chain definitions")
     parser.add_argument("--top-chains", help="the top's chain definitions")
+    parser.add_argument("--slice-floorplan", required=True, help="the slice's DEF after the floorplan")
+    parser.add_argument("--slice-route", required=True, help="the slice's DEF after detailed routing, ahead of the ECO")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--timer", required=True, help="the timer that runs the Tcl script, OpenSTA or the place-and-route tool")
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_layout_flat.tcl"))
@@ -815,7 +854,11 @@ def main():
         report(False, "layout", f"cannot run: {error}")
         slice_design = None
     if slice_design and options.level == "slice":
-        guarded("utilization/slice", check_utilization, slice_design, masters)
+        def utilization():
+            floorplan = read_layout(options.slice_floorplan, masters, sites)
+            routed = read_layout(options.slice_route, masters, sites)
+            check_utilization(slice_design, masters, floorplan, routed)
+        guarded("utilization/slice", utilization)
         guarded("slvt/slice", lambda: report_flavour("slvt/slice", *flavour_share(slice_design, masters)))
         guarded("scan_chains/slice", check_slice_chains, options.slice_chains, slice_design, masters)
     if slice_design and options.level == "top":

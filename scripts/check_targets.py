@@ -366,12 +366,12 @@ def check_keepouts(level, design, masters, settings):
         report(True, "keep-outs", f"no cell inside any of the {len(macros)} macros or their keep-outs")
 
 
-def check_channels(level, design, masters):
+def macro_gaps(design, masters):
+    """Row gap on the west and the east side of each macro, to its neighbour or the core edge."""
     macros = macros_of(design, masters)
     boxes = sorted((component_box(c, masters), n) for n, c in macros.items() if component_box(c, masters))
     if not boxes:
-        report(False, "channels", "no placed macro to measure")
-        return
+        return []
     core_west = min(r[1] for r in design["rows"])
     core_east = max(r[1] + r[3] * r[5] for r in design["rows"])
     gaps = []
@@ -381,6 +381,16 @@ def check_channels(level, design, masters):
         east = [b[0] - box[2] for b in beside if b[0] >= box[2] - ABUTTED_UM]
         gaps.append((min(west) if west else box[0] - core_west, name, "west"))
         gaps.append((min(east) if east else core_east - box[2], name, "east"))
+    return gaps
+
+
+def check_channels(level, design, masters):
+    macros = macros_of(design, masters)
+    boxes = sorted((component_box(c, masters), n) for n, c in macros.items() if component_box(c, masters))
+    if not boxes:
+        report(False, "channels", "no placed macro to measure")
+        return
+    gaps = macro_gaps(design, masters)
     if level == "slice":
         narrow = [g for g in gaps if ABUTTED_UM < g[0] < MIN_CHANNEL_UM]
         if narrow:
@@ -408,18 +418,19 @@ def check_orientation(design, masters):
     if not sram:
         note("orientation", "no SRAM macro at this level")
         return
+    gaps = {(name, side): gap for gap, name, side in macro_gaps(design, masters)}
     wrong = []
     orients = set()
     for name, component in sram.items():
         side = pin_side_after_orient(masters[component["master"]], component["orient"])
         orients.add(component["orient"])
-        if side != "west":
+        if side not in ("west", "east") or gaps.get((name, side), 0.0) < MIN_CHANNEL_UM:
             wrong.append((name, component["orient"], side))
     if wrong:
         name, orient, side = wrong[0]
-        report(False, "orientation", f"{len(wrong)} SRAMs do not face west, such as {name} ({orient}, pins {side})")
+        report(False, "orientation", f"{len(wrong)} SRAMs do not face a logic channel, such as {name} ({orient}, pins {side})")
     else:
-        report(True, "orientation", f"all {len(sram)} SRAMs face their pins west ({', '.join(sorted(orients))})")
+        report(True, "orientation", f"all {len(sram)} SRAMs face their pins into a logic channel ({', '.join(sorted(orients))})")
 
 
 def pin_side(location, die):

@@ -10,6 +10,10 @@ gds = "build/fle_slice/final/fle_slice.gds"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# The 256x128 macro is taken at 3 mW at 1 GHz. In the workload of run R4 its Liberty view
+# gave 2.850 mW (the mean of the five instances), so the difference is added here. The
+# 256x64 macro's view gives 2.85 mW, over the 2 mW taken for it, so its own figure stands.
+macro_mw.fakeram_256x128 = 0.150
 
 [[macro]]
 name = "fakeram_256x128"

@@ -95,10 +95,11 @@ proc center {box} {
 # Each macro goes back onto the tree of the net that it left, which the clock gates of its
 # stage hang on too, through a buffer of its own beside its clock pin, so that its pin's
 # load stays off the tree's nets and the registers below them. Of that tree's nets, the
-# nearest are tried whose drivers lead the mean clock of the registers that feed the macro
-# by a buffer's delay up to three times the limit. The first that leaves the macro's own
-# lead within the limit at the slow corner is kept, so that the lead covers part of its
-# 50 ps hold.
+# nearest are tried whose drivers lead the latest clock of the registers that feed the
+# macro by a buffer's delay up to three times the limit. The first that leaves the macro's
+# lead on every feeding register within the limit at the slow corner is kept, so that the
+# lead covers part of its 50 ps hold. The limit stays below the 60 ps allowed, because
+# routed wires moved the leads of run R4 by up to 12 ps from these estimates.
 estimate_parasitics -placement
 set lead_limit $::env(FLE_MACRO_LEAD)
 set clock_master [[ord::get_db] findMaster $::env(FLE_CLOCK_BUFFER)]
@@ -121,6 +122,7 @@ dict for {name old_net} $::fle_macro_clocks {
     error "no register feeds macro $name"
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
 
   set root [$block findNet $old_net]
   if {$root eq "NULL"} {
@@ -133,7 +135,7 @@ dict for {name old_net} $::fle_macro_clocks {
     if {$driver eq "NULL"} {
       continue
     }
-    set lead [expr {$mean - [late_arrival $driver]}]
+    set lead [expr {$latest - [late_arrival $driver]}]
     if {$lead < 0 || $lead > 3 * $lead_limit} {
       continue
     }
@@ -165,7 +167,7 @@ dict for {name old_net} $::fle_macro_clocks {
     set source [lindex $candidate 1]
     $input connect $source
     estimate_parasitics -placement
-    set lead [expr {$mean - [late_arrival $clock]}]
+    set lead [expr {$latest - [late_arrival $clock]}]
     puts [format "macro %s: on %s, lead %.1f ps" $name [$source getName] $lead]
     if {$lead >= 0 && $lead <= $lead_limit} {
       set chosen $source
@@ -180,7 +182,7 @@ dict for {name old_net} $::fle_macro_clocks {
     set chosen [lindex $best 1]
     $input connect $chosen
   }
-  puts [format "macro %s: %d feeding registers, mean clock %.1f ps, on %s" $name [llength $arrivals] $mean [$chosen getName]]
+  puts [format "macro %s: %d feeding registers, mean clock %.1f ps, latest %.1f ps, on %s" $name [llength $arrivals] $mean $latest [$chosen getName]]
 }
 global_connect
 

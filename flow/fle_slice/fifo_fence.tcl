@@ -75,15 +75,23 @@ while {[llength $pending] > 0} {
   }
 }
 
-# the last stage's channel lies between the last two macro columns
-set columns [dict get $::fle_geometry columns]
-set channel_east [dict get $columns $last x]
-set channel_west [expr {$channel_east - [dict get $::fle_geometry channel]}]
+# the channel that faces the last stage's column
+set channel_west ""
+dict for {index channel} [dict get $::fle_geometry channels] {
+  if {$last in [dict get $channel stages]} {
+    set channel_west [dict get $channel x0]
+    set channel_east [dict get $channel x1]
+  }
+}
+if {$channel_west eq ""} {
+  error "no channel serves stage $last"
+}
+set column [dict get $::fle_geometry columns $last]
 lassign [dict get $::fle_geometry die] die_x0 die_y0 die_x1 die_y1
 set south [dict get $::fle_geometry south]
 set north [expr {$die_y1 - [dict get $::fle_geometry north]}]
 
-# rows of the channel, cut back from both columns by the halo
+# rows of the channel, cut back from the columns by the halo
 set row_west [ord::microns_to_dbu $channel_east]
 set row_east [ord::microns_to_dbu $channel_west]
 foreach row [$block getRows] {
@@ -98,10 +106,17 @@ if {$row_west >= $row_east} {
   error "no rows in the channel of stage $last"
 }
 
-# The fifo takes the west side of the channel in proportion to its register area against the
-# last stage's, and the stage keeps the east side beside its macros' pins.
+# The stage keeps the side of the channel beside its macros' pins, and the fifo takes the
+# other side in proportion to its register area against the stage's.
 set share [expr {$register_area / ($register_area + $stage_area)}]
-set split [expr {$row_west + int(($row_east - $row_west) * $share / $site) * $site}]
+set fifo_width [expr {int(($row_east - $row_west) * $share / $site) * $site}]
+if {[dict get $column orient] eq "MY"} {
+  set fifo_west [expr {$row_east - $fifo_width}]
+  set fifo_east [ord::microns_to_dbu $channel_east]
+} else {
+  set fifo_west [ord::microns_to_dbu $channel_west]
+  set fifo_east [expr {$row_west + $fifo_width}]
+}
 
 proc fence {name cells x0 y0 x1 y1} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -126,7 +141,8 @@ proc fence {name cells x0 y0 x1 y1} {
     [expr {100 * [area $cells] / $rows}]]
 }
 
-# fifo in the channel, result register in the north band at the east end
-fence output_fifo $fifo [ord::microns_to_dbu $channel_west] [ord::microns_to_dbu $south] $split [ord::microns_to_dbu $north]
-fence result_register $result [ord::microns_to_dbu $channel_west] [ord::microns_to_dbu $north] \
+# fifo in the channel, result register in the north band over the last column and its channel
+fence output_fifo $fifo $fifo_west [ord::microns_to_dbu $south] $fifo_east [ord::microns_to_dbu $north]
+set result_west [expr {min([dict get $column x], $channel_west)}]
+fence result_register $result [ord::microns_to_dbu $result_west] [ord::microns_to_dbu $north] \
   [ord::microns_to_dbu $die_x1] [ord::microns_to_dbu $die_y1]

@@ -6,7 +6,7 @@ export POST_CTS_TCL = $(FLE_FLOW)/fle_slice/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # most that a macro's clock may lead the registers that feed it, at the slow corner
-export FLE_MACRO_LEAD = 50
+export FLE_MACRO_LEAD = 45
 
 # hold at both corners, with room for the difference to extracted wires
 export HOLD_SLACK_MARGIN = 15

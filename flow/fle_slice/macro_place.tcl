@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 set exact [dict get $::fle_geometry exact_macro]
 set range [dict get $::fle_geometry range_macro]
 
-# one column a stage, west to east in cascade order, range table under the exact-match table
+# one column a stage, west to east in cascade order, range table under the exact-match table;
+# columns stand back to back in pairs with their pins facing the channel between the pairs
 set placed 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -17,9 +18,12 @@ foreach inst [$block getInsts] {
   set x [dict get $column x]
   set y [dict get $column [expr {$master eq $exact ? "exact_y" : "range_y"}]]
 
-  # pins on the west edge face the stage's own channel
-  $inst setOrient R0
+  $inst setOrient [dict get $column orient]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set box [$inst getBBox]
+  if {[$box xMin] != [ord::microns_to_dbu $x] || [$box yMin] != [ord::microns_to_dbu $y]} {
+    error "macro [$inst getName] landed at [$box xMin] [$box yMin], not at $x $y"
+  }
   $inst setPlacementStatus FIRM
   incr placed
 }

@@ -24,9 +24,13 @@ set_io_pin_constraint -pin_names [ports_matching {key_* cfg_* rst_n}] -region bo
 set test_end 20
 set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode mbist_*}] -region top:$die_x0-$test_end
 
-# Results leave over the last stage's column, so that the output FIFO and the result
-# register stay in that stage's channel and the north band at the east end.
+# Results leave over the last stage's column and its channel, so that the output FIFO and the
+# result register stay there and in the north band above them.
 set last [expr {[dict get $::fle_geometry stages] - 1}]
 set result_start [dict get [dict get [dict get $::fle_geometry columns] $last] x]
-set result_start [expr {$result_start - [dict get $::fle_geometry channel]}]
+dict for {index channel} [dict get $::fle_geometry channels] {
+  if {$last in [dict get $channel stages]} {
+    set result_start [expr {min($result_start, [dict get $channel x0])}]
+  }
+}
 set_io_pin_constraint -pin_names [ports_matching {res_*}] -region top:$result_start-$die_x1
