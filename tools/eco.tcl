@@ -35,6 +35,24 @@ eco_slacks before
 
 # fill leaves no room for the repair's cells; it goes in again after the last round
 remove_fillers
+
+# A level's own edits (FLE_ECO_EDITS, a script that counts them in ::fle_eco_edits) are
+# placed and routed by follow_edits before the repair, and the wires extracted again.
+if {[info exists ::env(FLE_ECO_EDITS)]} {
+  follow_edits
+  source $::env(FLE_ECO_EDITS)
+  if {$::fle_eco_edits > 0} {
+    puts "eco edits: $::fle_eco_edits, routed: [follow_edits -detailed -extract_args $extract \
+      -route_args [list -output_drc $::env(REPORTS_DIR)/eco_edits_drc.rpt]]"
+  }
+  global_route -end_incremental
+  extract_parasitics {*}$extract
+  write_spef $::env(FLE_ECO_DB).spef
+  read_spef $::env(FLE_ECO_DB).spef
+  file delete $::env(FLE_ECO_DB).spef
+  eco_slacks "after edits"
+}
+
 repair_routed_timing -extract_args $extract -hold_margin $::env(FLE_ECO_HOLD_MARGIN) \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 filler_placement $::env(FILL_CELLS)
