@@ -23,7 +23,7 @@ $(eval $(call fle_stamp_rule,top-slice,$(FLE_FLOW)/fle/slice_latency.tcl $(FLE_F
 $(eval $(call fle_stamp_rule,top-cts,$(TOP_CTS_HOOKS)))
 $(eval $(call fle_stamp_rule,top-grt,$(TOP_ROUTE_HOOKS)))
 $(eval $(call fle_stamp_rule,top-route,$(TOP_DETAIL_HOOKS)))
-$(eval $(call fle_stamp_rule,top-eco,$(TOP_DETAIL_HOOKS) $(FLE_ROOT)/tools/eco.tcl $(FLE_FLOW)/fle/eco.tcl))
+$(eval $(call fle_stamp_rule,top-eco,$(TOP_DETAIL_HOOKS) $(FLE_ROOT)/tools/eco.tcl $(FLE_FLOW)/fle/eco.tcl $(FLE_FLOW)/fle/tap_balance.tcl $(FLE_FLOW)/fle/clock_arrival.tcl))
 $(eval $(call fle_stamp_rule,top-final,$(TOP_DETAIL_HOOKS) $(FLE_FLOW)/picture.tcl))
 
 .PHONY: top-slice top-cts top-grt top-route top-eco top-final
@@ -110,7 +110,7 @@ FLE_TOP_ECO_HOLD_MARGIN = 3
 $(TOP)/eco/fle.odb: $(TOP)/route/fle.odb $(call fle_stamp,top-eco)
 	mkdir -p $(@D)
 	$(call fle_run,$(TOP_DETAIL),fle/eco.tcl,5_eco,FLE_DB=$< FLE_SDC=$(TOP_SDC) FLE_ECO_DB=$@ \
-	  FLE_ECO_HOLD_MARGIN=$(FLE_TOP_ECO_HOLD_MARGIN)) || (rm -f $@; exit 1)
+	  FLE_ECO_HOLD_MARGIN=$(FLE_TOP_ECO_HOLD_MARGIN) FLE_ECO_EDITS=$(FLE_FLOW)/fle/tap_balance.tcl) || (rm -f $@; exit 1)
 	grep "^eco " $(TOP_LOGS)/5_eco.log > $(@D)/eco.txt
 	cp $(<D)/fle.sdc $(@D)/fle.sdc
 	$(call fle_run,$(TOP_DETAIL),write_def.tcl,5_def,FLE_DB=$@ FLE_DEF=$(@D)/fle.def)
