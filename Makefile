@@ -6,6 +6,7 @@ FLE_CORES ?= 8
 include flow/flow.mk
 include flow/checks.mk
 include tools/gatesim.mk
+include flow/handoff/handoff.mk
 
 LEVELS = fle_slice fle
 CI = $(FLE_BUILD)/ci
@@ -17,6 +18,7 @@ help:
 	@echo "make bench        sign-off's design and bench checks at both levels"
 	@echo "make slice-place  the slice through placement, then top-place for the block"
 	@echo "make signoff      both levels to GDS, sign-off of each, then the project's own checks"
+	@echo "make handoff      views of both levels for chip integration and test, each read back"
 
 # three lanes side by side: each level's function checks, and the layout checks
 test:
@@ -34,7 +36,7 @@ lane-layout: ci-flow early targets
 # their reports and on the final netlists. Every part runs, and any failure fails the
 # target. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: slice-abstract top-final
+signoff: slice-abstract top-final handoff
 	status=0; \
 	$(SIGNOFF) run signoff/fle_slice.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/fle.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -17,57 +17,135 @@ specification's 64 bits a slice.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them is kept in the
-repository. The slice has been routed (run R1) but not yet signed off, and the top has
-not been routed, so no hand-off view exists yet. For the top's
-synthesis and placement the flow writes Liberty views of the slice for the slow, typical
-and fast corners and its LEF abstract, from the placed slice with estimated parasitics
-(flow/abstract.tcl). They stand in for the slice at the top and are not hand-off views.
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff/fle_slice`` and ``build/handoff/fle`` and reads each of them back (section
+Read-back of the views). ``make signoff`` builds them first. None of them is kept in the
+repository. LEVEL below stands for ``fle`` or ``fle_slice``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - One for each
+     - Files
      - Notes
    * - GDS
-     - ``fle`` with the slices merged, ``fle_slice``
-     -
-     -
+     - LEVEL.gds
+     - the block's holds the eight slices
    * - LEF abstract
-     - ``fle``, ``fle_slice``
-     -
-     - slice supply pins on M6, block supply pins on M9
+     - LEVEL.lef
+     - every routing layer is blocked over the block except a window of 0.1 um round each
+       signal pin, which reaches past the edge; slice supply pins on M6, block supply pins
+       on M9
    * - Liberty timing model
-     - ``fle``, ``fle_slice``
-     - corner (SS at 0.63 V and 100 C, TT, FF)
-     - macro paths rest on the typical-only SRAM view with a 10% derate, so their
-       timing at SS and FF is an estimate
+     - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - func mode on extracted wires, one corner a session, without the SDC's driving
+       cells; see below
    * - netlist
-     - ``fle``, ``fle_slice``
-     -
-     - final, with scan chains and lockup latches
+     - LEVEL.v, LEVEL_physical.v
+     - the final netlist with scan chains and lockup latches; the physical one adds the
+       fill and tap cells with their supply connections (the layout has no decap cells)
    * - SPEF
-     - ``fle``, ``fle_slice``
-     - extraction set (the kit has one)
-     -
+     - LEVEL_slow.spef, LEVEL_typical.spef, LEVEL_fast.spef
+     - the wires each Liberty view was written with; the kit has one extraction rule set,
+       so the three carry the same wires
    * - SDC
-     - ``fle``, ``fle_slice``
-     - mode (func, shift, capture, mbist, and tap at the top only)
-     - port delays counted from the mean clock arrival at the port registers
+     - LEVEL_func.sdc, LEVEL_shift.sdc, LEVEL_capture.sdc, LEVEL_mbist.sdc, and
+       fle_tap.sdc
+     - the level's constraints in one mode, as the final layout resolves them (below)
+   * - clock insertion delay
+     - clock_insertion.txt
+     - section Clock insertion delay
+   * - scan chains
+     - scan_chains.txt
+     - section Scan chain definitions
+   * - pin orders
+     - pins_south.txt, pins_north.txt, pins_west.txt (block only)
+     - section Pin orders
+
+The Liberty views time the block in func mode. Their arcs count from the ``clk`` and
+``tck`` ports and carry the block's own clock tree, so the chip's timer needs no clock
+latency for the block. The asynchronous resets (``rst_n``, and ``trst_n`` of the block)
+have recovery checks in place of the setup checks that the model writes for their delay
+bounds. With ``scan_en``, ``test_mode`` and ``scan_in`` held in func mode, these pins have
+no arcs in the block's view, and shift is timed by the mode SDCs. Macro paths rest on the
+typical-only SRAM view with a 10% derate, so their timing at SS and FF is an estimate. The
+slice's views are those of its abstract, with which the block was laid out and signed off.
+
+Each mode SDC is written from the level's SDC with that mode selected
+(``SIGNOFF_MODE``), after the clock tree and on extracted wires. Its port delays name the
+register clock pin (``-reference_pin``) whose arrival stands nearest the mean at SS and FF,
+as the budgets require. The mode SDCs keep the ``set_driving_cell`` lines of the level's
+SDC, which the Liberty views leave out.
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each view is read once by the tool that consumes it, and ``make handoff`` fails if any
+read-back fails. ``make handoff-negative`` feeds each read-back a damaged view (a Liberty
+and a SPEF cut in half, a LEF without ``key_valid[0]``, a SPEF without its first net, a
+GDS cut in half) and a DEF with a key pin on the wrong edge to the pin orders, and fails
+if any of them passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read-back
+   * - LEF and Liberty
+     - a fresh place-and-route session places the block in an empty die 20 um larger on
+       each side, compares the LEF's pins with the Liberty's ports both ways, and times
+       the view at each corner against the level's own port budgets in func mode; each
+       budget is moved by the mean clock insertion of its clock at that corner, and any
+       negative slack fails
+   * - GDS
+     - KLayout reads it, and its only top cell and its die area (layer 235/0) must match
+       the LEF's macro name and size
+   * - SPEF
+     - a fresh session links the final netlist and reads each corner's SPEF, and every
+       driver with a load must get its wires
 
 Pin orders
 ----------
 
-The flow writes the pin order of each long edge as a file for the neighbour that faces
-it, the south edge (key bus) for the parser and the north edge (result bus) for the
-action stage. Each file lists the pins from west to east, with each pin's offset from the
-block's south-west corner and its layer. The key pins of slice k lie between
-x = 11.664 + 185.76 x k and x = 193.104 + 185.76 x k um, below the slice, and its result
-pins lie in the same span above it. Since commit 94eeb84 the flow places the 80 result
-bits of each slice, its share of ``res_vector``, in that span. The files are written from
-the placed design, so the neighbours take them from the same run as the views.
+The key bus enters on the south edge and the result bus leaves on the north edge, each
+slice's share in the span of that slice. ``scripts/pin_orders.py`` writes the order of
+both edges from the block's final DEF, one file for the parser (``pins_south.txt``) and
+one for the action stage (``pins_north.txt``), and lists the west edge's clock, reset,
+test and TAP pins (``pins_west.txt``). Each line gives a port, its slice, its direction,
+the centre of its pin in um from the block's south-west corner, its layer and its width
+along the edge. The long edges run west to east, the west edge south to north. The script
+fails if a port lies on another edge, or a key or result bit outside its slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pin width
+     - Pitch
+   * - south
+     - ``key_valid``, ``key_header``, ``key_tag``, ``key_ready``
+     - 2,192, 274 a slice
+     - M5
+     - 0.024 um
+     - 0.096 um
+   * - north
+     - ``res_valid``, ``res_vector``, ``res_tag``, ``res_ready``
+     - 784, 98 a slice
+     - M5
+     - 0.024 um
+     - 0.096 um
+   * - west
+     - ``clk``, ``rst_n``, scan and TAP pins
+     - 153
+     - M4
+     - 0.024 um
+     - 0.096 um at least, 0.288 um most often
+
+The figures are those of run T3's DEF (run record H1). The neighbours take the files from
+the same run as the views.
 
 Port budgets
 ------------
@@ -123,6 +201,12 @@ delay).
      - shift
      - 0 ns
      - 4.5 ns
+   * - ``scan_out``
+     - out
+     - clk
+     - func, capture, mbist, tap
+     - 0 ps
+     - 100 ps
    * - ``tms``, ``tdi``, ``trst_n``
      - in
      - tck
@@ -139,7 +223,10 @@ delay).
 An input delay is the time after the clock edge at which the neighbour's data reaches the
 port, and an output delay the time before the next edge that the neighbour needs for its
 own logic. ``rst_n`` is asynchronous and has no budget. It is released through the
-block's reset synchronizers.
+block's reset synchronizers. Outside shift the scan inputs are held at 0, and
+``scan_out`` keeps a nominal 100 ps that bounds its path, since the tester strobes it only
+while shifting. The read-back of the Liberty views times them against these budgets at
+every corner (section Read-back of the views).
 
 The action stage must not make ``res_ready`` depend on ``res_valid`` in the same cycle
 (the interface, section Ports of the block). Both budgets are set for registered signals,
@@ -150,38 +237,43 @@ Clock insertion delay
 ---------------------
 
 ``clk`` enters on the west edge and reaches the slices through a tree of about 1.4 mm.
-The insertion delay from the ``clk`` port to the registers is a budget for each corner.
-The chip's clock tree must deliver ``clk`` to the block's port earlier than to the
-parser's and the action stage's registers by this delay, or the port budgets above shift
-by it (the specification, section Clocks).
+The port budgets count from the mean clock arrival at the block's port registers, the
+rising-edge registers of the top over which the SDC takes its mean (``at_mean_arrival``),
+slices and clock gates aside. The flow balances the top's registers on each branch to the
+registers of the slices beside them. The chip's clock tree must deliver ``clk`` to the
+block's port earlier than to the parser's and the action stage's registers by this mean
+at each corner, or the port budgets above shift by the difference (the specification,
+section Clocks). The same holds for ``tck`` and the TAP's registers.
 
-The delay below was measured in the top's layout of run T3, on extracted wires with one
-corner loaded at a time, as the flow's own report of each branch gives it
-(build/fle/final/clock_branches.txt). It runs from the ``clk`` port through the top's trunk
-and branches to the slice clock pins, and through the slice's own tree (303 ps at SS in
-the slice's sign-off, run R4) to its registers. The top's own registers are held near the
-same arrival on each branch.
+``make handoff`` measures the delay on the final layout, from the ``clk`` and ``tck``
+ports without the SDC's driving cell, on extracted wires, with the three corners in one
+session, and writes it as a table to ``clock_insertion.txt``
+(``flow/handoff/clock_insertion.tcl``). The figures below are taken from that table of
+the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Estimate
-     - Port to slice clock pins
-     - Port to core registers
+     - ``clk``, mean
+     - ``clk``, earliest and latest register
+     - ``tck``, mean
    * - SS, 0.63 V, 100 C
-     - about 590 ps (the specification, section Clocks)
-     - 602 to 655 ps
-     - about 815 ps (slice registers 790 to 843 ps, top branch registers 758 to 837 ps)
+     - from the final run
+     - from the final run
+     - from the final run
+   * - TT
+     - from the final run
+     - from the final run
+     - from the final run
    * - FF
-     - none
-     - 403 to 441 ps
-     - about 520 ps (slice registers 501 to 540 ps, top branch registers 496 to 549 ps)
+     - from the final run
+     - from the final run
+     - from the final run
 
-The typical corner was not measured by the flow. The delay is longer than the estimate
+The specification estimates about 590 ps at SS (section Clocks). The delay is longer,
 because the trunk and branches carry delay lines that match the top's registers to the
-slices' registers. It is handed over as it stands, and the chip's tree must lead the
-block's port by it at each corner.
+slices' registers. It is handed over as it stands.
 
 Resets and clocks at the chip
 -----------------------------
@@ -201,12 +293,83 @@ specification, section Modes.
 Scan chain definitions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block has 72 scan chains, nine a slice, of 961 to 963 flops in P5 (the interface,
-section Scan). The flow writes the chain definitions from the final netlist, one chain at
-a time, with its ``scan_in`` port, its flops and lockup latches in shift order, its
-``scan_out`` port and its length. Chains shift with ``scan_en`` and ``test_mode`` high at
-100 MHz, and capture at speed with ``scan_en`` low and ``test_mode`` high. The chain rules
-are given in the specification, section Scan.
+The block has 72 scan chains, nine a slice. Chain i runs from ``scan_in[i]`` through chain
+i mod 9 of slice i / 9, the slice's output lockup latch and a segment of top flops beside
+that slice to ``scan_out[i]`` (the interface, section Scan). ``make handoff`` traces each
+chain in the final netlists from its ``scan_out`` back to its ``scan_in``, checks it
+against the flow's chain definitions, and writes ``scan_chains.txt`` for the block and
+for the slice's nine chains. Each chain opens with a line that gives its ports, its length
+in flops, its lockup latches and whether ``scan_out`` delivers the shifted bit inverted.
+Its cells follow in shift order from ``scan_in``, one a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - position
+     - place in the chain from ``scan_in``, lockup latches included
+   * - kind
+     - ``flop`` or ``lockup``; a lockup latch takes no shift cycle and is not counted in
+       the length
+   * - instance
+     - hierarchical name, ``/`` between the slice instance and the cell inside it
+   * - polarity in
+     - 1 where the cell holds the complement of the bit shifted in at ``scan_in``
+   * - polarity out
+     - 1 where ``scan_out`` shows the complement of the cell's value
+
+The kit's scan flop holds its bit inverted at its output, so the polarities alternate
+along a chain, and a chain with an odd number of flops delivers its input inverted. In run
+T3 the chains hold 961 to 963 flops and one to six lockup latches each.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+Scan test runs with ``test_mode`` high throughout. It bypasses the reset synchronizers, so
+``rst_n`` drives the synchronous reset of every core register straight from its port, and
+the tester holds it high through shift and capture. ``scan_en`` drives the scan flops and
+the test enable of every clock gate, so every flop shifts while it is high. The TCK domain
+is not scanned: the TAP is held in Test-Logic-Reset (``trst_n`` low, ``tms`` high), and
+the key and result inputs are held at the pattern's values, 0 in the scan testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - shift (load and unload)
+     - 1
+     - 1
+     - 100 MHz, one rising edge a bit, as many as the longest chain's length
+   * - capture, at speed
+     - 1
+     - 0
+     - two rising edges 1.0 ns apart (launch and capture)
+   * - capture, at the shift rate
+     - 1
+     - 0
+     - one rising edge, as in the scan testbench
+
+Each shift edge moves every chain by one flop. In a chain of length L, the bit applied
+before the k-th edge of a load ends in flop L - k, the flops counted from 0 at
+``scan_in``, so the first bit lands next to ``scan_out``, complemented where its polarity
+in is 1. ``scan_en`` changes at most
+4.5 ns after a rising edge, as its shift budget allows, so the first capture edge follows
+the last shift edge by at least one shift period, and the first unload edge follows the
+last capture edge by the same. ``scan_out`` is not strobed between the capture edges.
+
+The tester applies ``scan_in`` and strobes every ``scan_out`` once a shift cycle. By the
+shift budgets, ``scan_in`` may arrive up to 4.5 ns after the rising edge at the block's
+registers, and ``scan_out`` is valid from 4.5 ns before the next rising edge until that
+edge. The scan testbench applies and strobes 7.5 ns after each rising edge, in the low
+phase, in which each lockup latch has passed its bit. The first strobe after the capture
+shows the captured value of the flop nearest ``scan_out``, and each later one the next
+flop towards ``scan_in``, complemented where its polarity out is 1. The next pattern loads
+while the last one unloads. A shift leaves the registers, the tables and the BIST fail map
+undefined, so a core reset in functional mode must follow before lookups.
 
 TAP and BIST register map
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -193,8 +193,11 @@ def kind(cell):
 SEEN = {"buffer": 0, "inverter": 0}
 
 
-def trace(module, output_port, netlists):
-    """Walks from an output port back to an input port; returns the path from the input and the port reached."""
+def trace(module, output_port, netlists, marks=None):
+    """Walks from an output port back to an input port; returns the path from the input and the port reached.
+
+    With a list in marks, each element of the path gets the inversions from its stored value to the output port,
+    and a slice gets those from its own scan output with the marks of its inner path."""
     path = []
     inversions = 0
     net = output_port
@@ -204,6 +207,8 @@ def trace(module, output_port, netlists):
         if steps > 100000:
             raise ValueError(f"{module.name} {output_port}: the scan path loops")
         if net in module.inputs:
+            if marks is not None:
+                marks.reverse()
             return list(reversed(path)), inversions, net
         if net not in module.drivers:
             raise ValueError(f"{module.name} {output_port}: nothing drives {net}")
@@ -218,18 +223,25 @@ def trace(module, output_port, netlists):
             net = pin_net(pins, "A")
         elif role == "lockup":
             path.append(("lockup", name))
+            if marks is not None:
+                marks.append(inversions)
             net = pin_net(pins, "D")
         elif role == "flop":
             if pin != "QN":
                 raise ValueError(f"{module.name} {output_port}: scan path leaves {name} at {pin}")
             inversions += 1
             path.append(("flop", name))
+            if marks is not None:
+                marks.append(inversions)
             net = pin_net(pins, "SI")
         elif cell in netlists:
             inner = netlists[cell]
             port = f"{pin}[{bit}]" if len(pins[pin]) > 1 or f"{pin}[0]" in inner.outputs else pin
-            inner_path, inner_inversions, reached = trace(inner, port, netlists)
+            inner_marks = [] if marks is not None else None
+            inner_path, inner_inversions, reached = trace(inner, port, netlists, inner_marks)
             path.append(("slice", name, port, reached, inner_path))
+            if marks is not None:
+                marks.append((inversions, inner_marks))
             inversions += inner_inversions
             match = re.match(r"(\w+)\[(\d+)\]$", reached)
             net = pin_net(pins, match.group(1), int(match.group(2))) if match else pin_net(pins, reached)
@@ -346,6 +358,38 @@ def first_difference(traced, expected):
     return f"{len(traced)} elements in the netlist, {len(expected)} in the definitions"
 
 
+def chain_cells(path, marks, prefix="", offset=0):
+    """Flops and lockup latches of a traced path in shift order, with hierarchical names and the
+    inversions from each one's stored value to the chain's scan output."""
+    for item, mark in zip(path, marks):
+        if item[0] == "slice":
+            yield from chain_cells(item[4], mark[1], f"{prefix}{item[1]}/", offset + mark[0])
+        else:
+            yield item[0], prefix + item[1], offset + mark
+
+
+def write_chains(path, count, module, netlists, sources):
+    """One block a chain from the netlists: its ports, its length in flops, then its cells from scan_in
+    to scan_out. Polarity in and out is 1 where the cell holds the complement of the bit shifted in at
+    scan_in, and where scan_out shows the complement of what the cell holds."""
+    lines = [f"# scan chains of {module.name}, traced in {' and '.join(sources)} by scripts/gatesim_chains.py",
+             "# chain N scan_in PORT scan_out PORT length FLOPS lockups LATCHES inverted 0|1",
+             "# position kind instance polarity_in polarity_out; lockup latches take no shift cycle"]
+    for chain in range(count):
+        marks = []
+        traced, inversions, reached = trace(module, f"scan_out[{chain}]", netlists, marks)
+        elements = list(chain_cells(traced, marks))
+        flops = sum(1 for kind_name, _, _ in elements if kind_name == "flop")
+        lockups = len(elements) - flops
+        lines.append(f"chain {chain} scan_in {reached} scan_out scan_out[{chain}] length {flops} lockups {lockups} "
+                     f"inverted {inversions % 2}")
+        for position, (kind_name, name, out) in enumerate(elements):
+            lines.append(f"{position} {kind_name} {name} {(inversions - out) % 2} {out % 2}")
+        lines.append("end")
+    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chain lengths for the scan bench, and the chains traced in the netlist")
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the level")
@@ -353,6 +397,7 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="netlists to trace the chains in (top first)")
     parser.add_argument("--slice-chains", help="the slice's scan_chains.txt, for the slice chains inside the top")
     parser.add_argument("--cells", action="append", default=[], help="cell models, for pin directions")
+    parser.add_argument("--write", help="chain definitions for the tester, from the netlists (needs --netlist)")
     arguments = parser.parse_args()
 
     try:
@@ -380,6 +425,9 @@ def main():
         pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
 
     if not arguments.netlist:
+        if arguments.write:
+            print("scan chains: --write needs the netlists")
+            return 2
         return 0
     try:
         directions = read_directions(arguments.cells)
@@ -399,6 +447,9 @@ def main():
         return 1
     print(f"scan chains: every chain of {' and '.join(arguments.netlist)} runs as {arguments.chains} says, "
           f"through {SEEN['buffer']} buffers and {SEEN['inverter']} inverters")
+    if arguments.write:
+        write_chains(arguments.write, len(definitions), netlists[top], netlists, arguments.netlist)
+        print(f"scan chains: {len(definitions)} chains written to {arguments.write}")
     return 0
 
 
