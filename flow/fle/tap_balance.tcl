@@ -38,7 +38,8 @@ proc delay_ahead {tap} {
 proc drop_buffer {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
-  unset_dont_touch [list [$buffer getName] [$output getName]]
+  unset_dont_touch [list [$buffer getName] [$output getName] [$input getName]]
+  lappend ::fle_released [$input getName]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -60,6 +61,8 @@ foreach branch [lsort -dictionary [dict keys $::fle_branch_registers]] {
   }
   set offsets [branch_offsets_now $branch]
   set before $offsets
+  unset_dont_touch [list [$tap getName]]
+  set ::fle_released {}
   set added 0
   set removed 0
   while {$added + $removed < 20} {
@@ -67,6 +70,7 @@ foreach branch [lsort -dictionary [dict keys $::fle_branch_registers]] {
       set tap_input [$tap findITerm A]
       set held [[$tap_input getNet] getName]
       unset_dont_touch [list $held]
+      lappend ::fle_released $held
       set name "clk_delay_eco_${branch}_$added"
       set box [$tap_input getBBox]
       insert_buffer -buffer_cell $::env(FLE_DELAY_BUFFER) -load_pins [get_pins [timing_pin_name $tap_input]] \
@@ -99,6 +103,12 @@ foreach branch [lsort -dictionary [dict keys $::fle_branch_registers]] {
       incr removed
     }
     set offsets $trial
+  }
+  set_dont_touch [list [$tap getName] [[[$tap findITerm A] getNet] getName]]
+  foreach name [lsort -unique $::fle_released] {
+    if {[$block findNet $name] ne "NULL"} {
+      set_dont_touch [list $name]
+    }
   }
   incr ::fle_eco_edits [expr {$added + $removed}]
   puts [format "eco tap %s: %d buffers added, %d removed, offsets %+.1f %+.1f ps (slow fast), were %+.1f %+.1f" \
