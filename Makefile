@@ -68,8 +68,12 @@ early: slice-place top-synth
 targets: slice-place
 	$(PYTHON) scripts/check_targets.py --level slice --def $(SLICE)/place/fle_slice.def --settings flow/fle_slice/config.mk
 
-# layout pictures for the README and the documents, scaled from the flow's own
+# layout pictures for the README and the documents: the flow's own, scaled, and plans
+# of both final layouts drawn without the grid and the routing
+TOP_PLAN_LEFS = $(SLICE)/abstract/fle_slice_slow.lef $(FLE_MACRO_LEFS)
 pictures:
 	mkdir -p doc/images
 	convert $(TOP)/final/layout.png -resize 900x doc/images/fle_routed.png
 	convert $(SLICE)/final/layout.png -resize 360x doc/images/fle_slice_routed.png
+	$(call fle_plan_picture,$(TOP)/final/fle.def,doc/images/fle_floorplan.png,$(TOP_PLAN_LEFS),1200,$(SLICE)/final/fle_slice.def)
+	$(call fle_plan_picture,$(SLICE)/final/fle_slice.def,doc/images/fle_slice_floorplan.png,$(FLE_MACRO_LEFS),360)

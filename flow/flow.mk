@@ -46,6 +46,12 @@ fle_picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLE_ASAP7)/lef/asap7_tech_1x_
   SC_LEF='$(filter-out %tech_1x_201209.lef,$(FLE_SYNTH_LEFS))' ADDITIONAL_LEFS='$(3)' \
   FLE_DEF=$(1) FLE_IMAGE=$(2) FLE_RESOLUTION=$(4) openroad -exit -no_splash $(FLE_FLOW)/picture.tcl
 
+# $(call fle_plan_picture,def,image,lefs,width in pixels,slice def): cells and macros without the grid
+# or the routing, and in the top each slice's macros from the slice's own DEF
+fle_plan_picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLE_ASAP7)/lef/asap7_tech_1x_201209.lef \
+  SC_LEF='$(filter-out %tech_1x_201209.lef,$(FLE_SYNTH_LEFS))' ADDITIONAL_LEFS='$(3)' \
+  FLE_DEF=$(1) FLE_IMAGE=$(2) FLE_WIDTH=$(4) FLE_SLICE_DEF=$(5) openroad -exit -no_splash $(FLE_FLOW)/plan_picture.tcl
+
 SLICE = $(FLE_BUILD)/fle_slice
 SLICE_SDC = $(call fle_sdc,fle_slice)
 SLICE_ORFS = $(FLE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/config.mk WORK_HOME=$(SLICE)/orfs \
