@@ -228,3 +228,81 @@ state kept across it in every slice. The interface, section Resets, instead make
 rows undefined until software rewrites them. The reference model gives the rows and field
 selects named by writes in the 48 cycles before a core reset undefined contents, as it
 does every row and field select after a BIST run.
+
+Review of the 7:1 floorplan
+---------------------------
+
+The floorplan that brings the block to 7:1 (run P6: slice 162.864 x 173.610 um with
+mirrored pairs of macro columns sharing three channels, block 1,349.136 x 192.510 um)
+changes the architecture, so it was reviewed the same way before it was laid out, from the
+requirements and the floorplan alone. The cases below are the faults and risks that could
+be shown. The runs that cover them are named; T5 is the block laid out on this floorplan,
+with the slice of run R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's west column (11.664 um) and the 4.32 um channels between slices are row
+       segments shorter than the 14 um beside a macro that the slice's rule gives for taps,
+       yet the west column holds the TAP, the BIST scheduler and the reset synchronizers
+     - moderate
+     - None in the floorplan. The 14 um rule is the slice's channel rule. The top's rows
+       are tapped by the flow's tap step on every segment, and the channels between slices
+       hold only the clock risers to the north strip, no rows
+     - sign-off's placement check on T5 (taps within reach of every cell)
+   * - F2
+     - The specification's counts (64-bit result, 64 macros, BIST on 64 macros) do not
+       hold at five stages: the result vector is 80 bits, the block has 80 macros and 784
+       result ports
+     - moderate
+     - Already settled by the plan's revision after the first synthesis (run S1): five
+       stages, an 80-bit result vector and 80 macros, stated in the interface
+     - the bench at both levels, the BIST run on all 80 macros (gate-level run G4), the
+       pin orders of the hand-off (run H1)
+   * - F3
+     - The macro clocks aim up to 45 ps ahead of their feeding registers inside the 100 ps
+       of flat skew; with the slice's own spread and the north strip's drift from SS to
+       FF the sum reaches 98 to 108 ps at FF
+     - moderate (risk)
+     - The north strip's taps are balanced again on the routed, extracted wires at both
+       corners in the top's ECO stage (offsets within 11 ps at SS and 13 ps at FF in T5).
+       The macro lead is judged by the project's own check against the feeding registers
+     - the project's flat skew check at SS, TT and FF on T5 (run L4)
+   * - F4
+     - Utilization and die area pass narrowly: 52.5% at the floorplan, 28,274.8 um2
+       against 28,400 for the slice and 259,722 against 261,000 for the block
+     - minor (risk)
+     - Utilization is defined and judged at the floorplan (53 +/- 1 point); the final
+       figure is reported beside it and the outline is not resized for it
+     - the project's utilization check (run L4) and sign-off's die-area goals at both
+       levels (runs R5 and T5)
+   * - F5
+     - The 8.1 um north strip may overflow at its west end if each slice's scan and BIST
+       nets run point to point: about 258 nets against about 280 usable tracks
+     - minor (risk)
+     - None ahead of layout
+     - global routing of T5: no edge short of tracks, zero router violations
+   * - F6
+     - The plan had east-west crossings of a macro pair on M5 and M6, but M5 is vertical
+       and the macros block M1 to M4, so M6 alone carries them (about 1,300 usable tracks
+       against about 250 nets)
+     - minor
+     - The specification now names M6 for the crossings
+     - global routing of R5: no edge short of tracks, zero router violations
+
+Checked and found sound: the south band's tracks (about 48% of the horizontal tracks at
+the busiest cut), the macro pins into the shared channels (812 pins into each of the first
+two channels on the M4 grid, 555 to 813 usable vertical tracks against about 170 through
+nets), the slice's tap rules (narrowest channel rows 17.3 um, no rows in the 0.128 um
+gaps), the stage-to-stage paths (80 to 122 um, about 65 ps unbuffered at SS) and the path
+from the key selectors to the top of a column (171 um at worst), the block's tree (about
+1,354 um and 15 trunk segments from the clk port to every slice pin), the drop estimate
+(2.7 to 10.8 mV in the top against 17.5 mV, about 1.5 mV in the slice), the pins on each
+edge, the output FIFO fence (27% full), the north band (16% full) and the chain lengths.
