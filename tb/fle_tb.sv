@@ -480,6 +480,22 @@ module fle_tb;
   int reads_checked = 0;
   int read_ahead_max = 0;
 
+  // Macro accesses in the current window, as the traffic allows them: a read of every macro of the slice for
+  // each lookup, a write in every slice for each table write, a read in slice 0 for each table read, and for
+  // each BIST run a read and a write in half of its cycles. A core reset voids the window, since it may cut
+  // lookups, commands and BIST runs short.
+  localparam int BIST_ACCESSES = BIST_RUN_CYCLES / 2;
+  int allowed_lookups [SLICES];
+  int allowed_table_writes [MACROS];
+  int allowed_table_reads [MACROS];
+  int allowed_runs = 0;
+  longint access_base [2][SLICES][MACROS];
+  bit access_void = 1'b1;
+  int access_settle = LONG_AGO;
+  int access_reset_cycle = LONG_AGO;
+  int access_windows = 0;
+  longint access_checked = 0;
+
   // delivered results, for tests that look at them
   logic [RW-1:0] log_vector [SLICES][LOG];
   int log_count [SLICES];
@@ -600,6 +616,11 @@ module fle_tb;
       reserved_taken++;
       return;
     end
+    if (table_index < 2'd2 && operation == OP_WRITE) begin
+      allowed_table_writes[2 * stage + int'(table_index)]++;
+    end else if (table_index < 2'd2) begin
+      allowed_table_reads[2 * stage + int'(table_index)]++;
+    end
     if (operation == OP_WRITE) begin
       data = header[127:0];
       if (table_index == 2'd1) begin
@@ -630,6 +651,7 @@ module fle_tb;
     expect_cycle[slice][slot] = t;
     expect_tail[slice] = (slot + 1) % DEPTH;
     taken[slice]++;
+    allowed_lookups[slice]++;
   endfunction
 
   // A returned read shows that every earlier command has left the decoder. Each then waits behind at most
@@ -883,6 +905,9 @@ module fle_tb;
 
   always @(negedge rst_n) begin
     reset_started = 1'b1;
+    access_void = 1'b1;
+    access_settle = LONG_AGO;
+    access_reset_cycle = cycle;
   end
 
   // ready and valid fall with rst_n, not only at the next edge
@@ -999,6 +1024,83 @@ module fle_tb;
     return count;
   endfunction
 
+  function automatic longint access_count(input int kind, input int slice, input int macro);
+    if (macro % 2 == 0) begin
+      return (kind == 0) ? fakeram_256x128_access::reads[slice][macro / 2]
+                         : fakeram_256x128_access::writes[slice][macro / 2];
+    end
+    return (kind == 0) ? fakeram_256x64_access::reads[slice][macro / 2]
+                       : fakeram_256x64_access::writes[slice][macro / 2];
+  endfunction
+
+  // A write lands up to a cascade after the cycle from which lookups must see it, and commands held back by a
+  // BIST run are applied after its release. A core reset empties every queue and pipeline.
+  function automatic bit access_quiet();
+    if (rst_n !== 1'b1 || edge_in_reset || key_ready !== {SLICES{1'b1}} || outstanding() != 0
+        || packet_head != packet_tail || cycle <= access_settle
+        || (last_packet_cycle >= access_reset_cycle && cycle <= chain_settle + LATENCY)) begin
+      return 1'b0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (offer_active[slice]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Test steps ask for a checkpoint wherever they wait anyway. With nothing in flight, the reads and writes of
+  // every macro since the last checkpoint must be exactly those allowed, and the next window opens.
+  event access_request;
+  string access_when;
+
+  function automatic void access_checkpoint(input string when);
+    access_when = when;
+    -> access_request;
+  endfunction
+
+  always @(access_request) begin
+    if (access_quiet()) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int macro = 0; macro < MACROS; macro++) begin
+          longint count [2];
+          longint allowed [2];
+          for (int kind = 0; kind < 2; kind++) begin
+            count[kind] = access_count(kind, slice, macro) - access_base[kind][slice][macro];
+            access_base[kind][slice][macro] = access_count(kind, slice, macro);
+          end
+          allowed[0] = longint'(allowed_lookups[slice]) + longint'(allowed_runs) * BIST_ACCESSES;
+          allowed[1] = longint'(allowed_table_writes[macro]) + longint'(allowed_runs) * BIST_ACCESSES;
+          if (slice == 0) begin
+            allowed[0] += longint'(allowed_table_reads[macro]);
+          end
+          if (!access_void && (count[0] != allowed[0] || count[1] != allowed[1])) begin
+            string table_name;
+            table_name = (macro % 2 == 0) ? "exact match" : "range";
+            report_error($sformatf("slice %0d macro %0d (stage %0d %s) made %0d reads and %0d writes %s, allowed %0d and %0d",
+                                   slice, macro, macro / 2, table_name, count[0], count[1], access_when, allowed[0],
+                                   allowed[1]));
+          end
+          if (!access_void) begin
+            access_checked += count[0] + count[1];
+          end
+        end
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        allowed_lookups[slice] = 0;
+      end
+      for (int macro = 0; macro < MACROS; macro++) begin
+        allowed_table_writes[macro] = 0;
+        allowed_table_reads[macro] = 0;
+      end
+      allowed_runs = 0;
+      if (!access_void) begin
+        access_windows++;
+      end
+      access_void = 1'b0;
+    end
+  end
+
   task automatic wait_packets_sent(input int limit);
     int start;
     start = cycle;
@@ -1031,6 +1133,7 @@ module fle_tb;
     while (outstanding() > 0 && cycle - start < limit) begin
       tick(1);
     end
+    access_checkpoint("by the end of a drain");
     if (outstanding() > 0) begin
       report_error($sformatf("%0d results missing %0d cycles after the last key", outstanding(), limit));
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -1138,6 +1241,7 @@ module fle_tb;
     if (key_ready !== {SLICES{1'b1}}) begin
       report_error($sformatf("key_ready %b %0d cycles after %s", key_ready, limit, what));
     end
+    access_checkpoint($sformatf("by key_ready after %s", what));
   endtask
 
   task automatic power_up();
@@ -1243,6 +1347,7 @@ module fle_tb;
   task automatic check_status(input string when, input bit want_done);
     logic done;
     logic [MAP_BITS-1:0] map;
+    access_checkpoint($sformatf("before MBIST_STATUS is read %s", when));
     read_status(done, map);
     if (done !== want_done) begin
       report_error($sformatf("MBIST_STATUS done %b %s, expected %b", done, when, want_done));
@@ -1284,6 +1389,8 @@ module fle_tb;
       return;
     end
     release_cycle = cycle;
+    allowed_runs++;
+    access_settle = (cycle + 2 * SETTLE_CYCLES > access_settle) ? cycle + 2 * SETTLE_CYCLES : access_settle;
     if (release_cycle - hold_cycle < BIST_RUN_CYCLES) begin
       report_error($sformatf("key_ready rose %0d cycles into a BIST run of %0d", release_cycle - hold_cycle,
                              BIST_RUN_CYCLES));
@@ -1301,6 +1408,7 @@ module fle_tb;
     real update_edge;
     int start_cycle;
     bit ran;
+    access_checkpoint($sformatf("before a BIST run %s", when));
     write_start(1'b0, update_edge);
     write_start(1'b1, update_edge);
     start_cycle = cycle - int'(($realtime - update_edge) / period_ns);
@@ -1309,6 +1417,35 @@ module fle_tb;
     if (!ran) begin
       report_error($sformatf("no BIST run followed the start %s", when));
     end
+  endtask
+
+  // the last window closes once the traffic has drained, and an idle one follows
+  task automatic access_final();
+    int start;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        if (slice >= fakeram_256x128_access::SLICE_LIMIT || stage >= fakeram_256x128_access::STAGE_LIMIT
+            || fakeram_256x128_access::copies[slice][stage] != 1 || fakeram_256x64_access::copies[slice][stage] != 1) begin
+          report_error($sformatf("the macro models cannot count the accesses of slice %0d stage %0d", slice, stage));
+          return;
+        end
+      end
+    end
+    wait_packets_sent(20000);
+    drain(2000);
+    start = cycle;
+    while (!access_quiet() && cycle - start < BIST_LIMIT) begin
+      tick(1);
+    end
+    access_checkpoint("at the end of the run");
+    tick(100);
+    access_checkpoint("in the idle cycles at the end of the run");
+    tick(1);
+    if (access_windows == 0) begin
+      report_error("no window without a core reset came to rest, so the macro accesses were not compared");
+    end
+    $display("run %s: macro accesses as allowed in %0d windows, %0d reads and writes", test_name, access_windows,
+             access_checked);
   endtask
 
   // run summary
@@ -2643,6 +2780,7 @@ module fle_tb;
     end
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     for (int slice = 0; slice < SLICES; slice++) begin
+      allowed_lookups[slice] = 0;
       offer_active[slice] = 1'b0;
       key_take[slice] = 1'b0;
       res_take[slice] = 1'b0;
@@ -2654,6 +2792,10 @@ module fle_tb;
       delivered_taken[slice] = NEVER;
       window_delivered[slice] = 0;
       log_count[slice] = 0;
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      allowed_table_writes[macro] = 0;
+      allowed_table_reads[macro] = 0;
     end
     set_sources(0, POOL_MAIN);
     set_sinks(100);
@@ -2676,6 +2818,7 @@ module fle_tb;
       "bist_fault": run_bist_fault();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
+    access_final();
     summary();
     $display("run %s: %0d cycles", test_name, cycle);
     finish_run();

@@ -1,4 +1,14 @@
 // simulation model of the kit's 256x64 macro, written from its LEF and Liberty pins
+
+// accesses of every copy, by slice and stage, which the testbench compares with those that the traffic allows
+package fakeram_256x64_access;
+  localparam int SLICE_LIMIT = 8;
+  localparam int STAGE_LIMIT = 8;
+  longint reads [SLICE_LIMIT][STAGE_LIMIT];
+  longint writes [SLICE_LIMIT][STAGE_LIMIT];
+  int copies [SLICE_LIMIT][STAGE_LIMIT] = '{default: '{default: 0}};
+endpackage
+
 module fakeram_256x64 (
   input  logic          clk,
   input  logic          ce_in,
@@ -11,6 +21,9 @@ module fakeram_256x64 (
   logic [63:0] memory [256];
   logic [63:0] stuck_one;
   logic [63:0] stuck_zero;
+  int slice_index = -1;
+  int stage = -1;
+  bit counted = 1'b0;
 
   // first number after name in text, or -1
   function automatic int number_after(input string text, input string name);
@@ -43,8 +56,6 @@ module fakeram_256x64 (
   // where macro 2s is the exact-match macro of stage s and 2s + 1 its range macro
   initial begin
     string list;
-    int slice_index;
-    int stage;
     int macro_index;
     int field [4];
     int count;
@@ -54,6 +65,11 @@ module fakeram_256x64 (
     slice_index = number_after($sformatf("%m"), "g_slice");
     stage = number_after($sformatf("%m"), "g_stage");
     macro_index = (stage < 0) ? -1 : 2 * stage + 1;
+    counted = slice_index >= 0 && slice_index < fakeram_256x64_access::SLICE_LIMIT && stage >= 0
+              && stage < fakeram_256x64_access::STAGE_LIMIT;
+    if (counted) begin
+      fakeram_256x64_access::copies[slice_index][stage]++;
+    end
     if ($test$plusargs("fault_list")) begin
       $display("macro slice %0d macro %0d: %m", slice_index, macro_index);
     end
@@ -97,6 +113,16 @@ module fakeram_256x64 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= (memory[addr_in] & ~stuck_zero) | stuck_one;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (counted && ce_in === 1'b1) begin
+      if (we_in === 1'b1) begin
+        fakeram_256x64_access::writes[slice_index][stage]++;
+      end else begin
+        fakeram_256x64_access::reads[slice_index][stage]++;
+      end
     end
   end
 
