@@ -376,15 +376,34 @@ and must be rewritten, whatever a read-back shows. Slice 0 may hold the new row 
 other slices hold the old one.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction register to
-IDCODE and the MBIST_CTRL register to zero. It leaves the core running and does not abort
-a BIST run. It must be held low for at least one tck period. Five tck cycles with ``tms``
-high have the same effect on the TAP.
+IDCODE, the MBIST_CTRL register to zero and the TAP's copy of MBIST_STATUS to zero. It
+leaves the core running and does not abort a BIST run. It must be held low for at least
+one tck period. Five tck cycles with ``tms`` high reach Test-Logic-Reset as well and reset
+the instruction and MBIST_CTRL, but keep the copy of MBIST_STATUS. Section TAP gives each
+field under both resets.
 
 TAP
 ---
 
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Unused codes
-select BYPASS. The instruction register captures 4'b0001.
+The TAP is an IEEE 1149.1 controller in the tck domain, with a 4-bit instruction register
+and four data registers that share one 81-bit shift register. Instruction and data
+registers shift least significant bit first, from ``tdi`` towards ``tdo``, and ``tdi``
+enters at the selected register's last bit. ``tdo`` changes on the falling edge of tck in
+Shift-IR and Shift-DR and holds its last bit in every other state, since the block has no
+output enable for it. The instruction register and ``MBIST_CTRL`` update on the falling
+edge of tck in Update-IR and Update-DR.
+
+.. list-table:: Instruction register
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - length
+     - 4 bits
+   * - captured in Capture-IR
+     - 4'b0001
+   * - instruction after ``trst_n`` or Test-Logic-Reset
+     - IDCODE
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -393,32 +412,266 @@ select BYPASS. The instruction register captures 4'b0001.
      - Instruction
      - Data register
      - Length
+     - Captured in Capture-DR
+     - Update-DR
    * - 4'b0001
      - IDCODE
-     - device identification, 32'h1F1E_0001
+     - device identification
      - 32
+     - 32'h1F1E_0001
+     - none
    * - 4'b0010
      - MBIST_CTRL
-     - bit 0 start
+     - BIST start
      - 1
+     - the current start bit
+     - loads the start bit
    * - 4'b0011
      - MBIST_STATUS
-     - bit 0 done, bits 80:1 fail map
+     - BIST done and fail map
      - 81
+     - done and the TAP's copy of the fail map
+     - none, read-only
    * - 4'b1111
      - BYPASS
      - bypass
      - 1
+     - 0
+     - none
+   * - 4'b0000, 4'b0100 to 4'b1110
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+     - none
 
-IDCODE holds version 4'h1, part number 16'hF1E0, manufacturer 11'h000 and the fixed bit 1.
-The manufacturer field is set at chip integration.
+.. list-table:: IDCODE, 32'h1F1E_0001
+   :header-rows: 1
 
-Data registers shift least significant bit first, from ``tdi`` towards ``tdo``. The
-instruction register and MBIST_CTRL update on the falling edge of tck in Update-IR and
-Update-DR. MBIST_CTRL captures its current value. ``tdo`` holds its last bit outside the
-Shift states, since the block has no output enable for it. MBIST_STATUS is read-only. Bit
-10k + m + 1 of MBIST_STATUS belongs to macro m of slice k, where macro 2s is the
-exact-match macro of stage s and macro 2s + 1 its range macro.
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - version
+     - 4'h1
+   * - 27:12
+     - part number
+     - 16'hF1E0
+   * - 11:1
+     - manufacturer
+     - 11'h000, set at chip integration
+   * - 0
+     - fixed
+     - 1
+
+.. list-table:: MBIST_CTRL, 1 bit
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - Function
+   * - 0
+     - start
+     - a run starts on its rise, once the scheduler has seen it low (section BIST)
+
+.. list-table:: MBIST_STATUS, 81 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - done
+     - set when a run ends, cleared when the next one starts and by a core reset
+   * - 80:1
+     - fail map
+     - bit 10k + m + 1 is set when macro m of slice k failed in the last completed run
+
+Macro m of each slice is the exact-match macro of stage m / 2 when m is even and the range
+macro of that stage when m is odd. In slice k they are
+``g_slice[k].u_slice.g_stage[s].u_stage.u_exact`` (256 x 128) and ``.u_range`` (256 x 64).
+
+.. list-table:: Fail map: MBIST_STATUS bit of each macro
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Slice
+     - stage 0 exact
+     - stage 0 range
+     - stage 1 exact
+     - stage 1 range
+     - stage 2 exact
+     - stage 2 range
+     - stage 3 exact
+     - stage 3 range
+     - stage 4 exact
+     - stage 4 range
+   * - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - 1
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+   * - 2
+     - 21
+     - 22
+     - 23
+     - 24
+     - 25
+     - 26
+     - 27
+     - 28
+     - 29
+     - 30
+   * - 3
+     - 31
+     - 32
+     - 33
+     - 34
+     - 35
+     - 36
+     - 37
+     - 38
+     - 39
+     - 40
+   * - 4
+     - 41
+     - 42
+     - 43
+     - 44
+     - 45
+     - 46
+     - 47
+     - 48
+     - 49
+     - 50
+   * - 5
+     - 51
+     - 52
+     - 53
+     - 54
+     - 55
+     - 56
+     - 57
+     - 58
+     - 59
+     - 60
+   * - 6
+     - 61
+     - 62
+     - 63
+     - 64
+     - 65
+     - 66
+     - 67
+     - 68
+     - 69
+     - 70
+   * - 7
+     - 71
+     - 72
+     - 73
+     - 74
+     - 75
+     - 76
+     - 77
+     - 78
+     - 79
+     - 80
+
+A scan of the instruction register from Run-Test/Idle back to Run-Test/Idle takes 10 tck
+cycles, and a scan of a data register of length L takes L + 5: Select-DR-Scan,
+Capture-DR, Shift-DR for L cycles, Exit1-DR, Update-DR and Run-Test/Idle, with the last
+shift bit given with ``tms`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan
+     - tck cycles
+     - At 50 MHz
+   * - instruction
+     - 10
+     - 200 ns
+   * - IDCODE
+     - 37
+     - 740 ns
+   * - MBIST_CTRL
+     - 6
+     - 120 ns
+   * - MBIST_STATUS
+     - 86
+     - 1,720 ns
+
+Resets of the TAP fields
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trst_n`` clears the TAP asynchronously, except for the two stages of the done
+synchronizer, which it clears on the tck edges while it is low. Test-Logic-Reset reached
+with ``tms`` high clears the instruction and the start bit on the falling edge of tck and
+keeps the TAP's status copy. The TAP has no core reset, so ``rst_n`` reaches its fields only
+through the done flag that the core sends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Core reset (``rst_n``)
+     - TAP reset (``trst_n``)
+     - Test-Logic-Reset through ``tms``
+   * - controller state
+     - kept
+     - Test-Logic-Reset
+     - Test-Logic-Reset
+   * - instruction
+     - kept
+     - IDCODE
+     - IDCODE
+   * - instruction shift stage
+     - kept
+     - 4'b0001
+     - kept, loaded at Capture-IR
+   * - MBIST_CTRL start
+     - kept, but the scheduler's synchronized copy reads high until it has seen the bit low
+     - 0
+     - 0
+   * - MBIST_STATUS done
+     - the core's done clears at the next clk edge, and the TAP's copy falls at most three
+       tck cycles later
+     - 0, then taken again from a high core done after two tck cycles and shown one tck
+       cycle later
+     - kept
+   * - MBIST_STATUS fail map
+     - kept, in the TAP and in the slices
+     - TAP copy 0, taken again from the slices when the synchronized done rises
+     - kept
+   * - data shift register
+     - kept
+     - kept, loaded at every Capture-DR
+     - kept
+   * - ``tdo``
+     - kept
+     - 0
+     - kept
+
+At power-up a TAP reset through ``tms`` alone leaves the TAP's copy of the fail map
+undefined until the first run ends. The done bit follows the core within three tck cycles.
 
 BIST
 ----
@@ -445,6 +698,56 @@ reset does not restart the run. A TAP reset clears the TAP's synchronized done a
 copy of the fail map, which are taken again from the core two tck cycles later, and done
 shows again one tck cycle after that. After a run every table row and field select is
 undefined.
+
+A run through the TAP, from Run-Test/Idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - TAP access
+     - tck cycles
+   * - 1. reset
+     - ``trst_n`` low for at least one tck period and ``rst_n`` low for at least four clk
+       cycles, then one tck cycle with ``tms`` low into Run-Test/Idle
+     -
+   * - 2. start bit low
+     - instruction MBIST_CTRL, then a data scan of 0
+     - 10 + 6
+   * - 3. start bit high
+     - a data scan of 1, which raises the bit at the falling edge of tck in Update-DR
+     - 6
+   * - 4. poll
+     - instruction MBIST_STATUS, then data scans until bit 0 is 1
+     - 10 + 86 a read
+   * - 5. result
+     - bits 80:1 of the last read name the failing macros
+     -
+
+Step 2 may be left out after a TAP reset, which clears the start bit, but not after a core
+reset alone or after a run. The bench ``fle_bist_tap_tb`` runs these steps with the reads
+back to back, and gives these times from the update of the start bit, in clk cycles of
+1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - clk cycles after the update
+   * - ``key_ready`` low on every slice (hold)
+     - 12
+   * - ``key_ready`` high again (release)
+     - 5,174, after 5,162 cycles of hold
+   * - MBIST_STATUS shows done
+     - 7,090, at the fourth read
+
+These are the figures of the RTL frozen at commit ecf7741 in the simulator, the same as
+on the final netlists of runs T2 and R4 (run G3). The testbench's ``test=bist`` measures
+5,177 cycles from the update to the release, with its own reckoning of the update's clk
+cycle. The hold lasts the 5,120 cycles of March C- and 42 cycles of hand-over, broadcast
+and drain. The scheduler sets done as it releases the hold, and MBIST_STATUS shows it at
+most three tck cycles later, so every read whose Capture-DR comes three tck cycles or more
+after the release shows done.
 
 Scan
 ----
