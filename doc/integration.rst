@@ -236,7 +236,7 @@ fit both budgets and its own logic into one cycle, and neither side's timing wou
 Clock insertion delay
 ---------------------
 
-``clk`` enters on the west edge and reaches the slices through a tree of about 1.4 mm.
+``clk`` enters on the west edge and reaches the slices through a tree of about 1.35 mm.
 The port budgets count from the mean clock arrival at the block's port registers, the
 rising-edge registers of the top over which the SDC takes its mean (``at_mean_arrival``),
 slices and clock gates aside. The flow balances the top's registers on each branch to the
@@ -249,7 +249,7 @@ section Clocks). The same holds for ``tck`` and the TAP's registers.
 ports without the SDC's driving cell, on extracted wires, with the three corners in one
 session, and writes it as a table to ``clock_insertion.txt``
 (``flow/handoff/clock_insertion.tcl``). The figures below are taken from that table of
-the final layout.
+the final layout of run T5 (run H2, commit 29966de's flow).
 
 .. list-table::
    :header-rows: 1
@@ -259,17 +259,20 @@ the final layout.
      - ``clk``, earliest and latest register
      - ``tck``, mean
    * - SS, 0.63 V, 100 C
-     - from the final run
-     - from the final run
-     - from the final run
+     - 835.1 ps
+     - 805.0 to 859.7 ps
+     - 71.3 ps
    * - TT
-     - from the final run
-     - from the final run
-     - from the final run
+     - 641.8 ps
+     - 623.0 to 662.3 ps
+     - 52.4 ps
    * - FF
-     - from the final run
-     - from the final run
-     - from the final run
+     - 532.4 ps
+     - 514.9 to 552.9 ps
+     - 41.7 ps
+
+The figures count 7,827 registers on ``clk`` and 172 on ``tck``. The slice alone (run R5)
+has a mean of 271.1 ps at SS, 196.4 ps at TT and 154.0 ps at FF from its own ``clk`` pin.
 
 The specification estimates about 590 ps at SS (section Clocks). The delay is longer,
 because the trunk and branches carry delay lines that match the top's registers to the

@@ -153,3 +153,52 @@ views were not compared with flat timing of the block, and the LEF carries no an
 values. The chain file was not simulated; the gate-level scan runs take their lengths from
 the flow's own definitions, which the chain file was checked against. The figures above
 are those of T3 and change with the final layout.
+
+Run H2: hand-off views of R5 and T5
+-----------------------------------
+
+H2 wrote the views again from the final layouts of the 7:1 floorplan, the slice of run R5
+and the top of run T5, in the build folder itself (``make handoff FLE_CORES=2``, then
+``make handoff-negative``), at commit 3a1c073. Nothing ahead of the views reran. The whole
+target took 9 minutes 28 seconds of wall time, one session at a time, beside both levels'
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final database
+     - Final netlist
+   * - slice (R5)
+     - ``fle_slice.odb``, MD5 a73a3eea0eee
+     - ``fle_slice.v``, MD5 859af3c27313
+   * - top (T5)
+     - ``fle.odb``, MD5 d63a024bd034
+     - ``fle.v``, MD5 692ee1fdba29
+
+Every read-back passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins, LEF = Liberty
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - slice
+     - 570
+     - +59.8 / +168.7 / +214.2
+     - +41.0 / +32.7 / +11.1
+   * - top
+     - 3,129
+     - +39.0 / +186.5 / +268.6
+     - +73.1 / +46.8 / +30.5
+
+Each SPEF gave wires to every loaded driver of the final netlist (46,611 nets at the top,
+35,618 in the slice), and each GDS's top cell and outline match its LEF (1,349.136 x
+192.510 um and 162.864 x 173.610 um). The shapes of both GDS files reach 23 nm past the
+south and north die edges, as in H1. The pin orders list 2,192 key pins on the south edge,
+784 result pins on the north edge and 153 pins on the west edge. The clock insertion
+delay of the top is 835.1 ps at SS, 641.8 ps at TT and 532.4 ps at FF (mean over 7,827
+registers on ``clk``); the integration notes give the table. All six damaged views failed
+their read-back, as in H1.
