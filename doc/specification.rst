@@ -930,109 +930,16 @@ SLVT cells are at most 35% of the cells of each level and of the whole block. P5
 Implementation status
 ---------------------
 
-P5 placed both levels at SS with the derates and the uncertainty above, with the scan
-flops and clock gates in, ideal clocks and placement parasitics. Its hold figures are at
-FF before any hold repair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Check
-     - Result
-     - Run
-   * - slice
-     - setup WNS in func, capture and mbist
-     - +46.5 ps
-     - P5
-   * - slice
-     - setup WNS in shift
-     - +413.2 ps
-     - P5
-   * - slice
-     - hold WNS at FF
-     - -38.4 ps in func, -43.2 ps in shift
-     - P5
-   * - slice
-     - utilization at the floorplan
-     - 52.5%
-     - P6
-   * - slice
-     - equivalence of the placed netlist to the RTL
-     - proved
-     - P1
-   * - top
-     - setup WNS in func, mbist and tap
-     - +63.9 ps
-     - P5
-   * - top
-     - setup WNS in capture
-     - +74.8 ps
-     - P5
-   * - top
-     - setup WNS in shift
-     - +323.5 ps
-     - P5
-   * - top
-     - hold WNS at FF
-     - +5.6 ps
-     - P5
-   * - block
-     - scan chains
-     - 72, of 961 to 963 flops
-     - P5
+Both levels are laid out on the floorplan of run P6: the slice in run R5 and the block in
+run T5. The results against the targets below, each with its run and commit, are kept in
+the README's table of targets, and the records of the runs in ``runs/``.
 
 The testbench has twelve runs, named by their ``test`` plusarg: ``workload``,
 ``config``, ``backpressure``, ``r1_burst``, ``bist``, ``r2_bist_traffic``, ``r4_reset``,
 ``resets``, ``readback_starve``, ``reset_broadcast``, ``bist_slices`` and
-``bist_fault``. The last plants one stuck read-data bit in one macro of every slice. All
-twelve pass in sign-off's bench check at both levels (``signoff run`` with ``--only
-lock,design,bench``, commit b9431b0).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Commit
-   * - lookups per 1,000 cycles, slowest slice (``test=workload``)
-     - 1,000
-     - b9431b0
-   * - longest key-to-result latency (``test=workload``)
-     - 20 cycles
-     - b9431b0
-   * - BIST run through the TAP (``test=bist``)
-     - 5,177 cycles, every macro passing
-     - b9431b0
-   * - mutants of the top caught, over all modules
-     - 29 of 30
-     - b9431b0
-   * - mutants of the top caught, in control logic
-     - 19 of 20
-     - b9431b0
-   * - faulty-macro run (tests/run_faulty_macro.py)
-     - the planted macro's fail bit set, and no other
-     - b9431b0
-
-Two mutants survive. One changes the input of a slice's scan-out lockup latch, which only
-scan shift uses. The shift simulation on the final netlists covers it and has not yet
-been made. The other changes the reset value of a slice's BIST macro select. That value
-lasts only while the slice is in reset and for one edge after, when no access can reach
-a macro.
-
-Hold is repaired after the clock tree is built. The repair under the func and shift
-constraints runs before detailed placement only, not yet after the clock tree or global
-routing. P4's worst top path, from a slice's scan-out latch into a top flop's scan input,
-had -9.7 ps and has +84.3 ps in P5 from placement alone, so its margin can move.
-
-Run R1 took the slice through its clock tree, routing and GDS, and through one whole
-sign-off run. Its timing passed at every corner and mode (setup +107.3 ps at SS, hold
-+0.6 ps in shift at FF, clock skew 93.5 ps), as did LVS, routing, equivalence and the
-electrical checks. It failed on IR drop (2.77% against the slice's 0.4%), on 53 markers
-of one DRC rule and on port register skew (74.3 ps at SS against 50 ps), which stand in
-the pending list. Its drop figure is an estimate (section Power grid and IR drop). The
-top has no clock tree or routing yet, and the shift simulation and the BIST run on the
-final netlists are not yet made.
+``bist_fault``. The last plants one stuck read-data bit in one macro of every slice. Every
+run also holds each macro's reads and writes to those that its lookups, commands and BIST
+runs allow (run V3). All twelve pass in sign-off's bench check at both levels.
 
 Targets
 -------
