@@ -20,6 +20,10 @@ MACRO_EARLY_PS = 60.0
 SLVT_SHARE = 0.35
 SLICES = 8
 
+# the block's outline, about 7:1, held to 5% either side
+ASPECT = 7.0
+ASPECT_TOLERANCE = 0.35
+
 # The specification gives the slice's utilization as 53% and no tolerance for the final
 # layout, so it is held to one point.
 UTILIZATION = check_targets.UTILIZATION
@@ -557,6 +561,15 @@ def check_utilization(design, masters, floorplan, routed):
          f"{100 * resized / core:+.1f} from resizing")
 
 
+def check_aspect(design):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    aspect = width / height
+    report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect/top",
+           f"{width:.3f} x {height:.3f} um, {aspect:.2f}:1 (target {ASPECT - ASPECT_TOLERANCE:.2f} to {ASPECT + ASPECT_TOLERANCE:.2f}:1)")
+
+
 def check_channels(design, slice_design):
     die = design["die"]
     width = slice_design["die"][2] - slice_design["die"][0]
@@ -869,6 +882,7 @@ def main():
             design = None
         if design:
             guarded("channels/top", check_channels, design, slice_design)
+            guarded("aspect/top", check_aspect, design)
 
             def block_share():
                 top_counts, top_areas = flavour_share(design, masters)
