@@ -159,3 +159,15 @@ unknown; the new scan input buffers among 38,607 buffers on the chains), and BIS
 the TAP done 7,090 cycles after the start bit's update with 0, 1 (slice 3 macro 8) and 80
 of 80 macros failing as set. T3 differs from T2 in the ECO's cells only; its own sign-off
 ran the bench's gate-level items on its final netlist (gatesim, 24 of 24).
+
+G4 (the final netlists of R5 and T5)
+------------------------------------
+
+``make gatesim`` ran on the final netlists of the 7:1 floorplan, the slice of run R5 and
+the top of run T5, at commit 3a1c073, in 78 seconds. Every run passed: the slice's 9
+chains of 853 to 854 flops (1,809 cycles at 10 ns, no miss; 4,047 buffers and 216
+inverters on the chains), the top's 72 chains of 961 to 963 flops (2,027 cycles, no miss,
+69,255 captured bits none unknown; 34,737 buffers and 2,954 inverters on the chains), and
+BIST through the TAP done at the fourth read of MBIST_STATUS, 7,090 clk cycles after the
+start bit's update, with 0, 1 (slice 3 macro 8, bit 39) and 80 of 80 macros failing as
+set. ``key_ready`` was held for 5,162 cycles of the run.

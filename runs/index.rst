@@ -203,18 +203,77 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      - 0, 2 edges listed
      -
      - 260,428 core
+   * - P6
+     - ee7d101
+     - slice
+     - detailed placement, 7:1 floorplan
+     - +93.9
+     - 0
+     - -45.9
+     -
+     -
+     - 28,275 core
+   * - P6
+     - ee7d101
+     - top
+     - detailed placement, 7:1 floorplan
+     - +23.6
+     - 0
+     - +5.0
+     -
+     -
+     - 259,722 core
+   * - R5
+     - 0ff05d3
+     - slice
+     - routed, ECO, sign-off (SIGNOFF PASS)
+     - +88.0
+     - 0
+     - +14.0
+     - 0, 1 edge listed
+     - 0
+     - 28,275 core
+   * - T5
+     - 29966de
+     - top
+     - routed, tap balancing and ECO, sign-off
+     - +22.1
+     - 0
+     - +10.1
+     - 0, 1 edge listed
+     - see record
+     - 259,722 core
+   * - T6
+     - 29966de
+     - top
+     - routed, ECO, 186 um trunk segments (scratch build, no sign-off)
+     - +0.6 (flow, as sign-off launches inputs)
+     - 0 (flow)
+     - +11.0 (flow)
+     - 0
+     -
+     - 259,722 core
 
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
-top_route_t2_t3.rst (T2, T3 and T4),
+top_route_t2_t3.rst (T2, T3 and T4), floorplan_p6.rst (P6, the 7:1 floorplan),
+slice_route_r5.rst (R5), top_route_t5.rst (T5), top_tree_t6.rst (T6, a shorter trunk
+against the hold buffering at the ports), mutants_enables.rst (V3, the bench's macro
+access count), handoff_views.rst (H1 on T3, H2 on T5), gatesim_own.rst (G4 on the final
+netlists of R5 and T5), own_checks_layout.rst (L4 on R5 and T5),
 verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesim_own.rst
 (the gate-level scan and BIST runs, G1 of the placed top, G2 and G3 of the final
 netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and
 on a development layout of the top; L2 on R4's slice and T2's top; L3 on T4's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+CI, run C5: ``.ci/run`` on a clean clone of commit 3a1c073 with an empty HOME passed in
+15 minutes 27 seconds, beside both levels' sign-off runs of R5 and T5. The later commits
+change records, documents, the project's own layout check and the release notes, none of
+which CI runs.
 
 CI, run C4: ``.ci/run`` on a clean clone of commit 8224ef7 with an empty HOME passed in
 14 minutes 28 seconds, beside T4's sign-off run.
