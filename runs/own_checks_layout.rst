@@ -265,3 +265,53 @@ with the slice latency that reads the slice's wires (commit 63c6b43).
 - FAIL macro_clock at SS, 61.9 ps, the slice's own miss;
 - SLVT 5.0% of the top's cell area and 1.6% over the block, channels and the 72 chains
   (961 to 963 flops) pass.
+
+L4 (the slice of R5 alone, and the top of T5 flat)
+--------------------------------------------------
+
+``make own-checks-slice`` and ``make own-checks-top`` on the layouts and parasitics of
+R5's and T5's whole sign-off runs, at commit 29966de's flow, four sessions at a time
+(3 minutes 25 seconds for the slice, 39 minutes 16 seconds for the top beside the top's
+sign-off run). Every item passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice alone (R5)
+     - Block flat (T5 with eight R5 slices)
+   * - timing between registers, worst setup at SS
+     - +88.0 ps, as sign-off (calibration 0.00 ps apart)
+     - +62.9 ps
+   * - worst hold at FF
+     - +14.0 ps
+     - +12.5 ps
+   * - skew at SS, TT, FF (at most 100 ps)
+     - 56.3, 38.1, 30.6 ps
+     - 77.1, 59.1, 56.4 ps
+   * - macro clock lead at SS, TT, FF (at most 60 ps)
+     - 34.7, 30.3, 27.5 ps
+     - 34.7, 30.3, 27.5 ps
+   * - clock-pin slew, least slack at SS
+     - 149.5 ps
+     - 149.5 ps
+   * - utilization at the floorplan (53 +/- 1)
+     - 52.5%; 56.1% routed, +0.3 points of tree, +2.4 of hold cells, +0.9 of other
+       repair cells, +0.1 of the ECO's cells
+     -
+   * - SLVT share (at most 35%)
+     - 0.8% of cell area
+     - top 3.8%, block 1.2%
+   * - channels, chains
+     - 9 chains of 853 to 854 flops
+     - 11.664, 10.8, 8.1 and 4.32 um; 72 chains of 961 to 963 flops
+   * - aspect ratio (6.65 to 7.35:1)
+     -
+     - 7.01:1
+
+The flat skew runs from a range macro of slice 7 (835.3 ps at SS) to a register of slice
+0; the top's registers now stand within the slices' own spread, since the tap balancing
+of T5's ECO stage moved the north strip's taps from 37.0 and 39.6 ps early to within 11 ps
+of the slices' registers at SS. The aspect item was added to the check while the top's
+session ran, and was run by itself on T5's final DEF with the same function (a DEF of T4,
+8.61:1, fails it). Ports are judged by the top's sign-off run, as before.
