@@ -4,19 +4,19 @@ fle,bench_latency_cycles,20
 fle,bench_lookups_per_kcycle,1000
 fle,bench_power_from_ns,28507
 fle,bench_power_to_ns,30507
-fle,cell_area_um2,6345.03
-fle,core_area_um2,260428
-fle,die_area_um2,260428
+fle,cell_area_um2,5747.7
+fle,core_area_um2,259722
+fle,die_area_um2,259722
 fle,excepted_endpoints,2964
 fle,exceptions,15
-fle,hold_slack_ns,0.013255
+fle,hold_slack_ns,0.010138
 fle,max_delays_ns,23
 fle,period_ns,1
-fle,power_mw,397.718
-fle,setup_slack_ns,0.012556
-fle,synth_cells,19360
-fle,timed_endpoints,110810
-fle,wire_length_um,602245
+fle,power_mw,402.611
+fle,setup_slack_ns,0.022078
+fle,synth_cells,19368
+fle,timed_endpoints,110812
+fle,wire_length_um,551868
 fle_slice,bench_bist_cycles,5177
 fle_slice,bench_latency_cycles,20
 fle_slice,bench_lookups_per_kcycle,1000
