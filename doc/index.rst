@@ -4,9 +4,9 @@ Pakse-FLE documents
 Pakse-FLE is the filter lookup engine of a 32-port 400GbE packet broker, built in ASAP7
 at 1.0 GHz as a block of eight hardened slices of five cascade stages each.
 
-Figures taken from a run name it. S1 is the first synthesis and P5 the latest placement
-of both levels, and each has its record among the run records. Testbench figures name the
-bench run and its commit.
+Figures taken from a run name it. S1 is the first synthesis, P6 the 7:1 floorplan of both
+levels, R5 and T5 the routed slice and block of release 1.0, and each has its record among
+the run records. Testbench figures name the bench run and its commit.
 
 - `Pakse-FLE specification <specification.rst>`_, the design with its floorplan,
   clocking, test, power grid and targets, and the state of its implementation
@@ -15,3 +15,5 @@ bench run and its commit.
   budgets and what the chip provides
 - `Pakse-FLE design review <design_review.rst>`_, the faults found in the plan, their
   fixes and the tests that cover them
+- `Pakse-FLE release 1.0 <release_1.0.rst>`_, what the release contains, how to rebuild
+  it and what stays open

@@ -3,9 +3,8 @@ Pakse-FLE integration notes
 
 The block ``fle`` is the filter lookup engine of one group of eight 400GbE ports, and the
 chip holds four of them. Each block sits between the parser, which abuts its south edge,
-and the action stage, which abuts its north edge. Its outline is 1,497.744 x 173.88 um in
-run P5 (the specification, section Block floorplan), 8.61:1 against the specification's
-"about 7:1", which is open. Key buses enter on the south edge, results leave on the north
+and the action stage, which abuts its north edge. Its outline is 1,349.136 x 192.510 um
+(7.01:1) in run T5 (the specification, section Block floorplan). Key buses enter on the south edge, results leave on the north
 edge, and clock, reset, scan and TAP pins are on the west edge. What is seen at the ports
 and registers is given in the interface, and the design, floorplan and clocking in the
 specification.
@@ -144,7 +143,8 @@ fails if a port lies on another edge, or a key or result bit outside its slice.
      - 0.024 um
      - 0.096 um at least, 0.288 um most often
 
-The figures are those of run T3's DEF (run record H1). The neighbours take the files from
+The figures are those of run T5's DEF (run record H2); T3's had the same counts, pitches
+and layers. The neighbours take the files from
 the same run as the views.
 
 Port budgets
@@ -324,7 +324,7 @@ Its cells follow in shift order from ``scan_in``, one a line.
 
 The kit's scan flop holds its bit inverted at its output, so the polarities alternate
 along a chain, and a chain with an odd number of flops delivers its input inverted. In run
-T3 the chains hold 961 to 963 flops and one to six lockup latches each.
+T5 the chains hold 961 to 963 flops each, with their lockup latches.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
