@@ -10,9 +10,10 @@ table in two SRAM macros. The slice is the hardened partition, placed eight time
 ![Block plan of run T5: eight slices with their macros, the top's cells in the strips and the west column](doc/images/fle_floorplan.png)
 
 The block is 1,349.1 x 192.5 um (7.01:1), each slice 162.9 x 173.6 um with its ten
-macros in mirrored pairs of columns (run P6). Both levels are signed off on it: the slice's whole sign-off run on the
-routed layout of run R5 and its release run end in SIGNOFF PASS, and the block's release
-run on run T5 was still running when this was written (see the open list). The project's own layout checks (run L4) and the gate-level
+macros in mirrored pairs of columns (run P6). The slice is signed off on it: its whole sign-off run on the routed layout of
+run R5 and its release run end in SIGNOFF PASS. The block of run T5 passed every check of
+its whole run but `levels` (see the open list), and its release run was still running
+when this was written, so the block is not yet signed off. The project's own layout checks (run L4) and the gate-level
 scan and BIST runs on the final netlists (run G4) pass. Release 1.0 is described in
 [doc/release_1.0.rst](doc/release_1.0.rst). The RTL is frozen at commit ecf7741; no RTL
 changed since.
