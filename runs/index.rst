@@ -270,6 +270,10 @@ netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's 
 on a development layout of the top; L2 on R4's slice and T2's top; L3 on T4's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
 
+CI, run C6: ``.ci/run`` on a clean clone of commit d7ffe8e with an empty HOME passed in
+10 minutes 13 seconds, beside the block's release run. It covers the top's configuration
+with the slice's report named and the bump feed points of T5.
+
 CI, run C5: ``.ci/run`` on a clean clone of commit 3a1c073 with an empty HOME passed in
 15 minutes 27 seconds, beside both levels' sign-off runs of R5 and T5. The later commits
 change records, documents, the project's own layout check and the release notes, none of
