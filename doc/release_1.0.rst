@@ -4,7 +4,11 @@ Pakse-FLE release 1.0
 Release 1.0 is the block ``fle`` and its slice ``fle_slice`` laid out on the 7:1
 floorplan: the slice of run R5 and the block of run T5, with the RTL frozen at commit
 ecf7741. Its commit is the one that carries this note. The layouts were built by the flow
-of commit 29966de, which later commits leave unchanged, from the committed files alone.
+of commit 29966de, which later commits leave unchanged, from the committed files alone,
+and both levels' release runs (``signoff run --release``) ended in SIGNOFF PASS, the
+slice's begun at commit a9ee0ca and the block's at 19c2b77. Commits after 19c2b77 change
+records and documents only; the block's run compared its figures with runs/signoff.csv as
+run T5b recorded it (commit d4b4059), which was committed while it ran.
 
 Contents
 --------
@@ -27,7 +31,7 @@ Contents
      - whole sign-off run and release run SIGNOFF PASS, 28 and 29 checks (R5)
    * - block layout (T5)
      - ``build/fle/final``, 1,349.136 x 192.510 um, 7.01:1
-     - whole sign-off run passed 28 checks and failed levels (no finished slice run to take); power, IR and levels pass with the slice's run named (T5b); release run still running when this note was written
+     - whole sign-off run passed 28 checks and failed levels (no finished slice run to take); power, IR and levels pass with the slice's run named (T5b); release run SIGNOFF PASS, 30 checks (85 minutes, begun at commit 19c2b77)
    * - project's own checks
      - ``make own-checks-slice``, ``make own-checks-top``
      - pass at both levels, flat skew 77.1 ps at SS (run L4)

@@ -124,3 +124,21 @@ The block takes 402.6 mW at TT over the workload's window, 382.0 mW of it in the
 slices (estimate). The static drop is 0.95% on VDD (6.65 mV) and 0.85% on VSS (5.93 mV)
 at the bump points, with four rows of bumps (T3: 1.16% and 1.08% with three). Its power
 figure replaces the whole run's 20.6 mW in runs/signoff.csv.
+
+Release runs
+------------
+
+``signoff run --release`` on both levels, begun at commits a9ee0ca (slice, 4 jobs, beside
+the top's runs) and 19c2b77 (block, 12 jobs), compared every recorded figure with
+runs/signoff.csv; the block's compared with T5b's figures, committed while it ran
+(d4b4059)::
+
+    SIGNOFF PASS fle_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 5104 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The block's release run took 85 minutes; its figures equal T5's and T5b's (setup +22.1 ps,
+hold +10.1 ps, 402.6 mW, drop 0.95%, no drc violation on the 540 windows drawn).
+

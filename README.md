@@ -10,10 +10,9 @@ table in two SRAM macros. The slice is the hardened partition, placed eight time
 ![Block plan of run T5: eight slices with their macros, the top's cells in the strips and the west column](doc/images/fle_floorplan.png)
 
 The block is 1,349.1 x 192.5 um (7.01:1), each slice 162.9 x 173.6 um with its ten
-macros in mirrored pairs of columns (run P6). The slice is signed off on it: its whole sign-off run on the routed layout of
-run R5 and its release run end in SIGNOFF PASS. The block of run T5 passed every check of
-its whole run but `levels` (see the open list), and its release run was still running
-when this was written, so the block is not yet signed off. The project's own layout checks (run L4) and the gate-level
+macros in mirrored pairs of columns (run P6). Both levels are signed off on it: the slice's whole sign-off run on the routed
+layout of run R5 and its release run end in SIGNOFF PASS (28 and 29 checks), and so does
+the block's release run on run T5 (30 checks, 85 minutes, begun at commit 19c2b77). The project's own layout checks (run L4) and the gate-level
 scan and BIST runs on the final netlists (run G4) pass. Release 1.0 is described in
 [doc/release_1.0.rst](doc/release_1.0.rst). The RTL is frozen at commit ecf7741; no RTL
 changed since.
@@ -33,7 +32,7 @@ so they are estimates.
 | BIST through the TAP | under 50,000 cycles, passing on every macro | 7,090 cycles to done on the final netlists, all 80 macros pass; a planted fault sets its own fail bit only | G4 on T5's and R5's final netlists |
 | Cells | about 213,000 | 193,604 synthesized at five stages; 316,611 in the final layout with tree, hold and repair cells | S1; T5 and R5 |
 | Core clock, slice | 1.0 GHz in func, capture and mbist | setup +88.0 ps at SS | R5, 0ff05d3 |
-| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +22.1 ps at SS in every mode | T5, 29966de |
+| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +22.1 ps at SS in every mode | T5, 29966de; its release run |
 | Scan shift | 100 MHz | slice +309.6 ps, top +437.3 ps at SS | R5; T5 |
 | Hold | met at every corner | slice +14.0 ps, top +10.1 ps at FF | R5; T5 |
 | Skew in the core domain | 100 ps, measured flat | 77.1 ps flat over the block at SS, 59.1 at TT, 56.4 at FF; slice alone 56.3 ps with its macros | L4 on T5 and R5 |
@@ -54,7 +53,7 @@ so they are estimates.
   slice's own run was not finished when the top's began, so the top found no slice run
   to take its verdict and power from, and counted the slices at no power. The top's
   configuration now names the slice's run (commit 19c2b77); power, IR and levels then
-  pass (run T5b), and the release run repeats every check (still running when this was written).
+  pass (run T5b), and the release run, which repeats every check, ends in SIGNOFF PASS.
 - Release 1.0 was not rebuilt from a clean checkout: its layouts are those that the
   committed flow built in the build folder, and `make signoff` from a clean checkout
   (about three and a half hours) was not run within this pass.
