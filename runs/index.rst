@@ -270,6 +270,10 @@ netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's 
 on a development layout of the top; L2 on R4's slice and T2's top; L3 on T4's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
 
+Release runs: ``signoff run --release`` ended in SIGNOFF PASS on the slice of R5 (29
+checks, begun at commit a9ee0ca) and on the block of T5 (30 checks, 85 minutes, begun at
+commit 19c2b77); top_route_t5.rst has the lines.
+
 CI, run C6: ``.ci/run`` on a clean clone of commit d7ffe8e with an empty HOME passed in
 10 minutes 13 seconds, beside the block's release run. It covers the top's configuration
 with the slice's report named and the bump feed points of T5.
