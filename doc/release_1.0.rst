@@ -5,9 +5,8 @@ Release 1.0 is the block ``fle`` and its slice ``fle_slice`` laid out on the 7:1
 floorplan: the slice of run R5 and the block of run T5, with the RTL frozen at commit
 ecf7741. Its commit is the one that carries this note. The layouts were built by the flow
 of commit 29966de, whose layout stages later commits leave unchanged, from the committed
-files alone,
-and both levels' release runs (``signoff run --release``) ended in SIGNOFF PASS, the
-slice's begun at commit a9ee0ca and the block's at 19c2b77. Commits after 19c2b77 change
+files alone, and both levels' release runs (``signoff run --release``) ended in SIGNOFF
+PASS, the slice's begun at commit a9ee0ca and the block's at 19c2b77. Commits after 19c2b77 change
 records and documents only; the block's run compared its figures with runs/signoff.csv as
 run T5b recorded it (commit d4b4059), which was committed while it ran.
 
