@@ -58,7 +58,9 @@ From a clean checkout, with the installed tools that the README names::
     signoff run signoff/fle.toml --release
     make pictures
 
-``make signoff`` takes about three and a half hours on 15 cores, most of it the block's
+``make signoff`` should take three and a half to five hours on 15 cores, judged from the
+runs of this release (layouts about 40 minutes, the slice's sign-off 50 to 80, the
+block's 85 to 155, the own checks 45), most of it the block's
 sign-off run. Release 1.0 itself was not rebuilt from a clean checkout: its layouts are
 those that the committed flow built in the project's build folder, stage by stage, and
 the sign-off, own-check and gate-level runs above were made on them. CI (run C5) rebuilds
@@ -68,7 +70,7 @@ What stays open
 ---------------
 
 - The release was made from the layouts in the build folder, not rebuilt from a clean
-  checkout, for lack of time in this pass (``make signoff`` takes about three and a half
+  checkout, for lack of time in this pass (``make signoff`` takes three and a half to five
   hours).
 - The top keeps 14,548 hold cells of its own, set by the derates on the clock path that
   one budget reference does not share with a far slice's capture registers (run T6).

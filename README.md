@@ -56,7 +56,8 @@ so they are estimates.
   pass (run T5b), and the release run, which repeats every check, ends in SIGNOFF PASS.
 - Release 1.0 was not rebuilt from a clean checkout: its layouts are those that the
   committed flow built in the build folder, and `make signoff` from a clean checkout
-  (about three and a half hours) was not run within this pass.
+  (three and a half to five hours, judged from this release's runs) was not run within
+  this pass.
 - The top keeps 14,548 hold cells of its own, mostly on the key inputs, down from 19,164
   in T4 with the shorter 7:1 tree. Longer trunk segments (run T6) brought the slice pins
   17 to 30 ps earlier but added 3,559 hold cells. The padding follows the clock path below
