@@ -19,6 +19,8 @@ from pathlib import Path
 #   widest block channel   12 um
 #   slices in a row        8
 #   block aspect ratio     7:1    the slice's height follows from it
+#   row setback            0.54 um rows start this far inside the south and
+#                                 north die edges, at both levels
 #
 # The slice's bands hold the registers that the plan puts there (input
 # register, key selectors and command queue in the south band, the result
@@ -35,6 +37,14 @@ TOP_GAP_UM = 4.0
 TOP_MAX_CHANNEL_UM = 12.0
 SLICES = 8
 BLOCK_ASPECT = 7.0
+
+# Rows stop short of the south and north die edges, so that nothing drawn at a row's edge lies
+# past the die, where the parser and the action stage abut the block. The kit's cells draw past
+# their boundary by up to 22 nm (gate cut), the rails by 9 nm (half their width), and the M5
+# straps end 23 nm past the last rail for the rail vias' enclosure; the pins start at the die edge
+# and reach inward. The most, 23 nm, is rounded up to the rails' pitch of two rows, so that the
+# first row keeps its orientation and the rails, the tracks and the macros' grid stay aligned.
+EDGE_OVERHANG_UM = 0.023
 
 SITE_UM = 0.054
 ROW_UM = 0.27
@@ -59,6 +69,14 @@ def snap_up(value, grid):
 
 def snap_down(value, grid):
     return math.floor(round(value / grid, 6)) * grid
+
+
+ROW_SETBACK_UM = snap_up(EDGE_OVERHANG_UM, 2 * ROW_UM)
+
+
+def core_of(width, height):
+    """The die less the row setback at the south and north edges."""
+    return [0, round(ROW_SETBACK_UM, 4), round(width, 4), round(height - ROW_SETBACK_UM, 4)]
 
 
 def read_lef_sizes(paths):
@@ -218,15 +236,16 @@ def plan_slice(args, sizes):
     if narrowest < MIN_TAPPED_ROW_UM:
         sys.exit(f"floorplan: channel rows of {narrowest:.2f} um get no taps")
 
-    core = width * height
-    taps = tap_area(width, height, sizes, args.tap_cell)
+    rows_height = height - 2 * ROW_SETBACK_UM
+    core = width * rows_height
+    taps = tap_area(width, rows_height, sizes, args.tap_cell)
     utilization = (figures["macro_area"] + figures["cell_area"] + taps) / core
     block_width = TOP_WEST_UM + SLICES * width + SLICES * TOP_GAP_UM
     block_aspect = block_width / (height + TOP_SOUTH_UM + TOP_NORTH_UM)
     geometry = {
         "level": "slice",
         "die": [0, 0, round(width, 4), round(height, 4)],
-        "core": [0, 0, round(width, 4), round(height, 4)],
+        "core": core_of(width, height),
         "stages": stages,
         "south": round(range_y, 4),
         "north": round(north, 4),
@@ -241,8 +260,10 @@ def plan_slice(args, sizes):
         ("cells after scan swap", f"{figures['cells']}", f"{figures['cell_area']:.1f} um2"),
         ("scan flops", f"{figures['flops']}", f"{figures['flop_area']:.1f} um2"),
         ("taps, estimated", "", f"{taps:.1f} um2"),
-        ("core at utilization", f"{SLICE_UTILIZATION:.2f}", f"{core:.1f} um2"),
+        ("die at utilization", f"{SLICE_UTILIZATION:.2f}", f"{width * height:.1f} um2"),
         ("outline", f"{width:.3f} x {height:.3f}", f"aspect {height / width:.2f}"),
+        ("rows set back south and north", "", f"{ROW_SETBACK_UM:.2f} um"),
+        ("core in rows", f"{width:.3f} x {rows_height:.3f}", f"{core:.1f} um2"),
         ("block outline, estimated", f"{block_width:.1f} um wide", f"aspect {block_aspect:.2f}:1"),
         ("utilization", "", f"{100 * utilization:.1f} %"),
         ("logic density", "", f"{100 * figures['cell_area'] / (core - figures['macro_area']):.1f} %"),
@@ -275,12 +296,14 @@ def plan_top(args, sizes):
     for name, value in (("west", west), ("south", south), ("north", north), ("gap", gap), ("east", east)):
         if value > TOP_MAX_CHANNEL_UM:
             sys.exit(f"floorplan: the {name} channel of {value:.2f} um is over {TOP_MAX_CHANNEL_UM} um")
-    free = width * height - figures["macro_area"]
-    taps = tap_area(width, south + north, sizes, args.tap_cell) + tap_area(west, slice_height, sizes, args.tap_cell)
+    core = width * (height - 2 * ROW_SETBACK_UM)
+    free = core - figures["macro_area"]
+    taps = (tap_area(width, south + north - 2 * ROW_SETBACK_UM, sizes, args.tap_cell)
+            + tap_area(west, slice_height, sizes, args.tap_cell))
     geometry = {
         "level": "top",
         "die": [0, 0, round(width, 4), round(height, 4)],
-        "core": [0, 0, round(width, 4), round(height, 4)],
+        "core": core_of(width, height),
         "slice_macro": args.slice_macro,
         "slice_y": round(south, 4),
         "slice_x": positions,
@@ -297,13 +320,14 @@ def plan_top(args, sizes):
         ("top scan flops", f"{figures['flops']}", f"{figures['flop_area']:.1f} um2"),
         ("taps, estimated", "", f"{taps:.1f} um2"),
         ("outline", f"{width:.3f} x {height:.3f}", f"aspect {width / height:.2f}:1"),
+        ("rows set back south and north", "", f"{ROW_SETBACK_UM:.2f} um"),
         ("west column", "", f"{west:.3f} um"),
         ("south strip", "", f"{south:.3f} um"),
         ("north strip", "", f"{north:.3f} um"),
         ("between slices", "", f"{gap:.3f} um"),
         ("east margin", "", f"{east:.3f} um"),
         ("density of the strips", "", f"{100 * (figures['cell_area'] + taps) / free:.1f} %"),
-        ("utilization", "", f"{100 * (figures['macro_area'] + figures['cell_area'] + taps) / (width * height):.1f} %"),
+        ("utilization", "", f"{100 * (figures['macro_area'] + figures['cell_area'] + taps) / core:.1f} %"),
     ]
     return geometry, table
 

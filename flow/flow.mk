@@ -72,6 +72,7 @@ SLICE_LAYOUT_HOOKS = $(FLE_FLOW)/fle_slice/layout.mk $(FLE_FLOW)/report_layout.t
 SLICE_CTS_HOOKS = $(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/cts_macros.tcl $(FLE_FLOW)/fle_slice/cts_repair.tcl \
                   $(FLE_ROOT)/tools/layout.mk
 SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/fifo_fence.tcl $(FLE_FLOW)/fle_slice/scan_stitch.tcl \
+                    $(FLE_FLOW)/fle_slice/pin_places.tcl \
                     $(FLE_FLOW)/shift_repair.tcl $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py \
                     $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 
@@ -85,6 +86,7 @@ TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_sta
 TOP_FLOORPLAN_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                       $(FLE_FLOW)/fle/macro_place.tcl $(FLE_FLOW)/fle/pdn.tcl $(FLE_FLOW)/fle/pins.tcl
 TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/fle/west_column.tcl \
+                  $(FLE_FLOW)/fle/pin_places.tcl \
                   $(FLE_FLOW)/shift_repair.tcl \
                   $(FLE_TOP_PLACE_TCL) $(FLE_FLOW)/report_timing.tcl $(FLE_FLOW)/paths.py $(FLE_FLOW)/write_netlist.tcl $(FLE_FLOW)/picture.tcl
 SLICE_VIEWS = $(SLICE)/abstract/fle_slice_slow.lef \

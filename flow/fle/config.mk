@@ -36,6 +36,9 @@ export IO_CONSTRAINTS = $(FLE_FLOW)/fle/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLE_FLOW)/scan_swap.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle/reset_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLE_FLOW)/fle/scan_stitch.tcl
+# the released pins, placed again where they were before the pin placer runs, which leaves them
+# (pin_places.tcl, written by scripts/pin_places.py); pins.tcl's constraints place any other
+export PRE_IO_PLACEMENT_TCL = $(FLE_FLOW)/fle/pin_places.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLE_FLOW)/shift_repair.tcl
 export LAYER_PARASITICS_FILE = $(FLE_FLOW)/setrc.tcl
 

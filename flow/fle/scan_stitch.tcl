@@ -1,5 +1,17 @@
 source $::env(FLE_GEOMETRY)
 set block [ord::get_db_block]
+
+# Chains follow placement, so they are stitched only on placed cells: after a global
+# placement that the flow skipped, every cell would still be where the floorplan left it.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "scan stitch: $unplaced cells are not placed, so the chains can't follow placement"
+}
 set db [ord::get_db]
 
 proc center {inst} {
