@@ -3,6 +3,8 @@
 include $(FLE_ROOT)/tools/handoff.mk
 
 HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# the kit's layer names, for the GDS read-back's report
+HANDOFF_LAYER_NAMES = $(FLE_ASAP7)/KLayout/asap7.lyp
 
 HANDOFF_SLICE_VIEWS = $(HANDOFF_SLICE)/fle_slice.gds $(HANDOFF_SLICE)/fle_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/fle_slice_$(corner).lib $(HANDOFF_SLICE)/fle_slice_$(corner).spef) \
@@ -50,12 +52,13 @@ $(HANDOFF_SLICE)/fle_slice.lef: $(SLICE)/abstract/fle_slice_slow.lef $(FLE_FLOW)
 $(HANDOFF_TOP)/fle.lef: $(HANDOFF_WORK)/fle/blocked.lef $(FLE_FLOW)/fle/slice_lef.py
 	$(FLE_PYTHON) $(FLE_FLOW)/fle/slice_lef.py $< $@
 
-# the GDS's top cell against the LEF's macro
+# the GDS's top cell against the LEF's macro, and every shape of both within the outline
 define handoff_gds
 $(HANDOFF_WORK)/$(1)/read_gds.pass: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(FLE_ROOT)/scripts/check_gds_lef.py
 	mkdir -p $$(@D)
 	rm -f $$@
-	$(HANDOFF_PYTHON) $(FLE_ROOT)/scripts/check_gds_lef.py $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef > $$@.new
+	$(HANDOFF_PYTHON) $(FLE_ROOT)/scripts/check_gds_lef.py $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+	  --layer-names $(HANDOFF_LAYER_NAMES) > $$@.new || (cat $$@.new; exit 1)
 	cat $$@.new
 	mv $$@.new $$@
 endef
@@ -82,7 +85,8 @@ $(HANDOFF_TOP)/scan_chains.txt: $(TOP)/final/fle.gds $(SLICE)/final/fle_slice.gd
 	  --netlist $(TOP)/final/fle.v --netlist $(SLICE)/final/fle_slice.v \
 	  --write $@ $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST))
 
-# Negative cases of the checks here: a GDS cut in half, and the pin orders of a DEF whose
+# Negative cases of the checks here: a GDS cut in half, a GDS with one M5 box reaching 23 nm
+# past the south edge (as release 1.0's straps did), and the pin orders of a DEF whose
 # key_header[0] was moved to the north edge.
 handoff-negative: handoff-negative-files
 
@@ -94,7 +98,17 @@ handoff-negative-files: $(HANDOFF_TOP)/fle.gds $(HANDOFF_TOP)/fle.lef $(TOP)/fin
 	  awk '/^    - key_header\[0\] / {moved = 1} moved && /PLACED|FIXED/ {sub(/\( [0-9]+ [0-9]+ \)/, "( 500000 173838 )"); moved = 0} {print}' \
 	  > $(HANDOFF_WORK)/negative_files/fle.def
 	grep -A 4 '^    - key_header\[0\] ' $(HANDOFF_WORK)/negative_files/fle.def | grep -q '( 500000 173838 )'
+	$(HANDOFF_PYTHON) $(FLE_ROOT)/scripts/gds_add_box.py $(HANDOFF_TOP)/fle.gds $(HANDOFF_WORK)/negative_files/fle_past.gds \
+	  --layer 50/0 --box 100.0 -0.023 100.12 1.0
 	status=0; \
+	if $(HANDOFF_PYTHON) $(FLE_ROOT)/scripts/check_gds_lef.py $(HANDOFF_WORK)/negative_files/fle_past.gds $(HANDOFF_TOP)/fle.lef \
+	     --layer-names $(HANDOFF_LAYER_NAMES) > $(HANDOFF_WORK)/negative_files/past.log 2>&1; then \
+	  echo "FAIL negative: an M5 box 23 nm past the south edge passed the read-back"; status=1; \
+	elif ! grep -q "M5 drawing (50/0) reaches 23 nm past the south edge" $(HANDOFF_WORK)/negative_files/past.log; then \
+	  echo "FAIL negative: the read-back failed without naming the M5 box past the south edge"; status=1; \
+	else \
+	  echo "negative: an M5 box past the south edge fails the read-back: $$(grep -m 1 'past the' $(HANDOFF_WORK)/negative_files/past.log)"; \
+	fi; \
 	if $(HANDOFF_PYTHON) $(FLE_ROOT)/scripts/check_gds_lef.py $(HANDOFF_WORK)/negative_files/fle.gds $(HANDOFF_TOP)/fle.lef \
 	     > $(HANDOFF_WORK)/negative_files/gds.log 2>&1; then \
 	  echo "FAIL negative: GDS cut in half passed the read-back"; status=1; \
