@@ -53,7 +53,10 @@ if {[info exists ::env(FLE_ECO_EDITS)]} {
   eco_slacks "after edits"
 }
 
-repair_routed_timing -extract_args $extract -hold_margin $::env(FLE_ECO_HOLD_MARGIN) \
+# a level may keep setup slack in hand where the flow's timer reads some paths better than
+# sign-off (FLE_ECO_SETUP_MARGIN, in ps; none by default)
+set setup_margin [expr {[info exists ::env(FLE_ECO_SETUP_MARGIN)] ? $::env(FLE_ECO_SETUP_MARGIN) : 0}]
+repair_routed_timing -extract_args $extract -hold_margin $::env(FLE_ECO_HOLD_MARGIN) -setup_margin $setup_margin \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 filler_placement $::env(FILL_CELLS)
 global_connect
