@@ -54,9 +54,11 @@ if {[info exists ::env(FLE_ECO_EDITS)]} {
 }
 
 # a level may keep setup slack in hand where the flow's timer reads some paths better than
-# sign-off (FLE_ECO_SETUP_MARGIN, in ps; none by default)
+# sign-off (FLE_ECO_SETUP_MARGIN, in ps; none by default), and may have every round that gains
+# anything routed (FLE_ECO_ALL_GAINS=1), where the repair would stop short of that margin
 set setup_margin [expr {[info exists ::env(FLE_ECO_SETUP_MARGIN)] ? $::env(FLE_ECO_SETUP_MARGIN) : 0}]
-repair_routed_timing -extract_args $extract -hold_margin $::env(FLE_ECO_HOLD_MARGIN) -setup_margin $setup_margin \
+set all_gains [expr {[info exists ::env(FLE_ECO_ALL_GAINS)] && $::env(FLE_ECO_ALL_GAINS) ? {-all_gains} : {}}]
+repair_routed_timing -extract_args $extract -hold_margin $::env(FLE_ECO_HOLD_MARGIN) -setup_margin $setup_margin {*}$all_gains \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 filler_placement $::env(FILL_CELLS)
 global_connect
