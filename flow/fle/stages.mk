@@ -107,13 +107,14 @@ $(TOP)/route/fle.odb: $(TOP)/grt/fle.odb $(call fle_stamp,top-route)
 
 # Timing ECO on the routed wires (tools/eco.tcl), late input budgets as sign-off reads them.
 # A setup margin of 10 ps is kept: in run T7 the ECO left key_valid[4]'s path into its skid
-# register at +0.8 ps, which sign-off read at -5.0 ps.
+# register at +0.8 ps, which sign-off read at -5.0 ps. With the margin alone the repair stopped
+# at +2.1 ps, undoing a round for too little gain, so every round that gains is routed.
 FLE_TOP_ECO_HOLD_MARGIN = 3
 FLE_TOP_ECO_SETUP_MARGIN = 10
 $(TOP)/eco/fle.odb: $(TOP)/route/fle.odb $(call fle_stamp,top-eco)
 	mkdir -p $(@D)
 	$(call fle_run,$(TOP_DETAIL),fle/eco.tcl,5_eco,FLE_DB=$< FLE_SDC=$(TOP_SDC) FLE_ECO_DB=$@ \
-	  FLE_ECO_HOLD_MARGIN=$(FLE_TOP_ECO_HOLD_MARGIN) FLE_ECO_SETUP_MARGIN=$(FLE_TOP_ECO_SETUP_MARGIN) \
+	  FLE_ECO_HOLD_MARGIN=$(FLE_TOP_ECO_HOLD_MARGIN) FLE_ECO_SETUP_MARGIN=$(FLE_TOP_ECO_SETUP_MARGIN) FLE_ECO_ALL_GAINS=1 \
 	  FLE_ECO_EDITS=$(FLE_FLOW)/fle/tap_balance.tcl) || (rm -f $@; exit 1)
 	grep "^eco " $(TOP_LOGS)/5_eco.log > $(@D)/eco.txt
 	cp $(<D)/fle.sdc $(@D)/fle.sdc
