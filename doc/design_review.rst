@@ -296,6 +296,16 @@ with the slice of run R5.
      - minor
      - The specification now names M6 for the crossings
      - global routing of R5: no edge short of tracks, zero router violations
+   * - F7
+     - Found after release 1.0, not in this review: the rows ran to the south and north die
+       edges, so the cells' gate cut (22 nm), the rails and their vias (8 to 17 nm) and the
+       straps (M5 23 nm, the top's M9 9 nm) lay past both edges, inside the parser's and
+       the action stage's outlines, where neither level's DRC looks
+     - major
+     - The rows start 0.54 um inside the south and north edges at both levels (the
+       specification, section Die edges), the released pins are placed again where they
+       were, and the GDS read-back fails on any layer past any edge
+     - the GDS read-back on release 1.0 (fails) and on R6 and T7 (passes, run H3)
 
 Checked and found sound: the south band's tracks (about 48% of the horizontal tracks at
 the busiest cut), the macro pins into the shared channels (812 pins into each of the first

@@ -4,7 +4,7 @@ Pakse-FLE integration notes
 The block ``fle`` is the filter lookup engine of one group of eight 400GbE ports, and the
 chip holds four of them. Each block sits between the parser, which abuts its south edge,
 and the action stage, which abuts its north edge. Its outline is 1,349.136 x 192.510 um
-(7.01:1) in run T5 (the specification, section Block floorplan). Key buses enter on the south edge, results leave on the north
+(7.01:1) in runs T5 and T7 (the specification, section Block floorplan). Key buses enter on the south edge, results leave on the north
 edge, and clock, reset, scan and TAP pins are on the west edge. What is seen at the ports
 and registers is given in the interface, and the design, floorplan and clocking in the
 specification.
@@ -33,8 +33,8 @@ repository. LEVEL below stands for ``fle`` or ``fle_slice``.
    * - LEF abstract
      - LEVEL.lef
      - every routing layer is blocked over the block except a window of 0.1 um round each
-       signal pin, which reaches past the edge; slice supply pins on M6, block supply pins
-       on M9
+       signal pin, open to the edge; every pin and obstruction lies within the outline
+       (the GDS read-back checks it); slice supply pins on M6, block supply pins on M9
    * - Liberty timing model
      - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
      - func mode on extracted wires, one corner a session, without the SDC's driving
@@ -144,7 +144,9 @@ fails if a port lies on another edge, or a key or result bit outside its slice.
      - 0.096 um at least, 0.288 um most often
 
 The figures are those of run T5's DEF (run record H2); T3's had the same counts, pitches
-and layers. The neighbours take the files from
+and layers, and release 1.0.1 (run T7, run record H3) places every pin again where T5 had it,
+so its pin orders are the same files line for line after their first line, which names the
+DEF. The neighbours take the files from
 the same run as the views.
 
 Port budgets
@@ -249,7 +251,7 @@ section Clocks). The same holds for ``tck`` and the TAP's registers.
 ports without the SDC's driving cell, on extracted wires, with the three corners in one
 session, and writes it as a table to ``clock_insertion.txt``
 (``flow/handoff/clock_insertion.tcl``). The figures below are taken from that table of
-the final layout of run T5 (run H2, commit 29966de's flow).
+the final layout of run T7 (run H3, release 1.0.1, commit 8bb8252's flow).
 
 .. list-table::
    :header-rows: 1
@@ -259,20 +261,22 @@ the final layout of run T5 (run H2, commit 29966de's flow).
      - ``clk``, earliest and latest register
      - ``tck``, mean
    * - SS, 0.63 V, 100 C
-     - 835.1 ps
-     - 805.0 to 859.7 ps
-     - 71.3 ps
+     - 815.3 ps
+     - 787.0 to 854.9 ps
+     - 68.9 ps
    * - TT
-     - 641.8 ps
-     - 623.0 to 662.3 ps
-     - 52.4 ps
+     - 629.7 ps
+     - 605.4 to 658.9 ps
+     - 50.7 ps
    * - FF
-     - 532.4 ps
-     - 514.9 to 552.9 ps
-     - 41.7 ps
+     - 524.6 ps
+     - 501.4 to 550.1 ps
+     - 40.4 ps
 
-The figures count 7,827 registers on ``clk`` and 172 on ``tck``. The slice alone (run R5)
-has a mean of 271.1 ps at SS, 196.4 ps at TT and 154.0 ps at FF from its own ``clk`` pin.
+The figures count 7,827 registers on ``clk`` and 172 on ``tck``. The slice alone (run R6)
+has a mean of 255.6 ps at SS, 181.5 ps at TT and 140.0 ps at FF from its own ``clk`` pin.
+Release 1.0's layouts (run H2 on T5 and R5) had 835.1, 641.8 and 532.4 ps at the block
+and 271.1, 196.4 and 154.0 ps at the slice.
 
 The specification estimates about 590 ps at SS (section Clocks). The delay is longer,
 because the trunk and branches carry delay lines that match the top's registers to the
@@ -323,8 +327,8 @@ Its cells follow in shift order from ``scan_in``, one a line.
      - 1 where ``scan_out`` shows the complement of the cell's value
 
 The kit's scan flop holds its bit inverted at its output, so the polarities alternate
-along a chain, and a chain with an odd number of flops delivers its input inverted. In run
-T5 the chains hold 961 to 963 flops each, with their lockup latches.
+along a chain, and a chain with an odd number of flops delivers its input inverted. In runs
+T5 and T7 the chains hold 961 to 963 flops each, with their lockup latches.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
