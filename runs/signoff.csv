@@ -4,19 +4,19 @@ fle,bench_latency_cycles,20
 fle,bench_lookups_per_kcycle,1000
 fle,bench_power_from_ns,28507
 fle,bench_power_to_ns,30507
-fle,cell_area_um2,5747.7
-fle,core_area_um2,259722
+fle,cell_area_um2,5860.45
+fle,core_area_um2,258265
 fle,die_area_um2,259722
 fle,excepted_endpoints,2964
 fle,exceptions,15
-fle,hold_slack_ns,0.010138
+fle,hold_slack_ns,0.012998
 fle,max_delays_ns,23
 fle,period_ns,1
-fle,power_mw,402.611
-fle,setup_slack_ns,0.022078
-fle,synth_cells,19368
-fle,timed_endpoints,110812
-fle,wire_length_um,551868
+fle,power_mw,400.01
+fle,setup_slack_ns,0.003544
+fle,synth_cells,19366
+fle,timed_endpoints,110843
+fle,wire_length_um,560431
 fle_slice,bench_bist_cycles,5177
 fle_slice,bench_latency_cycles,20
 fle_slice,bench_lookups_per_kcycle,1000
