@@ -5,8 +5,9 @@ Pakse-FLE is the filter lookup engine of a 32-port 400GbE packet broker, built i
 at 1.0 GHz as a block of eight hardened slices of five cascade stages each.
 
 Figures taken from a run name it. S1 is the first synthesis, P6 the 7:1 floorplan of both
-levels, R5 and T5 the routed slice and block of release 1.0, and each has its record among
-the run records. Testbench figures name the bench run and its commit.
+levels, R5 and T5 the routed slice and block of release 1.0, P7 the same floorplan with the
+rows set back from the south and north die edges, R6 and T7 the slice and block of release
+1.0.1, and each has its record among the run records. Testbench figures name the bench run and its commit.
 
 - `Pakse-FLE specification <specification.rst>`_, the design with its floorplan,
   clocking, test, power grid and targets, and the state of its implementation
@@ -15,5 +16,7 @@ the run records. Testbench figures name the bench run and its commit.
   budgets and what the chip provides
 - `Pakse-FLE design review <design_review.rst>`_, the faults found in the plan, their
   fixes and the tests that cover them
+- `Pakse-FLE release 1.0.1 <release_1.0.1.rst>`_, the correction of the shapes past the die
+  edges, the clean rebuild and what stays open
 - `Pakse-FLE release 1.0 <release_1.0.rst>`_, what the release contains, how to rebuild
   it and what stays open

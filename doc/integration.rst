@@ -251,7 +251,8 @@ section Clocks). The same holds for ``tck`` and the TAP's registers.
 ports without the SDC's driving cell, on extracted wires, with the three corners in one
 session, and writes it as a table to ``clock_insertion.txt``
 (``flow/handoff/clock_insertion.tcl``). The figures below are taken from that table of
-the final layout of run T7 (run H3, release 1.0.1, commit 8bb8252's flow).
+the final layout of run T7 (run H3, release 1.0.1, the hand-off of its clean rebuild from
+commit 8ee9bee).
 
 .. list-table::
    :header-rows: 1
@@ -261,16 +262,16 @@ the final layout of run T7 (run H3, release 1.0.1, commit 8bb8252's flow).
      - ``clk``, earliest and latest register
      - ``tck``, mean
    * - SS, 0.63 V, 100 C
-     - 815.3 ps
-     - 787.0 to 854.9 ps
+     - 814.5 ps
+     - 786.4 to 849.5 ps
      - 68.9 ps
    * - TT
-     - 629.7 ps
-     - 605.4 to 658.9 ps
+     - 629.0 ps
+     - 604.9 to 654.7 ps
      - 50.7 ps
    * - FF
-     - 524.6 ps
-     - 501.4 to 550.1 ps
+     - 524.1 ps
+     - 501.0 to 549.6 ps
      - 40.4 ps
 
 The figures count 7,827 registers on ``clk`` and 172 on ``tck``. The slice alone (run R6)

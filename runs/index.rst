@@ -254,12 +254,34 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      -
      - 259,722 core
 
+   * - R6
+     - 8bb8252
+     - slice
+     - routed, ECO, sign-off (SIGNOFF PASS), rows set back from the edges (P7)
+     - +45.4
+     - 0
+     - +10.7
+     -
+     - 0
+     - 28,099 core in rows
+   * - T7
+     - 54f591f
+     - top
+     - routed, tap balancing and ECO with 10 ps of setup in hand, sign-off (SIGNOFF PASS)
+     - +3.5
+     - 0
+     - +13.0
+     -
+     - 0 (drc passes)
+     - 258,265 core in rows
+
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
 Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
 top_route_t2_t3.rst (T2, T3 and T4), floorplan_p6.rst (P6, the 7:1 floorplan),
+release_1_0_1.rst (P7, R6, T7, H3, L5, G5 and the clean rebuild of release 1.0.1),
 slice_route_r5.rst (R5), top_route_t5.rst (T5), top_tree_t6.rst (T6, a shorter trunk
 against the hold buffering at the ports), mutants_enables.rst (V3, the bench's macro
 access count), handoff_views.rst (H1 on T3, H2 on T5), gatesim_own.rst (G4 on the final
@@ -269,6 +291,15 @@ verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesi
 netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and
 on a development layout of the top; L2 on R4's slice and T2's top; L3 on T4's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+Release 1.0.1: a clean clone of commit 8ee9bee ran ``make signoff SIGNOFF_FLAGS=--release``;
+both final DEFs equal R6's and T7's byte for byte, and both release runs ended in SIGNOFF
+PASS (slice 29 checks, block 30). The own checks of run L5 fail the flat skew at SS
+(102.6 ps against 100); the gate-level runs G5 pass. release_1_0_1.rst has the lines.
+
+CI, run C7: ``.ci/run`` on a clean clone of the hold-cell work at commit 476c96a, whose
+flow and checks are release 1.0.1's with the slice's two hold changes off, passed in
+15 minutes 4 seconds, beside the clean rebuild.
 
 Release runs: ``signoff run --release`` ended in SIGNOFF PASS on the slice of R5 (29
 checks, begun at commit a9ee0ca) and on the block of T5 (30 checks, 85 minutes, begun at

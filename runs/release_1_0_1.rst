@@ -173,4 +173,51 @@ port registers: 814.5 ps at SS, 629.0 at TT, 524.1 at FF; the slice's 255.6, 181
 140.0 ps. The pin orders of the south, north and west edges equal release 1.0's line for
 line after their first line.
 
-REBUILD_SECTION
+G5: gate-level runs
+-------------------
+
+``make gatesim`` on the final netlists of R6 and T7 (after the top's ECO change): all 9
+slice chains and all 72 block chains shift at 100 MHz with every captured bit known (1,809
+and 2,027 cycles, no miss); BIST through the TAP reports done 7,090 cycles after the start
+bit's update with 0, 1 and 80 of 80 macros failing as planted.
+
+L5: the project's own checks
+----------------------------
+
+``make own-checks`` on R6 and T7 with their whole sign-off runs: one item fails. The flat skew over the
+whole block (69,449 registers and 80 macros) is 102.6 ps at SS, over the 100 ps target
+(slice 7's ``u_command.g_entry[0].data[18]`` at 825.2 ps against slice 0's
+``g_stage[2]...out_result[6]`` at 927.8 ps), 79.5 ps at TT and 68.5 ps at FF; release 1.0's
+L4 read 77.1, 59.1 and 56.4 ps. Every other item passes: timing of both levels within
+0.18 ps of sign-off's, the slice alone 56.9 ps of skew at SS, macro clock lead at most
+39.9 ps at SS, utilization 52.8% of the core in rows at the floorplan (4,192.2 um2 of
+cells, 114.8 of taps, 10,533.6 of macros over 28,098.9 um2), channels at most 11.664 um,
+aspect 7.01:1, SLVT 0.5%, 4.4% and 0.9% of cell area (slice, top, block), 72 chains of 961
+to 963 flops. The run took 41 minutes beside the clean rebuild.
+
+The clean rebuild
+-----------------
+
+A fresh clone of commit 8ee9bee in a folder beside the project (so that sign-off's lock
+check finds the locked files), with no ``build/`` and an empty HOME, ran
+``make signoff SIGNOFF_FLAGS=--release`` on 15 cores at ``FLE_CORES=8``, begun at 20:28,
+beside T7's whole sign-off run and other runs. Its layouts equal those of R6 and T7: both
+final DEFs are the same files byte for byte (MD5 6821283b0d3b... for the slice,
+6db8501d690f... for the block, the T7 of the ECO with the 10 ps margin, which 8ee9bee's flow
+builds). While it ran, runs/signoff.csv was brought to T7's figures: the clone was moved on
+by fast-forward to commit 0b4364b, which changes the run records and nothing else, before
+its block's release run ended, since a release run compares its figures with that file at
+its end.
+
+Both release runs end in SIGNOFF PASS, each with its record check comparing the 20
+recorded figures with runs/signoff.csv::
+
+    SIGNOFF PASS fle_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The block's release run ended 3 hours 12 minutes after the rebuild began (about 25 minutes
+of layouts and views, about 35 of the slice's release run, about 2 hours 10 minutes of the
+block's, whose DRC shared the machine with T7's). The rebuild's own checks and gate-level
+runs were still running when this record was written; they run on the same layouts as L5
+and G5 above, so its own checks are expected to fail the same skew item and ``make
+signoff`` to end with a failure.
