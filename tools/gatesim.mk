@@ -9,7 +9,7 @@ GATESIM_BUILD ?= $(FLE_BUILD)/gatesim
 # final netlists, and the chain definitions: the slice's from its placement, the top's after its
 # clock tree, which adds lockup latches
 GATESIM_SLICE_NETLIST ?= $(FLE_BUILD)/fle_slice/final/fle_slice.v
-GATESIM_SLICE_CHAINS ?= $(FLE_BUILD)/fle_slice/place/scan_chains.txt
+GATESIM_SLICE_CHAINS ?= $(FLE_BUILD)/fle_slice/final/scan_chains.txt
 GATESIM_TOP_NETLIST ?= $(FLE_BUILD)/fle/final/fle.v
 GATESIM_TOP_CHAINS ?= $(FLE_BUILD)/fle/final/scan_chains.txt
 
