@@ -1,7 +1,7 @@
 # the project's own checks of both final layouts, from each level's sign-off output
 FLE_SIGNOFF_SLICE ?= $(FLE_BUILD)/signoff/fle_slice
 FLE_SIGNOFF_TOP ?= $(FLE_BUILD)/signoff/fle
-FLE_CHAINS_SLICE ?= $(FLE_BUILD)/fle_slice/place/scan_chains.txt
+FLE_CHAINS_SLICE ?= $(FLE_BUILD)/fle_slice/final/scan_chains.txt
 FLE_CHAINS_TOP ?= $(FLE_BUILD)/fle/place/scan_chains.txt
 FLE_OWN_CHECKS ?= $(FLE_BUILD)/own_checks
 FLE_CHECK_JOBS ?= 4

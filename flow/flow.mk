@@ -7,8 +7,7 @@ FLE_PYTHON ?= python3
 include $(FLE_ROOT)/tools/flow.mk
 include $(FLE_ROOT)/tools/layout.mk
 
-# the platform's list, and no flop without a scan twin
-FLE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+include $(FLE_FLOW)/dont_use.mk
 
 # the slice reads its own modules and the shared wrappers; the top reads all
 FLE_RTL = $(FLE_ROOT)/rtl/fle_pkg.sv $(filter-out %/fle_pkg.sv,$(sort $(wildcard $(FLE_ROOT)/rtl/*.sv)))
@@ -56,9 +55,9 @@ SLICE = $(FLE_BUILD)/fle_slice
 SLICE_SDC = $(call fle_sdc,fle_slice)
 SLICE_ORFS = $(FLE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/config.mk WORK_HOME=$(SLICE)/orfs \
              FLE_BUILD=$(FLE_BUILD) FLE_FLOW=$(FLE_FLOW) NUM_CORES=$(FLE_CORES) \
-             DONT_USE_CELLS='$(FLE_DONT_USE)'
+             DONT_USE_CELLS='$(FLE_DONT_USE)' FLE_HOLD_CELLS='$(FLE_HOLD_CELLS)'
 SLICE_RESULTS = $(SLICE)/orfs/results/asap7/fle_slice/base
-SLICE_HOOKS = $(FLE_FLOW)/fle_slice/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
+SLICE_HOOKS = $(FLE_FLOW)/fle_slice/config.mk $(FLE_FLOW)/dont_use.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
 SLICE_FLOORPLAN_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                         $(FLE_FLOW)/fle_slice/macro_place.tcl $(FLE_FLOW)/fle_slice/pdn.tcl \
                         $(FLE_FLOW)/fle_slice/pins.tcl
@@ -67,9 +66,10 @@ SLICE_LAYOUT = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/layout.mk FLE_S
 SLICE_ROUTE = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/route.mk FLE_SDC=$(SLICE_SDC)
 SLICE_DETAIL = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/detail.mk FLE_SDC=$(SLICE_SDC)
 SLICE_MODES = func shift capture mbist
-SLICE_LAYOUT_HOOKS = $(FLE_FLOW)/fle_slice/layout.mk $(FLE_FLOW)/report_layout.tcl $(FLE_FLOW)/check_layout.tcl \
+SLICE_LAYOUT_HOOKS = $(FLE_FLOW)/fle_slice/layout.mk $(FLE_FLOW)/dont_use.mk $(FLE_FLOW)/report_layout.tcl $(FLE_FLOW)/check_layout.tcl \
                      $(FLE_FLOW)/write_def.tcl $(FLE_FLOW)/paths.py
 SLICE_CTS_HOOKS = $(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/cts_macros.tcl $(FLE_FLOW)/fle_slice/cts_repair.tcl \
+                  $(FLE_FLOW)/fle_slice/scan_leaves.tcl \
                   $(FLE_ROOT)/tools/layout.mk
 SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/fifo_fence.tcl $(FLE_FLOW)/fle_slice/scan_stitch.tcl \
                     $(FLE_FLOW)/fle_slice/pin_places.tcl \
@@ -80,9 +80,9 @@ TOP = $(FLE_BUILD)/fle
 TOP_SDC = $(call fle_sdc,fle)
 TOP_ORFS = $(FLE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle/config.mk WORK_HOME=$(TOP)/orfs \
            FLE_BUILD=$(FLE_BUILD) FLE_FLOW=$(FLE_FLOW) NUM_CORES=$(FLE_CORES) \
-           DONT_USE_CELLS='$(FLE_DONT_USE)' PRE_GLOBAL_PLACE_TCL=$(FLE_TOP_PLACE_TCL)
+           DONT_USE_CELLS='$(FLE_DONT_USE)' FLE_HOLD_CELLS='$(FLE_HOLD_CELLS)' PRE_GLOBAL_PLACE_TCL=$(FLE_TOP_PLACE_TCL)
 TOP_RESULTS = $(TOP)/orfs/results/asap7/fle/base
-TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
+TOP_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/dont_use.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl $(FLE_FLOW)/check_stage.tcl
 TOP_FLOORPLAN_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan_swap.tcl \
                       $(FLE_FLOW)/fle/macro_place.tcl $(FLE_FLOW)/fle/pdn.tcl $(FLE_FLOW)/fle/pins.tcl
 TOP_PLACE_HOOKS = $(TOP_HOOKS) $(FLE_FLOW)/fle/reset_place.tcl $(FLE_FLOW)/fle/scan_stitch.tcl $(FLE_FLOW)/fle/west_column.tcl \
@@ -185,7 +185,7 @@ $(SLICE)/cts/fle_slice.odb: $(SLICE)/place/fle_slice.odb $(call fle_stamp,slice-
 	mkdir -p $(@D) $(SLICE_RESULTS)
 	cp $< $(SLICE_RESULTS)/3_place.odb
 	cp $(<D)/fle_slice.sdc $(SLICE_RESULTS)/3_place.sdc
-	$(SLICE_LAYOUT) do-cts
+	$(SLICE_LAYOUT) FLE_CHAINS_IN=$(<D)/scan_chains.txt FLE_CHAINS=$(@D)/scan_chains.txt do-cts
 	cp $(SLICE_RESULTS)/4_cts.odb $@
 	cp $(SLICE_RESULTS)/4_cts.sdc $(@D)/fle_slice.sdc
 	grep -h "^macro \|after the tree" $(SLICE)/orfs/logs/asap7/fle_slice/base/4_1_cts.log > $(@D)/macro_clocks.txt
@@ -253,6 +253,7 @@ $(SLICE)/final/fle_slice.gds: $(SLICE)/eco/fle_slice.odb $(call fle_stamp,slice-
 	cp $(SLICE_RESULTS)/6_final.def $(@D)/fle_slice.def
 	cp $(SLICE_RESULTS)/6_final.v $(@D)/fle_slice.v
 	cp $(SLICE_RESULTS)/6_final.sdc $(@D)/fle_slice.sdc
+	cp $(SLICE)/cts/scan_chains.txt $(@D)/scan_chains.txt
 	$(call fle_layout_timing,$(SLICE_DETAIL),$(@D),$(SLICE_SDC),$(SLICE_MODES),extraction)
 	$(call fle_run,$(SLICE_DETAIL),check_stage.tcl,6_check,FLE_STAGE=final FLE_DB=$(@D)/fle_slice.odb \
 	  FLE_SDC=$(SLICE_SDC) FLE_REPORT=$(@D)/checks.txt)

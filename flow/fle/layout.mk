@@ -21,8 +21,8 @@ export FLE_TRUNK_SEGMENT = 93
 export FLE_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export FLE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
-# delay cells for hold, and the most hold cells that one repair may add, in percent of the cells
-export FLE_HOLD_CELLS = HB*_ASAP7_75t_*
+# the most hold cells that one repair may add, in percent of the cells (the delay cells for
+# hold, FLE_HOLD_CELLS, are named in flow/dont_use.mk)
 export FLE_HOLD_BUFFER_PERCENT = 50
 
 # most registers behind one clock gate; larger gates get copies

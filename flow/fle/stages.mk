@@ -10,7 +10,7 @@ TOP_DETAIL = $(TOP_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle/detail.mk FLE_SDC=$(TOP_S
 TOP_MODES = func shift capture mbist tap
 TOP_LOGS = $(TOP)/orfs/logs/asap7/fle/base
 TOP_REPORTS = $(TOP)/orfs/reports/asap7/fle/base
-TOP_LAYOUT_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/fle/layout.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl \
+TOP_LAYOUT_HOOKS = $(FLE_FLOW)/fle/config.mk $(FLE_FLOW)/fle/layout.mk $(FLE_FLOW)/dont_use.mk $(FLE_FLOW)/setrc.tcl $(FLE_FLOW)/load_stage.tcl \
                    $(FLE_FLOW)/report_layout.tcl $(FLE_FLOW)/check_layout.tcl $(FLE_FLOW)/write_def.tcl $(FLE_FLOW)/paths.py \
                    $(FLE_FLOW)/fle/clock_arrival.tcl $(FLE_FLOW)/fle/clock_report.tcl
 TOP_CTS_HOOKS = $(TOP_LAYOUT_HOOKS) $(FLE_FLOW)/fle/cts_trunk.tcl $(FLE_FLOW)/fle/cts_repair.tcl $(FLE_ROOT)/tools/top_layout.mk \

@@ -374,11 +374,20 @@ dict for {old_net pins} $groups {
 global_connect
 puts "port register buffers added: $added"
 
+# chains along the leaves of the tree, before any repair
+source $::env(FLE_FLOW)/fle_slice/scan_leaves.tcl
+
 # port budgets and propagated clocks follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLE_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired with the kit's delay cells, as in the top: a buffer gives about 10 ps at
+# the fast corner, so a path 40 ps short took four of them. The platform's list bars the
+# delay cells for congestion, which the slice's 24% logic density doesn't have.
+unset_dont_use $::env(FLE_HOLD_CELLS)
+repair_timing_helper -hold
 
 # Hold in scan shift, where scan_en is free and its input budget applies. The functional
 # constraints hold scan_en by case analysis, so their repair passes its net by.

@@ -75,13 +75,13 @@ HANDOFF_CHAINS = $(FLE_PYTHON) $(FLE_ROOT)/scripts/gatesim_chains.py
 
 $(HANDOFF_SLICE)/scan_chains.txt: $(SLICE)/final/fle_slice.gds $(FLE_ROOT)/scripts/gatesim_chains.py $(GATESIM_CELL_LIST)
 	mkdir -p $(@D)
-	$(HANDOFF_CHAINS) --chains $(SLICE)/place/scan_chains.txt --netlist $(SLICE)/final/fle_slice.v \
+	$(HANDOFF_CHAINS) --chains $(SLICE)/final/scan_chains.txt --netlist $(SLICE)/final/fle_slice.v \
 	  --write $@ $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST))
 
 $(HANDOFF_TOP)/scan_chains.txt: $(TOP)/final/fle.gds $(SLICE)/final/fle_slice.gds $(FLE_ROOT)/scripts/gatesim_chains.py \
                                 $(GATESIM_CELL_LIST)
 	mkdir -p $(@D)
-	$(HANDOFF_CHAINS) --chains $(TOP)/final/scan_chains.txt --slice-chains $(SLICE)/place/scan_chains.txt \
+	$(HANDOFF_CHAINS) --chains $(TOP)/final/scan_chains.txt --slice-chains $(SLICE)/final/scan_chains.txt \
 	  --netlist $(TOP)/final/fle.v --netlist $(SLICE)/final/fle_slice.v \
 	  --write $@ $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST))
 
