@@ -29,6 +29,13 @@ ASPECT_TOLERANCE = 0.35
 UTILIZATION = check_targets.UTILIZATION
 UTILIZATION_TOLERANCE = 0.01
 
+# Hold cells in the whole block, the eight slices' and the top's: half of release 1.0's 82,972
+# (8 x 8,553 + 14,548), as the release 1.1 plan sets it. A hold cell is a buffer or delay
+# cell that a hold repair inserted, which the repair names hold<N>.
+HOLD_CELLS_MAX = 42000
+HOLD_CELL = re.compile(r"^hold\d+$")
+HOLD_MASTER = re.compile(r"^(BUF|HB)")
+
 # the slice alone, timed here, against sign-off's own figures for it
 CALIBRATION_PS = 5.0
 
@@ -561,6 +568,23 @@ def check_utilization(design, masters, floorplan, routed):
          f"{100 * resized / core:+.1f} from resizing")
 
 
+def hold_cells(design):
+    return sum(1 for name, component in design["components"].items()
+               if HOLD_CELL.match(name) and HOLD_MASTER.match(component["master"]))
+
+
+def check_hold_cells(design, slice_design):
+    """Hold cells of the block, each slice copy counted, against the release's goal."""
+    copies = sum(1 for c in design["components"].values() if c["master"] == "fle_slice")
+    if copies != SLICES:
+        report(False, "hold_cells/block", f"the top holds {copies} slices, not {SLICES}")
+        return
+    top, one = hold_cells(design), hold_cells(slice_design)
+    block = top + copies * one
+    report(block <= HOLD_CELLS_MAX, "hold_cells/block",
+           f"{block:,} hold cells ({copies} x {one:,} in the slices, {top:,} in the top); most {HOLD_CELLS_MAX:,}")
+
+
 def check_aspect(design):
     die = design["die"]
     width = die[2] - die[0]
@@ -883,6 +907,7 @@ def main():
         if design:
             guarded("channels/top", check_channels, design, slice_design)
             guarded("aspect/top", check_aspect, design)
+            guarded("hold_cells/block", check_hold_cells, design, slice_design)
 
             def block_share():
                 top_counts, top_areas = flavour_share(design, masters)
