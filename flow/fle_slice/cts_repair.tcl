@@ -374,20 +374,28 @@ dict for {old_net pins} $groups {
 global_connect
 puts "port register buffers added: $added"
 
-# chains along the leaves of the tree, before any repair
-source $::env(FLE_FLOW)/fle_slice/scan_leaves.tcl
+# Chains along the leaves of the tree, before any repair, where flow/fle_slice/hold.mk turns
+# it on (FLE_SCAN_LEAVES); else placement's chains stand.
+if {$::env(FLE_SCAN_LEAVES)} {
+  source $::env(FLE_FLOW)/fle_slice/scan_leaves.tcl
+} else {
+  file copy -force $::env(FLE_CHAINS_IN) $::env(FLE_CHAINS)
+}
 
 # port budgets and propagated clocks follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLE_SDC)
 estimate_parasitics -placement
-repair_timing_helper -setup
-
-# Hold is repaired with the kit's delay cells, as in the top: a buffer gives about 10 ps at
-# the fast corner, so a path 40 ps short took four of them. The platform's list bars the
-# delay cells for congestion, which the slice's 24% logic density doesn't have.
-unset_dont_use $::env(FLE_HOLD_CELLS)
-repair_timing_helper -hold
+if {$::env(FLE_HOLD_DELAY_CELLS)} {
+  # Hold is repaired with the kit's delay cells, as in the top: a buffer gives about 10 ps
+  # at the fast corner, so a path 40 ps short took four of them. The platform's list bars
+  # the delay cells for congestion, which the slice's 24% logic density doesn't have.
+  repair_timing_helper -setup
+  unset_dont_use $::env(FLE_HOLD_CELLS)
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 
 # Hold in scan shift, where scan_en is free and its input budget applies. The functional
 # constraints hold scan_en by case analysis, so their repair passes its net by.
