@@ -902,15 +902,14 @@ slice, the mean would be 69,255 / 64 = 1,082 flops. P5 stitched 72 chains of 961
 flops.
 
 Each slice's nine chains are equal within one flop. Placement stitches each slice chain
-through a strip of the slice in placement order. Once the slice's clock tree is built, the
-chains are stitched again along its leaves (``flow/fle_slice/scan_leaves.tcl``): each chain
+through a strip of the slice in placement order, and the release layouts keep that order.
+The flow can stitch the chains again along the slice's clock tree once it is built
+(``flow/fle_slice/scan_leaves.tcl``, off in ``flow/fle_slice/hold.mk``): each chain then
 takes every flop of one leaf net, nearest neighbour first, before it moves to the next
-leaf, the leaves shared out in strips west to east and run south then north as before, and
-every chain keeps its length and its lockup latch. A chain then changes leaf 285 times in
-the slice's 7,683 flops instead of at almost every step, and only those steps see the skew
-and the derates of the tree's unshared part, which had made the scan stitches take most of
-the slice's hold cells (run H2 in the record of release 1.1's hold-cell attempts). The
-chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
+leaf, and changes leaf 285 times in 7,683 flops instead of at almost every step, which
+takes most of the slice's hold cells away (runs H2 and H5). It stays off because the
+locked scan bench's capture then reads unknown bits from the macros' read-data registers
+(run H9). The chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
 west-to-east placement order, so every chain gets the same share of the top, and a segment
 may lie partly beside the slice to the west of its own. Putting the flops of the west
 column and the decoder on slice 0's chains alone would lift those chains by about an
