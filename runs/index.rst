@@ -282,6 +282,7 @@ Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
 top_route_t2_t3.rst (T2, T3 and T4), floorplan_p6.rst (P6, the 7:1 floorplan),
 release_1_0_1.rst (P7, R6, T7, H3, L5, G5 and the clean rebuild of release 1.0.1),
+hold_cells_h1_h9.rst (H1 to H9, the hold cells of both levels for release 1.1),
 slice_route_r5.rst (R5), top_route_t5.rst (T5), top_tree_t6.rst (T6, a shorter trunk
 against the hold buffering at the ports), mutants_enables.rst (V3, the bench's macro
 access count), handoff_views.rst (H1 on T3, H2 on T5), gatesim_own.rst (G4 on the final

@@ -70,11 +70,14 @@ so they are estimates.
   ECO keeps 10 ps of setup in hand by its own timer, and stopped at +2.1 ps there
   (runs/release_1_0_1.rst).
 - Hold cells: 74,310 in the block of release 1.0.1 (8 x 7,353 in the slices, 15,486 in
-  the top). Release 1.1 aims at 42,000 at most; runs H1 to H9 reach 37,539 with two slice
-  changes and a top whose whole sign-off run has no verdict yet; they are recorded after
-  this release.
-  The leaf stitch, one of the two, makes the locked scan bench's capture read unknown
-  bits from the macros' read-data registers.
+  the top). Release 1.1 aims at 42,000 at most, and the own checks' ``hold_cells/block``
+  item judges it, so at this commit ``make own-checks`` and ``make signoff`` fail it as
+  well as the flat skew. Runs H1 to H9 (runs/hold_cells_h1_h9.rst) reach 37,539 with two
+  slice changes, the chains stitched again along the clock tree's leaves and the kit's
+  delay cells for hold, which the flow holds off in flow/fle_slice/hold.mk: with the leaf
+  stitch the locked scan bench's capture reads unknown bits from the macros' read-data
+  registers, and the candidate top's whole sign-off run has no verdict. Sink clustering
+  and the top's key inputs were not attempted. Release 1.1 is not made.
 - One slice mutant survives, at the reset synchronizer's test-mode inverter; it is
   equivalent (run V2). The two mutants that enabled a macro with no access needed are
   caught by the bench's access count (run V3).
