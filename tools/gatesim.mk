@@ -94,3 +94,22 @@ gatesim-bist-top: $(GATESIM_CELL_LIST)
 	  $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(FLE_ROOT)/tb/fle_bist_tap_tb.sv,fle_bist_tap_tb, \
 	  +fault_macro=$(GATESIM_FAULT_EVERY)) ) || status=1; \
 	exit $$status
+
+# Probe, not a check: the slice's scan run with the chains filled with GATESIM_PROBE_FILL instead of
+# zeros before the capture, from a copy of the locked scan bench that differs in that one line and is
+# written into the build folder at run time. It reports how many captured bits are unknown, so that
+# two chain orders can be compared under more than one load; it fails only when the copy can't be
+# made or the run doesn't report its capture.
+GATESIM_PROBE_FILL ?= 1
+GATESIM_PROBE = $(GATESIM_BUILD)/probe_fill_$(GATESIM_PROBE_FILL)
+
+.PHONY: gatesim-probe-fill
+gatesim-probe-fill: $(GATESIM_CELL_LIST)
+	rm -rf $(GATESIM_PROBE) && mkdir -p $(GATESIM_PROBE)
+	sed "247s/: 1'b0;$$/: 1'b$(GATESIM_PROBE_FILL);/" $(FLE_ROOT)/tb/fle_scan_tb.sv > $(GATESIM_PROBE)/fle_scan_fill_tb.sv
+	test "$$(diff $(FLE_ROOT)/tb/fle_scan_tb.sv $(GATESIM_PROBE)/fle_scan_fill_tb.sv | grep -c '^>')" = 1
+	$(GATESIM_CHAINS) --chains $(GATESIM_SLICE_CHAINS) --out $(GATESIM_PROBE)/chains.hex \
+	  --netlist $(GATESIM_SLICE_NETLIST) $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST))
+	-( $(call gatesim_run,$(GATESIM_PROBE),$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(GATESIM_PROBE)/fle_scan_fill_tb.sv -G TOP=0,fle_scan_tb,+chains=chains.hex) )
+	grep -E '^scan: capture of [0-9]+ flops, [0-9]+ bits unknown' $(GATESIM_PROBE)/run.log
