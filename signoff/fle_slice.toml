@@ -88,3 +88,9 @@ reason = "the flow stitches the chains after placement, and until then each scan
 what = "latch"
 names = ["g_chain*.u_scan_lockup.u_latch"]
 reason = "lockup latch at the end of each chain, open while clk is low, so that it holds the last bit across the rising edge for top flops on a later branch of the tree"
+
+# Release 1.1's power target: the slice's power at TT over the workload is not higher
+# than release 1.0's (run R5: 47.75 mW).
+[[goal]]
+figure = "power_mw"
+max = 47.75
