@@ -34,14 +34,15 @@ lane-layout: ci-flow early targets
 
 # The whole sign-off of both levels, the slice first, then the project's own checks on
 # their reports and on the final netlists. Every part runs, and any failure fails the
-# target. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# target; the gate-level runs go on past a failed one (-k). SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: slice-abstract top-final handoff
 	status=0; \
 	$(SIGNOFF) run signoff/fle_slice.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/fle.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory gatesim || status=1; \
+	$(MAKE) --no-print-directory -k gatesim || status=1; \
 	exit $$status
 
 # reference model
