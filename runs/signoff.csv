@@ -22,16 +22,16 @@ fle_slice,bench_latency_cycles,20
 fle_slice,bench_lookups_per_kcycle,1000
 fle_slice,bench_power_from_ns,28507
 fle_slice,bench_power_to_ns,30507
-fle_slice,cell_area_um2,5159.34
+fle_slice,cell_area_um2,4760.34
 fle_slice,core_area_um2,28098.9
 fle_slice,die_area_um2,28274.8
 fle_slice,excepted_endpoints,796
 fle_slice,exceptions,8
-fle_slice,hold_slack_ns,0.010679
+fle_slice,hold_slack_ns,0.012272
 fle_slice,max_delays_ns,1.6
 fle_slice,period_ns,1
-fle_slice,power_mw,47.4184
-fle_slice,setup_slack_ns,0.045434
+fle_slice,power_mw,46.5607
+fle_slice,setup_slack_ns,0.067443
 fle_slice,synth_cells,22128
 fle_slice,timed_endpoints,74117
-fle_slice,wire_length_um,328339
+fle_slice,wire_length_um,331773
