@@ -64,14 +64,16 @@ SLICE_FLOORPLAN_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/floorplan.py $(FLE_FLOW)/scan
                         $(FLE_FLOW)/fle_slice/pins.tcl
 SLICE_LAYOUT = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/layout.mk FLE_SDC=$(SLICE_SDC) \
                CTS_ARGS='$(FLE_SLICE_CTS_ARGS)' FLE_SCAN_LEAVES=$(FLE_SLICE_SCAN_LEAVES) \
-               FLE_HOLD_DELAY_CELLS=$(FLE_SLICE_HOLD_DELAY_CELLS)
+               FLE_HOLD_DELAY_CELLS=$(FLE_SLICE_HOLD_DELAY_CELLS) FLE_LEAF_SHARE=$(FLE_SLICE_LEAF_SHARE) \
+               FLE_LEAF_SHARE_REACH=$(FLE_SLICE_LEAF_SHARE_REACH) FLE_LEAF_SHARE_GAIN=$(FLE_SLICE_LEAF_SHARE_GAIN) \
+               FLE_LEAF_SHARE_SETUP=$(FLE_SLICE_LEAF_SHARE_SETUP)
 SLICE_ROUTE = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/route.mk FLE_SDC=$(SLICE_SDC)
 SLICE_DETAIL = $(SLICE_ORFS) DESIGN_CONFIG=$(FLE_FLOW)/fle_slice/detail.mk FLE_SDC=$(SLICE_SDC)
 SLICE_MODES = func shift capture mbist
 SLICE_LAYOUT_HOOKS = $(FLE_FLOW)/fle_slice/layout.mk $(FLE_FLOW)/dont_use.mk $(FLE_FLOW)/report_layout.tcl $(FLE_FLOW)/check_layout.tcl \
                      $(FLE_FLOW)/write_def.tcl $(FLE_FLOW)/paths.py
 SLICE_CTS_HOOKS = $(SLICE_LAYOUT_HOOKS) $(FLE_FLOW)/fle_slice/cts_macros.tcl $(FLE_FLOW)/fle_slice/cts_repair.tcl \
-                  $(FLE_FLOW)/fle_slice/scan_leaves.tcl $(FLE_FLOW)/fle_slice/hold.mk \
+                  $(FLE_FLOW)/fle_slice/scan_leaves.tcl $(FLE_FLOW)/fle_slice/leaf_share.tcl $(FLE_FLOW)/fle_slice/hold.mk \
                   $(FLE_ROOT)/tools/layout.mk
 SLICE_PLACE_HOOKS = $(SLICE_HOOKS) $(FLE_FLOW)/fle_slice/fifo_fence.tcl $(FLE_FLOW)/fle_slice/scan_stitch.tcl \
                     $(FLE_FLOW)/fle_slice/pin_places.tcl \

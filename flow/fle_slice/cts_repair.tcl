@@ -386,6 +386,11 @@ if {$::env(FLE_SCAN_LEAVES)} {
 set ::clock_tree_built 1
 read_sdc $::env(FLE_SDC)
 estimate_parasitics -placement
+# Registers joined by a direct path share a leaf, where flow/fle_slice/hold.mk turns it on.
+if {$::env(FLE_LEAF_SHARE)} {
+  source $::env(FLE_FLOW)/fle_slice/leaf_share.tcl
+  estimate_parasitics -placement
+}
 if {$::env(FLE_HOLD_DELAY_CELLS)} {
   # Hold is repaired with the kit's delay cells, as in the top: a buffer gives about 10 ps
   # at the fast corner, so a path 40 ps short took four of them. The platform's list bars
