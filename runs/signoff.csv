@@ -4,19 +4,19 @@ fle,bench_latency_cycles,20
 fle,bench_lookups_per_kcycle,1000
 fle,bench_power_from_ns,28507
 fle,bench_power_to_ns,30507
-fle,cell_area_um2,5860.45
+fle,cell_area_um2,5669.4
 fle,core_area_um2,258265
 fle,die_area_um2,259722
 fle,excepted_endpoints,2964
 fle,exceptions,15
-fle,hold_slack_ns,0.012998
+fle,hold_slack_ns,0.012644
 fle,max_delays_ns,23
 fle,period_ns,1
-fle,power_mw,400.01
-fle,setup_slack_ns,0.003544
+fle,power_mw,392.459
+fle,setup_slack_ns,0.050645
 fle,synth_cells,19366
-fle,timed_endpoints,110843
-fle,wire_length_um,560431
+fle,timed_endpoints,110818
+fle,wire_length_um,549277
 fle_slice,bench_bist_cycles,5177
 fle_slice,bench_latency_cycles,20
 fle_slice,bench_lookups_per_kcycle,1000
