@@ -251,8 +251,7 @@ section Clocks). The same holds for ``tck`` and the TAP's registers.
 ports without the SDC's driving cell, on extracted wires, with the three corners in one
 session, and writes it as a table to ``clock_insertion.txt``
 (``flow/handoff/clock_insertion.tcl``). The figures below are taken from that table of
-the final layout of run T7 (run H3, release 1.0.1, the hand-off of its clean rebuild from
-commit 8ee9bee).
+the final layout of run T8 (release 1.1, the hand-off of its rebuild at commit 485e9b6).
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +261,23 @@ commit 8ee9bee).
      - ``clk``, earliest and latest register
      - ``tck``, mean
    * - SS, 0.63 V, 100 C
-     - 814.5 ps
-     - 786.4 to 849.5 ps
-     - 68.9 ps
+     - 808.9 ps
+     - 785.8 to 840.3 ps
+     - 69.8 ps
    * - TT
-     - 629.0 ps
-     - 604.9 to 654.7 ps
-     - 50.7 ps
+     - 623.6 ps
+     - 604.0 to 646.6 ps
+     - 51.0 ps
    * - FF
-     - 524.1 ps
-     - 501.0 to 549.6 ps
-     - 40.4 ps
+     - 519.1 ps
+     - 499.7 to 538.5 ps
+     - 40.5 ps
 
-The figures count 7,827 registers on ``clk`` and 172 on ``tck``. The slice alone (run R6)
-has a mean of 255.6 ps at SS, 181.5 ps at TT and 140.0 ps at FF from its own ``clk`` pin.
-Release 1.0's layouts (run H2 on T5 and R5) had 835.1, 641.8 and 532.4 ps at the block
-and 271.1, 196.4 and 154.0 ps at the slice.
+The figures count 7,827 registers on ``clk`` and 172 on ``tck``. The slice alone (run R7)
+has a mean of 254.9 ps at SS, 181.0 ps at TT and 139.6 ps at FF from its own ``clk`` pin.
+Release 1.0.1's layouts (run H3 on T7 and R6) had 814.5, 629.0 and 524.1 ps at the block
+and 255.6, 181.5 and 140.0 ps at the slice; release 1.0's (run H2 on T5 and R5) 835.1,
+641.8 and 532.4 ps and 271.1, 196.4 and 154.0 ps.
 
 The specification estimates about 590 ps at SS (section Clocks). The delay is longer,
 because the trunk and branches carry delay lines that match the top's registers to the
@@ -329,7 +329,7 @@ Its cells follow in shift order from ``scan_in``, one a line.
 
 The kit's scan flop holds its bit inverted at its output, so the polarities alternate
 along a chain, and a chain with an odd number of flops delivers its input inverted. In runs
-T5 and T7 the chains hold 961 to 963 flops each, with their lockup latches.
+T5, T7 and T8 the chains hold 961 to 963 flops each, with their lockup latches.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~

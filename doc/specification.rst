@@ -902,14 +902,15 @@ slice, the mean would be 69,255 / 64 = 1,082 flops. P5 stitched 72 chains of 961
 flops.
 
 Each slice's nine chains are equal within one flop. Placement stitches each slice chain
-through a strip of the slice in placement order, and the release layouts keep that order.
-The flow can stitch the chains again along the slice's clock tree once it is built
-(``flow/fle_slice/scan_leaves.tcl``, off in ``flow/fle_slice/hold.mk``): each chain then
-takes every flop of one leaf net, nearest neighbour first, before it moves to the next
-leaf, and changes leaf 285 times in 7,683 flops instead of at almost every step, which
-takes most of the slice's hold cells away (runs H2 and H5). It stays off because the
-locked scan bench's capture then reads unknown bits from the macros' read-data registers
-(run H9). The chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
+through a strip of the slice in placement order. Once the slice's clock tree is built,
+the flow stitches the chains again along it (``flow/fle_slice/scan_leaves.tcl``, on in
+``flow/fle_slice/hold.mk`` since release 1.1): each chain takes every flop of one leaf net,
+nearest neighbour first, before it moves to the next leaf, and changes leaf 285 times in
+7,683 flops instead of at almost every step, which takes most of the slice's hold cells
+away (runs H2, H5 and R7). With this order the locked scan bench's capture reads unknown
+bits from the macros' read-data registers (runs H5 and G6); with placement's order
+(release 1.0.1) a capture after a load of ones reads them too (the fill probe of run G6).
+It stays a listed miss. The chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
 west-to-east placement order, so every chain gets the same share of the top, and a segment
 may lie partly beside the slice to the west of its own. Putting the flops of the west
 column and the decoder on slice 0's chains alone would lift those chains by about an

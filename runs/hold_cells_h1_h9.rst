@@ -227,3 +227,9 @@ Not attempted in this pass
   inputs (526, which the macros' 50 ps hold time sets) were not traced to leaf pairs.
 - Item 4, the top's key inputs beyond the delay cells: the far slices' skid registers
   take the clock late against the budget's reference; no change was tried.
+
+Later
+-----
+
+Release 1.1 turned both slice changes on (commit f6fb01d) and is H5's slice and H9's top,
+built again as R7 and T8; item 3 was then tried as run H11. runs/release_1_1.rst has both.

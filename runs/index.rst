@@ -274,11 +274,43 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      -
      - 0 (drc passes)
      - 258,265 core in rows
+   * - R7
+     - 485e9b6
+     - slice
+     - routed, ECO, sign-off (SIGNOFF PASS), chains along the tree's leaves and delay cells
+       for hold (H5's layout)
+     - +67.4
+     - 0
+     - +12.3
+     -
+     - 0
+     - 28,099 core in rows
+   * - T8
+     - 485e9b6
+     - top
+     - routed, tap balancing and ECO with 10 ps of setup in hand, sign-off (SIGNOFF PASS), on R7
+       (H9's layout)
+     - +50.6
+     - 0
+     - +12.6
+     -
+     - 0 (drc passes)
+     - 258,265 core in rows
+   * - H11
+     - bf6082b
+     - slice
+     - global routing, leaf sharing on (flow's figures, not routed)
+     - +100.0 (flow)
+     - 0 (flow)
+     - +15.7 (flow)
+     - 1 edge listed
+     -
+     - 28,099 core in rows
 
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
-Records: first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
+Records: release_1_1.rst (R7, T8, L6, G6, the fill probe and H11: release 1.1), first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
 top_route_t2_t3.rst (T2, T3 and T4), floorplan_p6.rst (P6, the 7:1 floorplan),
 release_1_0_1.rst (P7, R6, T7, H3, L5, G5 and the clean rebuild of release 1.0.1),
@@ -292,6 +324,17 @@ verification_v2.rst (V2, the bench's scan step and the mutants it kills), gatesi
 netlists), own_checks_layout.rst (L1, the layout checks of the project, on R3's slice and
 on a development layout of the top; L2 on R4's slice and T2's top; L3 on T4's top), own_checks.rst (each project
 check seen to fail). Shift mode is left out of this table's WNS; the records give it.
+
+Release 1.1: commit 485e9b6 built both levels from an empty build folder, equal byte for
+byte to H5 and H9 (R7 and T8); the whole runs with ``--record`` and the release runs end
+in SIGNOFF PASS at both levels (whole: slice 28 checks, block 29; release: slice 29,
+block 30), the own checks of run L6 pass every item (hold cells 37,539, flat skew 83.8 ps
+at SS), and the gate-level runs G6 pass BIST and fail the locked scan bench's capture, a
+listed miss. Leaf sharing (H11) was judged at global routing and left off.
+release_1_1.rst has the lines.
+
+CI, run C8: ``.ci/run`` on a clean clone of commit 9f69b58 with an empty HOME passed in
+7 minutes 40 seconds, beside both levels' release runs and the block's recording run.
 
 Release 1.0.1: a clean clone of commit 8ee9bee ran ``make signoff SIGNOFF_FLAGS=--release``;
 both final DEFs equal R6's and T7's byte for byte, and both release runs ended in SIGNOFF

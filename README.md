@@ -7,21 +7,25 @@ IEEE 1149.1 TAP and a memory BIST scheduler. Each slice takes one 256-bit header
 and looks it up through five cascade stages, each with an exact-match table and a range
 table in two SRAM macros. The slice is the hardened partition, placed eight times.
 
-![Block plan of run T7: eight slices with their macros, the top's cells in the strips and the west column](doc/images/fle_floorplan.png)
+![Block plan of run T8: eight slices with their macros, the top's cells in the strips and the west column](doc/images/fle_floorplan.png)
 
-The block is 1,349.1 x 192.5 um (7.01:1), each slice 162.9 x 173.6 um with its ten
-macros in mirrored pairs of columns, and at both levels the rows start 0.54 um inside the
-south and north die edges, so that nothing is drawn past the edges where the parser and
-the action stage abut (run P7). Release 1.0.1 is the slice of run R6 and the block of run
-T7 on it. Both levels' whole sign-off runs end in SIGNOFF PASS (R6 28 checks, T7
-29 checks), and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-8ee9bee rebuilt both final DEFs byte for byte and ended in SIGNOFF PASS at both levels'
-release runs (slice 29 checks, block 30, every recorded figure equal to runs/signoff.csv),
-3 hours 12 minutes after it began beside other runs. The gate-level scan and BIST runs pass
-on the final netlists (run G5). The project's own layout checks fail one item: the flat
-clock skew over the whole block is 102.6 ps at SS against the 100 ps target (run L5); see
-What is open. Release 1.0.1 is
-described in [doc/release_1.0.1.rst](doc/release_1.0.1.rst), release 1.0 in
+The block is 1,349.1 x 192.5 um (7.01:1), each slice 162.9 x 173.6 um with its ten macros
+in mirrored pairs of columns, and at both levels the rows start 0.54 um inside the south
+and north die edges, so that nothing is drawn past the edges where the parser and the
+action stage abut (run P7). Release 1.1 is the slice of run R7 and the block of run T8 on
+it, built from an empty build folder at commit 485e9b6 and equal byte for byte to the
+layouts of runs H5 and H9. It halves release 1.0's hold cells: 37,539 in the block against
+82,972 (8 x 3,001 in the slices and 13,531 in the top), with 272,953 cells in the final
+layout against 316,611 and 392.5 mW at TT against 402.6 (estimates). Both levels' whole
+sign-off runs end in SIGNOFF PASS (R7 28 checks, T8 29 checks), and so do their release
+runs (slice 29 checks, block 30), every recorded figure equal to runs/signoff.csv. The
+gate-level BIST runs pass on the final netlists; the gate-level scan runs shift every
+chain, but the locked scan bench's capture reads unknown bits from the macros' read-data
+registers (run G6), a listed miss; see What is open. The project's own layout checks pass
+every item (run L6), the flat clock skew over the block among them: 83.8 ps at SS against
+the 100 ps target, where release 1.0.1 read 102.6. Release 1.1 is described in
+[doc/release_1.1.rst](doc/release_1.1.rst), release 1.0.1 in
+[doc/release_1.0.1.rst](doc/release_1.0.1.rst), release 1.0 in
 [doc/release_1.0.rst](doc/release_1.0.rst). The RTL is frozen at commit ecf7741; no RTL
 changed since.
 
@@ -29,55 +33,57 @@ changed since.
 
 Figures name their run (records in [runs/](runs/index.rst)) and the commit whose flow
 built it. Figures are sign-off's unless marked as the flow's or the project's own
-checks' (L4). Power and IR figures rest on the macros' abstract views and on the power
+checks' (L6). Power and IR figures rest on the macros' abstract views and on the power
 taken for each macro (3 mW for the 256x128, the Liberty view's 2.85 mW for the 256x64),
 so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | sign-off bench of R6 and T7 |
-| Latency | 21 cycles at most | 20 | sign-off bench of R6 and T7 |
-| BIST through the TAP | under 50,000 cycles, passing on every macro | 7,090 cycles to done on the final netlists, all 80 macros pass; a planted fault sets its own fail bit only | G5 on T7's and R6's final netlists |
-| Cells | about 213,000 | 193,604 synthesized at five stages; 310,261 in the final layout (44,525 in the top, 33,217 in each slice) in the final layout with tree, hold and repair cells | S1; T7 and R6 |
-| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +45.4 ps at SS | R6, 8bb8252 |
-| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +3.5 ps at SS in every mode | T7, 54f591f |
-| Scan shift | 100 MHz | slice +515.1 ps, top +363.8 ps at SS | R6; T7 |
-| Hold | met at every corner | slice +10.7 ps, top +13.0 ps at FF | R6; T7 |
-| Skew in the core domain | 100 ps, measured flat | 102.6 ps flat over the block at SS, over the target; 79.5 at TT, 68.5 at FF; slice alone 56.9 ps at SS | L5 on T7 and R6 |
-| Macro clock lead | at most 60 ps | 39.9 ps at SS, 29.9 at TT, 24.7 at FF, flat (slice alone the same) | L5 on R6 and T7 |
-| Power | none given | 400.0 mW at TT over the workload's window, each slice 47.42 mW (estimates) | T7; R6 |
-| Clock insertion delay | handed over | top 814.5 ps at SS, 629.0 at TT, 524.1 at FF (mean at the port registers); slice 255.6 ps at SS | H3 on T7 and R6 |
-| Slice utilization | 53% at the floorplan | 52.8% of the core in rows at the floorplan | P7; L5 on R6 |
-| Outline | about 7:1 | 7.01:1 (1,349.136 x 192.510 um); die areas 28,274.8 and 259,722.2 um2 against goals of 28,400 and 261,000; rows 0.54 um inside the south and north edges, no layer past any edge | P7, T7, H3 |
-| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P7, L5 |
-| SLVT share | 35% at most | slice 0.5%, top 4.4%, block 0.9% of cell area | L5 |
-| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops, shifted at 100 MHz through the final netlists | L5; G5 |
-| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.29%; top 0.96% on VDD and 0.86% on VSS at the bump points (estimates) | R6; T7 |
-| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed with zero router violations; drc passes at both levels (the top's on the 540 of its windows that sign-off draws) | R6; T7 |
+| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | sign-off bench of R7 and T8 |
+| Latency | 21 cycles at most | 20 | sign-off bench of R7 and T8 |
+| BIST through the TAP | under 50,000 cycles, passing on every macro | 7,090 cycles to done on the final netlists, all 80 macros pass; a planted fault sets its own fail bit only | G6 on T8's and R7's final netlists |
+| Cells | about 213,000 | 193,604 synthesized at five stages; 272,953 in the final layout (42,329 in the top, 28,828 in each slice) with tree, hold and repair cells | S1; T8 and R7 |
+| Hold cells (release 1.1) | at most 42,000 in the block, half of release 1.0's 82,972 | 37,539 (13,531 in the top, 3,001 in each slice) | own check L6 on T8 and R7 |
+| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +67.4 ps at SS | R7, 485e9b6 |
+| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +50.6 ps at SS in every mode | T8, 485e9b6 |
+| Scan shift | 100 MHz | slice +354.5 ps, top +427.3 ps at SS | R7; T8 |
+| Hold | met at every corner | slice +12.3 ps, top +12.6 ps at FF | R7; T8 |
+| Skew in the core domain | 100 ps, measured flat | 83.8 ps flat over the block at SS, 63.1 at TT, 53.5 at FF (release 1.0.1: 102.6 at SS, over the target); slice alone 57.1 ps at SS | L6 on T8 and R7 |
+| Macro clock lead | at most 60 ps | 40.8 ps at SS, 30.2 at TT, 25.0 at FF, flat (slice alone the same) | L6 on R7 and T8 |
+| Power | not above release 1.0's (402.6 mW; a goal in sign-off's configurations) | 392.5 mW at TT over the workload's window, each slice 46.56 mW (estimates) | T8; R7 |
+| Clock insertion delay | handed over | top 808.9 ps at SS, 623.6 at TT, 519.1 at FF (mean at the port registers); slice 254.9 ps at SS | hand-off of T8 and R7 |
+| Slice utilization | 53% at the floorplan | 52.8% of the core in rows at the floorplan | P7; L6 on R7 |
+| Outline | about 7:1 | 7.01:1 (1,349.136 x 192.510 um); die areas 28,274.8 and 259,722.2 um2 against goals of 28,400 and 261,000; rows 0.54 um inside the south and north edges | P7, T8 |
+| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P7, L6 |
+| SLVT share | 35% at most | slice 0.8%, top 4.3%, block 1.2% of cell area | L6 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops, shifted at 100 MHz through the final netlists | L6; G6 |
+| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.29%; top 0.92% on VDD and 0.85% on VSS at the bump points (estimates) | R7; T8 |
+| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed with zero router violations; drc passes at both levels (the top's on the 540 of its windows that sign-off draws) | R7; T8 |
 
 ## What is open
 
-- The flat clock skew over the whole block is 102.6 ps at SS, over the specification's
-  100 ps (run L5 on R6 and T7; 77.1 ps in release 1.0's L4): slice 7's earliest register
-  at 825.2 ps against slice 0's latest at 927.8 ps. TT (79.5 ps) and FF (68.5 ps) pass.
-  Sign-off, which judges each level's own skew, passes. The cause was not traced in this
-  pass; the branch offsets of the top's tree against R6's earlier insertion delay (255.6
-  ps at SS against R5's 271.1) are the first place to look.
-- The top meets setup by 3.5 ps at SS (T7), on key_valid[4] into slice 4's key skid
-  register, where the hold repair put two HB4 delay cells. The flow's ECO and sign-off
-  disagree on the top's key input paths by several picoseconds either way (T5: the flow
-  read 21 ps less than sign-off; T7: +0.8 ps where sign-off read -5.0 ps), so the top's
-  ECO keeps 10 ps of setup in hand by its own timer, and stopped at +2.1 ps there
-  (runs/release_1_0_1.rst).
-- Hold cells: 74,310 in the block of release 1.0.1 (8 x 7,353 in the slices, 15,486 in
-  the top). Release 1.1 aims at 42,000 at most, and the own checks' ``hold_cells/block``
-  item judges it, so at this commit ``make own-checks`` and ``make signoff`` fail it as
-  well as the flat skew. Runs H1 to H9 (runs/hold_cells_h1_h9.rst) reach 37,539 with two
-  slice changes, the chains stitched again along the clock tree's leaves and the kit's
-  delay cells for hold, which the flow holds off in flow/fle_slice/hold.mk: with the leaf
-  stitch the locked scan bench's capture reads unknown bits from the macros' read-data
-  registers, and the candidate top's whole sign-off run has no verdict. Sink clustering
-  and the top's key inputs were not attempted. Release 1.1 is not made.
+signoff/pending lists the open items of the project's own checks and runs, each keyed
+`own:` so that sign-off reads none of them.
+
+- The gate-level scan capture: on release 1.1's chain order the locked scan bench reads
+  192 captured bits as unknown in the slice's run and 1,408 in the block's (run G6), first
+  in the macros' read-data registers, whose read data the macro model leaves unknown until
+  a written word is read; no scan pattern writes the macros. A probe beside the bench
+  (`make gatesim-probe-fill`), which loads ones instead of zeros before the capture,
+  reads none on release 1.1's slice and 320 on release 1.0.1's, so the unknown capture is
+  in both releases and follows the loaded bits. The chains and the bench stay as they are;
+  `make gatesim`, and so `make signoff`, fail on it.
+- Release 1.1's hold-cell work, item 3 (registers joined by a direct path sharing a leaf):
+  run H11 (flow/fle_slice/leaf_share.tcl, off) kept 2,873 hold cells a slice at global
+  routing against 3,001, and was not routed or carried into the release; of its 210
+  candidates 160 hang below another clock gate.
+- Item 4 (the top's key inputs): analysed in run H8, not changed. With the port budgets
+  as they are, a far slice's key skid registers take the clock up to 76 ps after the
+  budgets' reference at FF, and the delay cells already give each such bit its delay.
+- The flow's timer and sign-off disagree on the top's port paths by several picoseconds
+  either way (release 1.0.1's T5 and T7), so the top's ECO keeps 10 ps of setup in hand by
+  its own timer; at T8 the flow reads -4.7 ps on an output path where sign-off's worst is
+  +50.6 ps.
 - One slice mutant survives, at the reset synchronizer's test-mode inverter; it is
   equivalent (run V2). The two mutants that enabled a macro with no access needed are
   caught by the bench's access count (run V3).
