@@ -766,3 +766,59 @@ inverted. Until the chains are stitched (in the RTL and the synthesized netlists
 holds no flops, and ``scan_in[i]`` reaches ``scan_out[i]`` through the lockup latch alone,
 in the same low phase. A shift leaves the registers, the tables, the field selects and the
 BIST fail map undefined, so a core reset in functional mode must follow before lookups.
+
+Read-data bypass
+~~~~~~~~~~~~~~~~
+
+From release 1.2 (ECO 1) each slice has a bypass flag. It is set by the first rising edge
+of ``clk`` with ``scan_en`` high, and cleared by every rising edge with the slice's core
+reset asserted, which wins when both come together. In functional mode the core reset is
+the synchronizer's output, and with ``test_mode`` high it is ``rst_n`` itself, taken at
+the edge. The flag is not on a chain, and a shift neither loads nor unloads it.
+
+While ``test_mode`` and the flag are both high, every stage's two read-data registers take
+a bypass word in place of the macro's output. The word is formed from the macro's own
+inputs in the cycle in which the register loads, which is the cycle after the access whose
+data it would otherwise hold:
+
+.. list-table:: Bypass words
+   :header-rows: 1
+
+   * - Macro
+     - Word
+   * - exact match, 128 bits
+     - write data, with bits 7:0 inverted where the row address has ones, bit 8 inverted
+       where the enable is high and bit 9 where the write is high
+   * - range, 64 bits
+     - write data, with bits 55:48 inverted where the row address has ones, bit 56 where
+       the enable is high and bit 57 where the write is high
+
+The fold lands in way 0's result and in the range base, so each input reaches a result
+bit. In a slot that a stage spends on a lookup, both of its macros are enabled, none
+writes, the exact macro's row is the CRC of the stage key and the range macro's row is
+bits 15:8 of field C. In a slot that holds a table command for that stage, the macro of
+the named table is enabled, writes if the command is a write, and both macros take the
+command's row; the other macro is not enabled. An idle slot enables neither macro and
+leaves the rows undefined. A stage's write data, for both macros, is the data field of
+the last table command issued to that stage (a read's as well as a write's; the range
+macro takes bits 63:0). It changes when the command takes its slot at the cascade's
+input, before the slot reaches the stage. A field-select command changes neither.
+
+A lookup therefore takes, at stage s, the words formed in the slot that follows it at
+stage s, one cycle later. Where that slot is another lookup, the rows are that lookup's
+rows at stage s; where it holds a table command for stage s, they are the command's. The
+hit rules, the range sum and the result vector are those of section Lookups, applied to
+these words. A read-back reads its way or range word the same way, from the slot behind
+it. Results whose following slot is idle, or holds a command for another stage, have
+undefined bits.
+
+The bypass is off in functional and BIST operation (``test_mode`` low), and after a core
+reset in test mode, so lookups then read the tables. The tables themselves are written as
+usual while the bypass is on.
+
+Until the chains are stitched (in the RTL and the synthesized netlists) a cycle with
+``scan_en`` high opens every clock gate, so that the registers behind them take their
+inputs, and is otherwise an idle cycle: a slice with no lookup, command or result in
+flight keeps its pipelines, queues, credits, tables and field selects, and its pending
+write data become undefined. On a stitched netlist a shift moves every scan register
+instead, as above.
