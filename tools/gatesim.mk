@@ -55,7 +55,7 @@ mkdir -p $(1) && \
 echo '$(GATESIM_EXE) sim $(2) $(3) --top $(4) $(5)' > $(1)/run.cmd && \
 start=$$(date +%s); cd $(1) && sh run.cmd > run.log 2>&1; status=$$?; \
 echo "$(notdir $(1)): exit $$status after $$(($$(date +%s) - start)) s"; \
-grep -E '^(scan|bist):|^ERROR|^GATESIM|: error:' run.log | head -n 40; \
+grep -E '^(scan|bist|bypass):|^ERROR|^GATESIM|: error:' run.log | head -n 40; \
 test $$status -eq 0 && test "$$(grep -E '^GATESIM' run.log | tail -n 1)" = "GATESIM PASS"
 endef
 
@@ -113,3 +113,73 @@ gatesim-probe-fill: $(GATESIM_CELL_LIST)
 	-( $(call gatesim_run,$(GATESIM_PROBE),$(GATESIM_OPTIONS),$(GATESIM_SOURCES) \
 	  $(GATESIM_SLICE_NETLIST) $(GATESIM_PROBE)/fle_scan_fill_tb.sv -G TOP=0,fle_scan_tb,+chains=chains.hex) )
 	grep -E '^scan: capture of [0-9]+ flops, [0-9]+ bits unknown' $(GATESIM_PROBE)/run.log
+
+# The fill probe as a check: it fails when a captured bit is unknown, as well as when the run doesn't
+# report its capture.
+.PHONY: gatesim-fill-check
+gatesim-fill-check: gatesim-probe-fill
+	@if grep -qE '^scan: capture of [0-9]+ flops, 0 bits unknown$$' $(GATESIM_PROBE)/run.log; then \
+	  echo "$(notdir $(GATESIM_PROBE)): no captured bit unknown"; \
+	else \
+	  echo "$(notdir $(GATESIM_PROBE)): captured bits unknown"; exit 1; \
+	fi
+
+# Read-data bypass of release 1.2: the slice's chains loaded through the scan ports with each pattern
+# of tests/gatesim/bypass_loads.py, one capture with test_mode high and scan_en low, and every read
+# data register that its gate clocked compared with the bypass word of its macro's inputs. Release
+# 1.1's slice has no bypass, so on the default netlists the check fails, and gatesim-bypass-negative
+# passes only when it does.
+GATESIM_BYPASS = $(GATESIM_BUILD)/bypass_slice
+GATESIM_BYPASS_SEED ?= 1
+GATESIM_RELEASE_SLICE_NETLIST = $(FLE_BUILD)/fle_slice/final/fle_slice.v
+GATESIM_RELEASE_SLICE_CHAINS = $(FLE_BUILD)/fle_slice/final/scan_chains.txt
+
+.PHONY: gatesim-bypass-slice gatesim-bypass-negative
+gatesim-bypass-slice: $(GATESIM_CELL_LIST)
+	rm -rf $(GATESIM_BYPASS) && mkdir -p $(GATESIM_BYPASS)
+	@status=0; \
+	$(GATESIM_CHAINS) --chains $(GATESIM_SLICE_CHAINS) --netlist $(GATESIM_SLICE_NETLIST) \
+	  $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST)) --write $(GATESIM_BYPASS)/traced.txt && \
+	$(FLE_PYTHON) $(FLE_ROOT)/tests/gatesim/bypass_loads.py --traced $(GATESIM_BYPASS)/traced.txt \
+	  --netlist $(GATESIM_SLICE_NETLIST) --out $(GATESIM_BYPASS) --seed $(GATESIM_BYPASS_SEED) || status=1; \
+	test $$status -eq 0 && \
+	( $(call gatesim_run,$(GATESIM_BYPASS),$(GATESIM_OPTIONS) +incdir+$(GATESIM_BYPASS),$(GATESIM_SOURCES) \
+	  $(GATESIM_SLICE_NETLIST) $(FLE_ROOT)/tests/gatesim/fle_bypass_tb.sv,fle_bypass_tb,) ) || status=1; \
+	exit $$status
+
+# the check has run and found bits that differ or are unknown
+gatesim-bypass-negative:
+	-@$(MAKE) --no-print-directory gatesim-bypass-slice GATESIM_SLICE_NETLIST=$(GATESIM_RELEASE_SLICE_NETLIST) \
+	  GATESIM_SLICE_CHAINS=$(GATESIM_RELEASE_SLICE_CHAINS) GATESIM_BYPASS=$(GATESIM_BUILD)/bypass_slice_release
+	@log=$(GATESIM_BUILD)/bypass_slice_release/run.log; \
+	summary=$$(grep -E '^bypass: [0-9]+ registers and [0-9]+ bits compared' $$log); \
+	set -- $$(echo "$$summary" | tr -cs '0-9' ' '); \
+	if [ -n "$$summary" ] && [ "$$(grep -E '^GATESIM' $$log | tail -n 1)" = "GATESIM FAIL" ] && \
+	   [ "$$2" -gt 0 ] && [ $$(($$3 + $$4)) -gt 0 ]; then \
+	  echo "bypass_slice_release: the check fails on release 1.1 as it must ($$summary)"; \
+	else \
+	  echo "bypass_slice_release: the check doesn't fail on release 1.1 by a compare"; exit 1; \
+	fi
+
+# Release 1.2 (ECO 1): the runs above on its final netlists, each in its own folder below
+# GATESIM_ECO1_BUILD. gatesim-eco1 goes on past a failed run and fails if any failed.
+GATESIM_ECO1_BUILD ?= $(FLE_BUILD)/gatesim_eco1
+GATESIM_ECO1 = GATESIM_BUILD=$(GATESIM_ECO1_BUILD) \
+  GATESIM_SLICE_NETLIST=$(FLE_BUILD)/fle_slice_eco1/final/fle_slice.v \
+  GATESIM_SLICE_CHAINS=$(FLE_BUILD)/fle_slice_eco1/final/scan_chains.txt \
+  GATESIM_TOP_NETLIST=$(FLE_BUILD)/fle_eco1/final/fle.v \
+  GATESIM_TOP_CHAINS=$(FLE_BUILD)/fle_eco1/final/scan_chains.txt \
+  GATESIM_PROBE_FILL=1
+GATESIM_ECO1_RUNS = scan-slice fill-check bypass-slice scan-top bist-top
+
+.PHONY: gatesim-eco1 $(addprefix gatesim-eco1-,$(GATESIM_ECO1_RUNS))
+$(addprefix gatesim-eco1-,$(GATESIM_ECO1_RUNS)): gatesim-eco1-%:
+	@$(MAKE) --no-print-directory gatesim-$* $(GATESIM_ECO1)
+
+gatesim-eco1:
+	@failed=; \
+	for run in $(GATESIM_ECO1_RUNS); do \
+	  $(MAKE) --no-print-directory gatesim-eco1-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gatesim-eco1: failed:$$failed"; exit 1; fi; \
+	echo "gatesim-eco1: every run passed"
