@@ -4,6 +4,9 @@ SIGNOFF ?= signoff
 FLE_CORES ?= 8
 
 include flow/flow.mk
+include flow/eco1/source.mk
+include flow/eco1/slice.mk
+include flow/eco1/top.mk
 include flow/checks.mk
 include tools/gatesim.mk
 include flow/handoff/handoff.mk
@@ -11,18 +14,19 @@ include flow/handoff/handoff.mk
 LEVELS = fle_slice fle
 CI = $(FLE_BUILD)/ci
 
-.PHONY: test lane-top lane-slice lane-layout model-test cases bench early targets ci-flow pictures help signoff
+.PHONY: test lane-top lane-slice lane-layout lane-eco1 model-test cases bench early targets ci-flow pictures help signoff
 
 help:
 	@echo "make test         the checks that CI runs"
 	@echo "make bench        sign-off's design and bench checks at both levels"
 	@echo "make slice-place  the slice through placement, then top-place for the block"
-	@echo "make signoff      both levels to GDS, sign-off of each, then the project's own checks"
+	@echo "make signoff      every level to GDS, ECO 1 included, sign-off of each, then the project's own checks"
+	@echo "make eco1         release 1.2: the patched copy, the ECO on the routed slice, the block, hand-off views"
 	@echo "make handoff      views of both levels for chip integration and test, each read back"
 
 # three lanes side by side: each level's function checks, and the layout checks
 test:
-	$(MAKE) --no-print-directory -j 3 lane-top lane-slice lane-layout
+	$(MAKE) --no-print-directory -j 4 lane-top lane-slice lane-layout lane-eco1
 
 lane-top: model-test
 	$(SIGNOFF) run signoff/fle.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI)/function_fle
@@ -32,17 +36,39 @@ lane-slice: model-test
 
 lane-layout: ci-flow early targets
 
-# The whole sign-off of both levels, the slice first, then the project's own checks on
-# their reports and on the final netlists. Every part runs, and any failure fails the
-# target; the gate-level runs go on past a failed one (-k). SIGNOFF_FLAGS=--record writes the
-# figures to runs/signoff.csv.
+# release 1.2's levels: the lock, the patched copy's design description and its bench
+lane-eco1: eco1-source
+	$(SIGNOFF) run signoff/fle_slice_eco1.toml --only lock,design,bench -j 2 --out $(CI)/function_fle_slice_eco1
+	$(SIGNOFF) run signoff/fle_eco1.toml --only lock,design,bench -j 2 --out $(CI)/function_fle_eco1
+
+# Every level to GDS: release 1.1's slice and block, then release 1.2's change (ECO 1) on
+# them. Sign-off runs the two slices side by side, then the two blocks, each block after its
+# slice; then the project's own checks of each release, and the gate-level runs on release
+# 1.2's final netlists. Every part runs, and any failure fails the target. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv. Release 1.1's own gate-level runs stay under make
+# gatesim, where its scan capture still reads unknown bits.
 SIGNOFF_FLAGS ?=
-signoff: slice-abstract top-final handoff
+SIGNOFF_CORES ?= 7
+SIGNOFF_RUN = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FLE_BUILD)/signoff_$(1).log 2>&1; \
+  status=$$?; tail -n 1 $(FLE_BUILD)/signoff_$(1).log; exit $$status
+
+.PHONY: eco1 signoff-fle_slice signoff-fle_slice_eco1 signoff-fle signoff-fle_eco1 signoff-slices signoff-blocks
+eco1: slice-eco1-final slice-eco1-abstract top-eco1-final handoff-eco1
+
+signoff-fle_slice signoff-fle_slice_eco1 signoff-fle signoff-fle_eco1: signoff-%:
+	$(call SIGNOFF_RUN,$*)
+
+signoff-slices: signoff-fle_slice signoff-fle_slice_eco1
+
+signoff-blocks: signoff-fle signoff-fle_eco1
+
+signoff: slice-abstract top-final handoff eco1
 	status=0; \
-	$(SIGNOFF) run signoff/fle_slice.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/fle.toml -j $(FLE_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-slices || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-blocks || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory -k gatesim || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory gatesim-eco1 || status=1; \
 	exit $$status
 
 # reference model

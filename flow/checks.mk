@@ -16,11 +16,13 @@ FLE_CHECK = $(FLE_PYTHON) $(FLE_ROOT)/scripts/check_layout.py --root $(FLE_ROOT)
   --slice-signoff $(FLE_SIGNOFF_SLICE) --slice-chains $(FLE_CHAINS_SLICE) \
   --slice-floorplan $(SLICE)/floorplan/fle_slice.def --slice-route $(SLICE)/route/fle_slice.def
 
-FLE_CHECK_SLICE_RUN = $(FLE_CHECK) slice --configuration $(FLE_ROOT)/signoff/fle_slice.toml --work $(FLE_OWN_CHECKS)/fle_slice
-FLE_CHECK_TOP_RUN = $(FLE_CHECK) top --configuration $(FLE_ROOT)/signoff/fle.toml --work $(FLE_OWN_CHECKS)/fle \
+FLE_CHECK_SLICE_CONFIG ?= $(FLE_ROOT)/signoff/fle_slice.toml
+FLE_CHECK_TOP_CONFIG ?= $(FLE_ROOT)/signoff/fle.toml
+FLE_CHECK_SLICE_RUN = $(FLE_CHECK) slice --configuration $(FLE_CHECK_SLICE_CONFIG) --work $(FLE_OWN_CHECKS)/fle_slice
+FLE_CHECK_TOP_RUN = $(FLE_CHECK) top --configuration $(FLE_CHECK_TOP_CONFIG) --work $(FLE_OWN_CHECKS)/fle \
   --top-signoff $(FLE_SIGNOFF_TOP) --top-chains $(FLE_CHAINS_TOP)
 
-.PHONY: own-checks own-checks-slice own-checks-top
+.PHONY: own-checks own-checks-slice own-checks-top own-checks-eco1
 
 own-checks-slice:
 	$(FLE_CHECK_SLICE_RUN)
@@ -33,3 +35,11 @@ own-checks:
 	$(FLE_CHECK_SLICE_RUN); slice=$$?; \
 	$(FLE_CHECK_TOP_RUN); top=$$?; \
 	test $$slice -eq 0 && test $$top -eq 0
+
+# the same checks on release 1.2's levels (ECO 1), from their own sign-off runs; the route DEF
+# stays release 1.1's, so that the ECO's cells are told apart in the utilization figure
+own-checks-eco1:
+	$(MAKE) --no-print-directory own-checks FLE_CHECK_SLICE_CONFIG=$(FLE_ROOT)/signoff/fle_slice_eco1.toml \
+	  FLE_CHECK_TOP_CONFIG=$(FLE_ROOT)/signoff/fle_eco1.toml FLE_SIGNOFF_SLICE=$(FLE_BUILD)/signoff/fle_slice_eco1 \
+	  FLE_SIGNOFF_TOP=$(FLE_BUILD)/signoff/fle_eco1 FLE_CHAINS_SLICE=$(FLE_BUILD)/fle_slice_eco1/final/scan_chains.txt \
+	  FLE_OWN_CHECKS=$(FLE_BUILD)/own_checks_eco1
