@@ -87,6 +87,17 @@ global_route -end_incremental
 eco_extract
 eco_slacks "after edits"
 
+# A level's edits on the routed wires that keep every cell's footprint and pins, such as a
+# change of flavour (FLE_ECO_ROUTED_EDITS), may touch start cells.
+if {[info exists ::env(FLE_ECO_ROUTED_EDITS)]} {
+  unset_dont_touch $start_cells
+  foreach edits $::env(FLE_ECO_ROUTED_EDITS) {
+    source $edits
+  }
+  set_dont_touch $start_cells
+  eco_slacks "after routed edits"
+}
+
 repair_routed_timing -extract_args $extract -hold_margin $::env(FLE_ECO_HOLD_MARGIN) -setup_margin $::env(FLE_ECO_SETUP_MARGIN) \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1]
 filler_placement $::env(FILL_CELLS)
