@@ -21,6 +21,7 @@ TABLE_SELECT = 2
 
 MASK16 = 0xFFFF
 MASK64 = (1 << 64) - 1
+MASK128 = (1 << 128) - 1
 
 
 def read_stages(package=None):
@@ -91,6 +92,20 @@ def exact_result(row, key):
         if result != EMPTY_RESULT and (word >> 16) == key:
             return way, result
     return None, None
+
+
+def exact_bypass_word(write_data, row, enable, write):
+    """Read data of the exact-match macro while the bypass is on: the write data, with bits 7:0
+    inverted where the row has ones, bit 8 where the enable is high and bit 9 where the write is."""
+    fold = (row & 0xFF) | ((enable & 1) << 8) | ((write & 1) << 9)
+    return (write_data & MASK128) ^ fold
+
+
+def range_bypass_word(write_data, row, enable, write):
+    """Read data of the range macro while the bypass is on: bits 63:0 of the write data, with the
+    same fold in bits 57:48, the base."""
+    fold = (row & 0xFF) | ((enable & 1) << 8) | ((write & 1) << 9)
+    return (write_data & MASK64) ^ (fold << 48)
 
 
 def make_packet(operation, table, stage, row=0, way=0, data=0, filler=0):
@@ -267,6 +282,30 @@ def self_test(corrupt=False):
     engine.memory_test()
     expect("range after a memory test", engine.range[0][0x5A] is None, True)
     expect("selects after a memory test", engine.selects[0] is None, True)
+
+    # bypass: words behind a lookup whose rows are 0x5A and 0x33 and behind writes at row 0x0F, from
+    # write data with bounds around field C, then with the lookup's key in way 0
+    data = pack_way(key, 0x0123) | (pack_way(key ^ 1, 0x0456) << 64)
+    data = (data & ~MASK64) | pack_range(0x4000, 0x5A3F, 0x5A40, 0x5A41)
+    expect("exact word, all pins low", exact_bypass_word(data, 0, 0, 0), data)
+    expect("exact word fold", exact_bypass_word(data, 0xFF, 1, 1) ^ data, 0x3FF)
+    expect("range word fold", range_bypass_word(data, 0xFF, 1, 1) ^ (data & MASK64), 0x3FF << 48)
+    word = exact_bypass_word(data, 0x5A, 1, 0)
+    expect("way 0 miss through the bypass", exact_result(word, key)[0] is None, True)
+    expect("range through the bypass", range_result(range_bypass_word(data, 0x33, 1, 0), c), 0x4135)
+    data = pack_way(key, 0x0123) | (pack_way(key ^ 1, 0x0456) << 64)
+    for name, row, enable, write, want in [
+        ("behind a lookup", 0x5A, 1, 0, 0x0079),
+        ("behind a range write", 0x0F, 0, 0, 0x012C),
+        ("behind an exact write", 0x0F, 1, 1, 0x022C),
+    ]:
+        way, result = exact_result(exact_bypass_word(data, row, enable, write), key)
+        expect(f"way 0 hit {name}", way == 0, True)
+        expect(f"way 0 result {name}", result, want)
+    data = pack_way(key, 0xFC00 | (0x3FF ^ 0x15A)) | (pack_way(key, 0x0456) << 64)
+    way, result = exact_result(exact_bypass_word(data, 0x5A, 1, 0), key)
+    expect("way 0 emptied by the fold", way == 1, True)
+    expect("way 1 result behind a lookup", result, 0x0456)
 
     for line in failures:
         print(f"model self-test: {line}")
