@@ -316,3 +316,61 @@ from the key selectors to the top of a column (171 um at worst), the block's tre
 1,354 um and 15 trunk segments from the clk port to every slice pin), the drop estimate
 (2.7 to 10.8 mV in the top against 17.5 mV, about 1.5 mV in the slice), the pins on each
 edge, the output FIFO fence (27% full), the north band (16% full) and the chain lengths.
+
+Review of release 1.2
+---------------------
+
+The read-data bypass of release 1.2 (the specification, section Read-data bypass) was
+reviewed against the requirements, the plan's section on it and the released RTL,
+constraints and benches, in the same way. E4 was found in the ECO's own layout runs, not in
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A bypass selected by ``test_mode`` alone fails the released bench's lookups after a
+       core reset in test mode (``test=resets``), which is pin for pin the capture state
+     - serious
+     - The select is ``test_mode`` and a shift flag, one non-scan register a slice, set by
+       ``scan_en`` and cleared by the core reset
+     - ``test=resets`` of the released bench on the patched RTL, and of the patched bench
+       on the patched RTL and the ECO's final netlists (sign-off runs of both ECO levels);
+       the locked scan bench captures no unknown bit on the ECO's netlists (run G7)
+   * - E2
+     - The bypass paths are timed for hold in shift and capture, where a repair in func
+       mode does not look: ``pending_data_q`` to a macro's write-data pin, through the fold
+       and the multiplexer into ``exact_data``
+     - minor
+     - The ECO's timing and hold repair runs with every mode's constraints loaded at SS
+       and FF, and its hold cells count against release 1.1's limit of 42,000
+     - hold at FF in every mode in the ECO's sign-off runs at both levels, and the
+       project's hold-cell count (run L7)
+   * - E3
+     - A second bench would count for coverage and mutants but not at a release, and no
+       bench can reach inside the design, so a mutant of the fold or a flag stuck at 0
+       would survive the release run
+     - minor
+     - Each ECO level's design description names the patched copy's RTL and bench, so
+       the patched bench is that level's own bench. It checks at the ports the results
+       that the bypass words give after a shift, and adds checks only. A gate-level check
+       compares the captured read-data bits with the expected bypass words
+     - the release runs of both ECO levels, mutants included; the bypass capture check
+       (run G7), seen to fail on release 1.1's netlist
+   * - E4
+     - The review judged the capture path from the key's CRC through the fold sound, at
+       about 90 ps more than the path to the macro's row address. The tree clocks the
+       read-data registers' leaves 68 ps ahead of the key registers, for the macro's read,
+       and the CRC settles about 1,160 ps after the edge, so the fold into ``exact_data``
+       bits 7:0 missed by 180 ps at SS
+     - serious
+     - The CRC cells on the fold's late paths take the SLVT flavour of the same cell, in
+       place; a later clock leaf for the 40 registers also met it, but broke the core's
+       skew target
+     - runs K1 to K5, and setup in capture at SS in the ECO's sign-off runs

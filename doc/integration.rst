@@ -379,6 +379,15 @@ flop towards ``scan_in``, complemented where its polarity out is 1. The next pat
 while the last one unloads. A shift leaves the registers, the tables and the BIST fail map
 undefined, so a core reset in functional mode must follow before lookups.
 
+From release 1.2 the read-data registers capture the bypass word of their macro's inputs
+instead of the macro's output (the interface, section Read-data bypass), so a capture reads
+no unknown bit: the first shift edge of a load sets each slice's bypass flag, which holds
+through the capture edges and the unload, and a core reset clears it. An ATPG model takes
+each read-data register's D input as the bypass word, with ``test_mode`` at 1 and the flag
+at 1, and the macros as black boxes. A pattern that captures with ``test_mode`` at 1 but
+without a shift since the last core reset reads the macros' output, as in functional mode.
+The chain order, the scan definitions and the clock tree are release 1.1's.
+
 TAP and BIST register map
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

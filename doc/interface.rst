@@ -80,7 +80,9 @@ one slice.
      - in
      - 1
      - static
-     - scan test; bypasses the reset synchronizers
+     - scan test; bypasses the reset synchronizers and, from release 1.2, selects the
+       read-data bypass while the bypass flag is set; it changes only between patterns,
+       with the block idle, and changes no register
    * - ``scan_in``
      - in
      - ``CHAINS``
@@ -764,8 +766,9 @@ only in the low phase. Once the chains are stitched, ``scan_out[i]`` repeats
 flop has an inverting output, so a chain with an odd number of flops delivers its input
 inverted. Until the chains are stitched (in the RTL and the synthesized netlists) a chain
 holds no flops, and ``scan_in[i]`` reaches ``scan_out[i]`` through the lockup latch alone,
-in the same low phase. A shift leaves the registers, the tables, the field selects and the
-BIST fail map undefined, so a core reset in functional mode must follow before lookups.
+in the same low phase. A shift through stitched chains leaves the registers, the tables,
+the field selects and the BIST fail map undefined, so a core reset in functional mode must
+follow before lookups; section Read-data bypass says what a shift keeps without chains.
 
 Read-data bypass
 ~~~~~~~~~~~~~~~~
@@ -800,17 +803,21 @@ bits 15:8 of field C. In a slot that holds a table command for that stage, the m
 the named table is enabled, writes if the command is a write, and both macros take the
 command's row; the other macro is not enabled. An idle slot enables neither macro and
 leaves the rows undefined. A stage's write data, for both macros, is the data field of
-the last table command issued to that stage (a read's as well as a write's; the range
-macro takes bits 63:0). It changes when the command takes its slot at the cascade's
-input, before the slot reaches the stage. A field-select command changes neither.
+the last table command that the slice applied to that stage (a read's as well as a write's; the range
+macro takes bits 63:0). It changes when the slice applies the command, in the slot that the
+command takes at the cascade's input (section Commands and ordering), before the slot
+reaches the stage, so a lookup whose following slot at that stage lies up to 20 slots ahead
+of the command's may read either data. A field-select command changes neither.
 
 A lookup therefore takes, at stage s, the words formed in the slot that follows it at
 stage s, one cycle later. Where that slot is another lookup, the rows are that lookup's
 rows at stage s; where it holds a table command for stage s, they are the command's. The
 hit rules, the range sum and the result vector are those of section Lookups, applied to
 these words. A read-back reads its way or range word the same way, from the slot behind
-it. Results whose following slot is idle, or holds a command for another stage, have
-undefined bits.
+it. Where the following slot is idle, or holds a command for another stage, that stage's
+result is undefined, and later stages take it as their previous result by the usual rules.
+Whether a configuration packet's beat on slice 0's key bus leaves an idle input slot there
+is free.
 
 The bypass is off in functional and BIST operation (``test_mode`` low), and after a core
 reset in test mode, so lookups then read the tables. The tables themselves are written as

@@ -910,7 +910,8 @@ nearest neighbour first, before it moves to the next leaf, and changes leaf 285 
 away (runs H2, H5 and R7). With this order the locked scan bench's capture reads unknown
 bits from the macros' read-data registers (runs H5 and G6); with placement's order
 (release 1.0.1) a capture after a load of ones reads them too (the fill probe of run G6).
-It stays a listed miss. The chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
+Release 1.2 removes the unknown bits with the read-data bypass (section Read-data bypass).
+The chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
 west-to-east placement order, so every chain gets the same share of the top, and a segment
 may lie partly beside the slice to the west of its own. Putting the flops of the west
 column and the decoder on slice 0's chains alone would lift those chains by about an
@@ -922,6 +923,80 @@ the scan inputs by case analysis, so a repair in func mode alone leaves their ne
 unbuffered. Both levels are therefore repaired for design rules and timing under the func
 and shift constraints together before detailed placement. In P5 that repair gave the
 top's 72 scan inputs 405 repeaters, mostly in the north strip.
+
+Read-data bypass
+----------------
+
+Release 1.2 changes the routed slice by an engineering change (ECO 1), so that a scan
+capture reads no unknown bit and the logic in front of the macros is observed. Every
+read-data register (``exact_data``, 128 bits, and ``range_data``, 64 bits, in each of the
+five stages) loads its macro's output, and the kit's macros hold no defined word until one
+is written. No scan pattern writes them, so a capture that opens a read-data register's
+clock gate took an unknown into the chain (192 bits in the slice's run of the locked scan
+bench, 1,408 in the block's, run G6), and the CRC, row and data logic in front of the 80
+macros reached no scan flop.
+
+Each SRAM wrapper gets a bypass select. With it low, ``read_data`` is the macro's output,
+so lookups, commands and BIST are as before. With it high, ``read_data`` is the bypass word
+of the macro's own inputs in the same cycle (interface, section Read-data bypass): the
+write data with the row address, the enable and the write folded by exclusive-or into way
+0's result bits 9:0 and into the range base bits 9:0. Each of the 10 control pins of a
+macro thus reaches a read-data bit, and the folded bits reach the result bus through the
+hit rules and the range sum.
+
+The select is ``test_mode`` and a shift flag, one register a slice, set by ``scan_en`` and
+cleared by the core reset, which wins. A select from ``test_mode`` alone would fail the
+released bench, which resets the core in test mode and then checks lookups with
+``scan_en`` low, pin for pin the capture state (design review, E1). The flag is not on a
+chain. A scan load sets it at its first shift edge, it holds through the captures, and a
+core reset in test mode clears it. It is the only new clock sink, beside the reset
+synchronizers as the only registers off the chains. ``test_mode`` and ``scan_en`` were
+slice pins under case analysis in every mode already, so no port, budget or constraint
+changes, and the chains and the scan definitions stay as released.
+
+The change is made as an ECO on release 1.1's routed slice (run R7). ``rtl/`` and ``tb/``
+stay as frozen, and make still rebuilds release 1.1's databases byte for byte. The RTL
+change (``eco/rtl.patch``) and the bench's added checks (``eco/tb.patch``) are applied by
+``make eco1-source`` to a copy in the build folder, which the ECO levels synthesize and
+simulate. The wrappers keep a level of their own in that synthesis, so that the fold reads
+the macro's pin nets and is not merged into the CRC in front of it; flat, the copied cones
+held 3,102 cells instead of 1,081. The ECO stage (``flow/eco1/``):
+
+#. ``cones.py`` compares the patched netlist with R7's final netlist register by register
+   and finds the registers whose fan-in reaches other registers, ports or macro outputs
+   (the 960 read-data registers) and the new one (the flag). It copies their cones back to
+   nets that the layout has: register and macro outputs, ports, named kit cells, and the
+   signals in front of the macro pins. Those are taken ahead of the hold cells that drive
+   the pins, which are too weak for the new loads. A fold gate stands beside the driver of
+   its macro pin, and every other signal taken there, and every port, gets one buffer
+   beside its driver or its first load (642 buffers), so that the macro's own input timing
+   and the top's view of the slice pins stay as they were. A multiplexer stands beside its
+   register.
+#. The ECO stage (``tools/eco_change.tcl``) holds every start cell in place and unsized,
+   buffers the new nets, places the new cells in free rows, routes only the nets that
+   changed, and repairs setup and hold with every mode's constraints loaded at SS and FF
+   (design review, E2), on extracted wires, then fills the rows again. On the routed wires,
+   ``vt_swap.tcl`` gives the CRC cells on the fold's capture paths the SLVT flavour of the
+   same cell (section Bypass timing).
+#. The final stage writes the database, netlist and GDS. The block is release 1.1's top
+   layout (run T8) unchanged, with the changed slice's GDS merged into its eight places.
+
+Bypass timing
+~~~~~~~~~~~~~
+
+In func the multiplexer stands between the macro's output and the read-data register,
+where release 1.1 had slack. In capture the new paths run from the key's CRC through the
+fold and the multiplexer into ``exact_data`` bits 7:0, at 1 GHz as every capture path and
+with no exception. The tree clocks the read-data registers' gated leaves ahead of the key
+registers, for the macro's read (255 ps against 323 ps of insertion at SS in run K3), and
+the CRC's last gate settles about 1,160 ps after the edge, so the fold missed by 180 ps
+with the new cells buffered and placed (run K3). A later leaf for those 40 registers met
+capture, but 67 ps of delay took the slice's clock spread from 54.7 ps to 104 ps, over the
+core's skew target of 100 ps (run K4). The CRC cells on the fold's late paths take the
+SLVT flavour of the same cell instead, which keeps each footprint, pin and wire: 430
+cells, after which the worst capture path is the select's, with 26 ps in hand by the
+flow's timer (run K5). The SLVT share stays far under the target (section Threshold
+voltage mix).
 
 BIST
 ----
