@@ -35,3 +35,21 @@ fle_slice,setup_slack_ns,0.067443
 fle_slice,synth_cells,22128
 fle_slice,timed_endpoints,74117
 fle_slice,wire_length_um,331773
+fle_slice_eco1,bench_bist_cycles,5177
+fle_slice_eco1,bench_latency_cycles,20
+fle_slice_eco1,bench_lookups_per_kcycle,1000
+fle_slice_eco1,bench_power_from_ns,28507
+fle_slice_eco1,bench_power_to_ns,30507
+fle_slice_eco1,cell_area_um2,4961.24
+fle_slice_eco1,core_area_um2,28098.9
+fle_slice_eco1,die_area_um2,28274.8
+fle_slice_eco1,excepted_endpoints,800
+fle_slice_eco1,exceptions,8
+fle_slice_eco1,hold_slack_ns,0.012403
+fle_slice_eco1,max_delays_ns,1.6
+fle_slice_eco1,period_ns,1
+fle_slice_eco1,power_mw,47.1255
+fle_slice_eco1,setup_slack_ns,0.045162
+fle_slice_eco1,synth_cells,23222
+fle_slice_eco1,timed_endpoints,74121
+fle_slice_eco1,wire_length_um,382916
