@@ -43,7 +43,7 @@ lane-eco1: eco1-source
 
 # Every level to GDS: release 1.1's slice and block, then release 1.2's change (ECO 1) on
 # them. Sign-off runs the two slices side by side, then the two blocks, each block after its
-# slice; then the project's own checks of each release, and the gate-level runs on release
+# slice; then the project's own checks of each release side by side, and the gate-level runs on release
 # 1.2's final netlists. Every part runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv. Release 1.1's own gate-level runs stay under make
 # gatesim, where its scan capture still reads unknown bits.
@@ -66,8 +66,7 @@ signoff: slice-abstract top-final handoff eco1
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-slices || status=1; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-blocks || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k own-checks own-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory gatesim-eco1 || status=1; \
 	exit $$status
 
