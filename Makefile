@@ -101,5 +101,7 @@ pictures:
 	mkdir -p doc/images
 	convert $(TOP)/final/layout.png -resize 900x doc/images/fle_routed.png
 	convert $(SLICE)/final/layout.png -resize 360x doc/images/fle_slice_routed.png
+	convert $(SLICE_ECO1)/final/layout.png -resize 360x doc/images/fle_slice_eco1_routed.png
 	$(call fle_plan_picture,$(TOP)/final/fle.def,doc/images/fle_floorplan.png,$(TOP_PLAN_LEFS),1200,$(SLICE)/final/fle_slice.def)
 	$(call fle_plan_picture,$(SLICE)/final/fle_slice.def,doc/images/fle_slice_floorplan.png,$(FLE_MACRO_LEFS),360)
+	FLE_HIGHLIGHT='eco1_*' $(call fle_plan_picture,$(SLICE_ECO1)/final/fle_slice.def,doc/images/fle_slice_eco1_floorplan.png,$(FLE_MACRO_LEFS),600)

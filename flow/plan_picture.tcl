@@ -69,11 +69,15 @@ if {[info exists ::env(FLE_SLICE_DEF)] && $::env(FLE_SLICE_DEF) ne ""} {
   }
 }
 
-# logic cells in green, without fillers, decaps and taps, and the macros in yellow
-set groups {0 {} 1 {}}
+# Logic cells in green, without fillers, decaps and taps, and the macros in yellow. The
+# cells whose names match FLE_HIGHLIGHT, where it is set, get a group of their own.
+set highlight [expr {[info exists ::env(FLE_HIGHLIGHT)] ? $::env(FLE_HIGHLIGHT) : ""}]
+set groups {0 {} 1 {} 4 {}}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+  if {$highlight ne "" && [string match $highlight [$inst getName]]} {
+    dict lappend groups 4 [$inst getName]
+  } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     dict lappend groups 0 [$inst getName]
   } elseif {[$master isBlock] && !([info exists slice] && $master eq $slice)} {
     dict lappend groups 1 [$inst getName]
