@@ -36,10 +36,19 @@ own-checks:
 	$(FLE_CHECK_TOP_RUN); top=$$?; \
 	test $$slice -eq 0 && test $$top -eq 0
 
-# the same checks on release 1.2's levels (ECO 1), from their own sign-off runs; the route DEF
-# stays release 1.1's, so that the ECO's cells are told apart in the utilization figure
+# The same checks on release 1.2's levels (ECO 1), from their own sign-off runs; the route DEF
+# stays release 1.1's, so that the ECO's cells are told apart in the utilization figure.
+# Sign-off's [frozen] of the block starts from T8's netlist, since it takes no start equal
+# to the final layout, so the block's DEF is held to T8's here.
 own-checks-eco1:
+	@status=0; \
+	if cmp -s $(FLE_BUILD)/fle/final/fle.def $(FLE_BUILD)/fle_eco1/final/fle.def; then \
+	  echo "PASS  frozen/top: the block's final DEF is release 1.1's byte for byte"; \
+	else \
+	  echo "FAIL  frozen/top: the block's final DEF differs from release 1.1's"; status=1; \
+	fi; \
 	$(MAKE) --no-print-directory own-checks FLE_CHECK_SLICE_CONFIG=$(FLE_ROOT)/signoff/fle_slice_eco1.toml \
 	  FLE_CHECK_TOP_CONFIG=$(FLE_ROOT)/signoff/fle_eco1.toml FLE_SIGNOFF_SLICE=$(FLE_BUILD)/signoff/fle_slice_eco1 \
 	  FLE_SIGNOFF_TOP=$(FLE_BUILD)/signoff/fle_eco1 FLE_CHAINS_SLICE=$(FLE_BUILD)/fle_slice_eco1/final/scan_chains.txt \
-	  FLE_OWN_CHECKS=$(FLE_BUILD)/own_checks_eco1
+	  FLE_OWN_CHECKS=$(FLE_BUILD)/own_checks_eco1 || status=1; \
+	exit $$status

@@ -17,6 +17,24 @@ fle,setup_slack_ns,0.050645
 fle,synth_cells,19366
 fle,timed_endpoints,110818
 fle,wire_length_um,549277
+fle_eco1,bench_bist_cycles,5177
+fle_eco1,bench_latency_cycles,20
+fle_eco1,bench_lookups_per_kcycle,1000
+fle_eco1,bench_power_from_ns,28507
+fle_eco1,bench_power_to_ns,30507
+fle_eco1,cell_area_um2,5669.4
+fle_eco1,core_area_um2,258265
+fle_eco1,die_area_um2,259722
+fle_eco1,excepted_endpoints,2964
+fle_eco1,exceptions,15
+fle_eco1,hold_slack_ns,0.012644
+fle_eco1,max_delays_ns,23
+fle_eco1,period_ns,1
+fle_eco1,power_mw,396.978
+fle_eco1,setup_slack_ns,0.049484
+fle_eco1,synth_cells,19366
+fle_eco1,timed_endpoints,110818
+fle_eco1,wire_length_um,549277
 fle_slice,bench_bist_cycles,5177
 fle_slice,bench_latency_cycles,20
 fle_slice,bench_lookups_per_kcycle,1000
