@@ -75,7 +75,8 @@ one slice.
      - in
      - 1
      - clk
-     - scan shift enable
+     - scan shift enable; from release 1.2 its first rising clk edge high also sets each
+       slice's bypass flag (section Read-data bypass)
    * - ``test_mode``
      - in
      - 1
@@ -802,12 +803,12 @@ writes, the exact macro's row is the CRC of the stage key and the range macro's 
 bits 15:8 of field C. In a slot that holds a table command for that stage, the macro of
 the named table is enabled, writes if the command is a write, and both macros take the
 command's row; the other macro is not enabled. An idle slot enables neither macro and
-leaves the rows undefined. A stage's write data, for both macros, is the data field of
-the last table command that the slice applied to that stage (a read's as well as a write's; the range
-macro takes bits 63:0). It changes when the slice applies the command, in the slot that the
-command takes at the cascade's input (section Commands and ordering), before the slot
-reaches the stage, so a lookup whose following slot at that stage lies up to 20 slots ahead
-of the command's may read either data. A field-select command changes neither.
+leaves the rows undefined. A stage's write data, for both macros, is the data field of the
+last table command that the slice applied to that stage (a read's as well as a write's;
+the range macro takes bits 63:0). It changes when the slice applies the command, in the
+slot that the command takes at the cascade's input (section Commands and ordering), before
+the slot reaches the stage, so a lookup whose following slot at that stage lies up to 20
+slots ahead of the command's may read either data. A field-select command changes neither.
 
 A lookup therefore takes, at stage s, the words formed in the slot that follows it at
 stage s, one cycle later. Where that slot is another lookup, the rows are that lookup's

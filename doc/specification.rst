@@ -994,9 +994,9 @@ with the new cells buffered and placed (run K3). A later leaf for those 40 regis
 capture, but 67 ps of delay took the slice's clock spread from 54.7 ps to 104 ps, over the
 core's skew target of 100 ps (run K4). The CRC cells on the fold's late paths take the
 SLVT flavour of the same cell instead, which keeps each footprint, pin and wire: 430
-cells, after which the worst capture path is the select's, with 26 ps in hand by the
-flow's timer (run K5). The SLVT share stays far under the target (section Threshold
-voltage mix).
+cells, 350 of them R7's and the rest new, after which the worst capture path is the
+select's, with 26 ps in hand by the flow's timer (run K5). The SLVT share stays far under
+the target (section Threshold voltage mix).
 
 BIST
 ----
@@ -1079,15 +1079,19 @@ Implementation status
 ---------------------
 
 Both levels are laid out on the floorplan of run P7 (P6's, with the rows set back from the
-south and north die edges): the slice in run R6 and the block in run T7, release 1.0.1. The results against the targets below, each with its run and commit, are kept in
-the README's table of targets, and the records of the runs in ``runs/``.
+south and north die edges). Release 1.2 is the slice of run K5, release 1.1's slice R7 with
+ECO 1 (section Read-data bypass), and the block of run T9, release 1.1's block T8 with K5's
+slice in it. The results against the targets below, each with its run, are kept in the
+README's table of targets, and the records of the runs in ``runs/``.
 
 The testbench has twelve runs, named by their ``test`` plusarg: ``workload``,
 ``config``, ``backpressure``, ``r1_burst``, ``bist``, ``r2_bist_traffic``, ``r4_reset``,
 ``resets``, ``readback_starve``, ``reset_broadcast``, ``bist_slices`` and
 ``bist_fault``. The last plants one stuck read-data bit in one macro of every slice. Every
 run also holds each macro's reads and writes to those that its lookups, commands and BIST
-runs allow (run V3). All twelve pass in sign-off's bench check at both levels.
+runs allow (run V3). All twelve pass in sign-off's bench check at both levels. Release
+1.2's levels take the patched bench, whose ``resets`` run ends with the read-data bypass
+phase (run V5).
 
 Targets
 -------

@@ -306,11 +306,74 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      - 1 edge listed
      -
      - 28,099 core in rows
+   * - K1
+     - before d0cca75
+     - slice
+     - ECO 1 on R7, global routing: the cones on the macro pin nets (flow's figures)
+     - -959.1 (flow, capture)
+     -
+     - -78.6 (flow, shift)
+     - 298 edges listed
+     -
+     - 28,099 core in rows
+   * - K2
+     - before d0cca75
+     - slice
+     - ECO 1 routed and repaired: taps ahead of the hold cells (flow's figures)
+     - -115.8 (flow, capture)
+     -
+     - +13.3 (flow)
+     - 163 edges listed
+     - 0
+     - 28,099 core in rows
+   * - K3
+     - before d0cca75
+     - slice
+     - ECO 1 routed and repaired: a buffer at each tap, the new nets buffered first (flow's
+       figures)
+     - -180.1 (flow, capture)
+     -
+     - +13.4 (flow)
+     -
+     - 0
+     - 28,099 core in rows
+   * - K4
+     - before d0cca75
+     - slice
+     - ECO 1: the fold's registers on a later leaf; rejected, clock spread 104 ps (flow's
+       figures)
+     - +16.3 (flow, capture)
+     -
+     - +13.4 (flow)
+     -
+     - 0
+     - 28,099 core in rows
+   * - K5
+     - d0cca75
+     - slice
+     - ECO 1 on R7: the CRC's SLVT flavour on the fold's paths, a buffer at each port read;
+       final, sign-off (SIGNOFF PASS)
+     - +45.2 (capture; func +60.8)
+     - 0
+     - +12.4
+     - 15 edges listed
+     - 0
+     - 28,099 core in rows
+   * - T9
+     - 64bbfea
+     - top
+     - T8's layout with K5's slice in it, sign-off (SIGNOFF PASS)
+     - +49.5
+     - 0
+     - +12.6
+     -
+     - 0 (drc passes)
+     - 258,265 core in rows
 
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
-Records: release_1_1.rst (R7, T8, L6, G6, the fill probe and H11: release 1.1), first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
+Records: release_1_2.rst (K5, T9, L7, G7 and the clean rebuild: release 1.2), eco1_k1_k5.rst (K1 to K5, the ECO stage), verification_v4.rst (V4 and V5, the bench of release 1.2), release_1_1.rst (R7, T8, L6, G6, the fill probe and H11: release 1.1), first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
 top_route_t2_t3.rst (T2, T3 and T4), floorplan_p6.rst (P6, the 7:1 floorplan),
 release_1_0_1.rst (P7, R6, T7, H3, L5, G5 and the clean rebuild of release 1.0.1),
@@ -332,6 +395,16 @@ block 30), the own checks of run L6 pass every item (hold cells 37,539, flat ske
 at SS), and the gate-level runs G6 pass BIST and fail the locked scan bench's capture, a
 listed miss. Leaf sharing (H11) was judged at global routing and left off.
 release_1_1.rst has the lines.
+
+Release 1.2 (ECO 1): runs K1 to K5 (eco1_k1_k5.rst) built the ECO stage on R7's routed
+slice; K5 is the release's slice, and T9 is T8's top layout with K5's slice in it.
+V4 and V5 (verification_v4.rst) are the released bench on the patched RTL and the patched
+bench with its mutants. release_1_2.rst has the sign-off lines of K5 and T9, the own checks
+of run L7, the gate-level runs of G7 and the clean rebuild.
+
+CI, run C9: ``.ci/run`` on a clean clone of commit 93834f4 with an empty HOME passed in
+8 minutes 27 seconds, beside the slice's ECO recording run; it now runs the ECO levels'
+lock, design and bench checks too.
 
 CI, run C8: ``.ci/run`` on a clean clone of commit 9f69b58 with an empty HOME passed in
 7 minutes 40 seconds, beside both levels' release runs and the block's recording run.

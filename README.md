@@ -12,78 +12,83 @@ table in two SRAM macros. The slice is the hardened partition, placed eight time
 The block is 1,349.1 x 192.5 um (7.01:1), each slice 162.9 x 173.6 um with its ten macros
 in mirrored pairs of columns, and at both levels the rows start 0.54 um inside the south
 and north die edges, so that nothing is drawn past the edges where the parser and the
-action stage abut (run P7). Release 1.1 is the slice of run R7 and the block of run T8 on
-it, built from an empty build folder at commit 485e9b6 and equal byte for byte to the
-layouts of runs H5 and H9. It halves release 1.0's hold cells: 37,539 in the block against
-82,972 (8 x 3,001 in the slices and 13,531 in the top), with 272,953 cells in the final
-layout against 316,611 and 392.5 mW at TT against 402.6 (estimates). Both levels' whole
-sign-off runs end in SIGNOFF PASS (R7 28 checks, T8 29 checks), and so do their release
-runs (slice 29 checks, block 30), every recorded figure equal to runs/signoff.csv. The
-gate-level BIST runs pass on the final netlists; the gate-level scan runs shift every
-chain, but the locked scan bench's capture reads unknown bits from the macros' read-data
-registers (run G6), a listed miss; see What is open. The project's own layout checks pass
-every item (run L6), the flat clock skew over the block among them: 83.8 ps at SS against
-the 100 ps target, where release 1.0.1 read 102.6. Release 1.1 is described in
+action stage abut (run P7).
+
+Release 1.2 is release 1.1 with one engineering change (ECO 1): each SRAM wrapper reads a
+bypass word of its macro's own inputs in scan test, so that a scan capture reads no
+unknown bit and the CRC, row and data logic in front of the 80 macros is observed. The
+RTL stays frozen at commit ecf7741, and make still rebuilds release 1.1's layouts byte for
+byte; the change is a patch in `eco/` that make applies to a copy, and a scripted stage
+on release 1.1's routed slice (run R7) copies the changed fan-in cones into it with every
+start cell held in place (run K5). The block is release 1.1's top layout (run T8) with the
+changed slice in its eight places (run T9). Both ECO levels end in SIGNOFF PASS in their
+whole and release runs, and so do release 1.1's; the locked scan bench now captures no
+unknown bit at either level (run G7), where release 1.1 read 192 and 1,408. Release 1.2
+is described in [doc/release_1.2.rst](doc/release_1.2.rst), release 1.1 in
 [doc/release_1.1.rst](doc/release_1.1.rst), release 1.0.1 in
 [doc/release_1.0.1.rst](doc/release_1.0.1.rst), release 1.0 in
-[doc/release_1.0.rst](doc/release_1.0.rst). The RTL is frozen at commit ecf7741; no RTL
-changed since.
+[doc/release_1.0.rst](doc/release_1.0.rst).
 
 ## Targets and measured results
 
-Figures name their run (records in [runs/](runs/index.rst)) and the commit whose flow
-built it. Figures are sign-off's unless marked as the flow's or the project's own
-checks' (L6). Power and IR figures rest on the macros' abstract views and on the power
-taken for each macro (3 mW for the 256x128, the Liberty view's 2.85 mW for the 256x64),
-so they are estimates.
+Figures are release 1.2's, K5 for the slice and T9 for the block, with release 1.1's (R7,
+T8) where they moved. Each names its run (records in [runs/](runs/index.rst)); the ECO
+stage is that of commit d0cca75 on release 1.1's flow (commit 485e9b6). Figures are
+sign-off's unless marked as the project's own checks' (L7). Power and IR figures rest on
+the macros' abstract views and on the power taken for each macro (3 mW for the 256x128,
+the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | sign-off bench of R7 and T8 |
-| Latency | 21 cycles at most | 20 | sign-off bench of R7 and T8 |
-| BIST through the TAP | under 50,000 cycles, passing on every macro | 7,090 cycles to done on the final netlists, all 80 macros pass; a planted fault sets its own fail bit only | G6 on T8's and R7's final netlists |
-| Cells | about 213,000 | 193,604 synthesized at five stages; 272,953 in the final layout (42,329 in the top, 28,828 in each slice) with tree, hold and repair cells | S1; T8 and R7 |
-| Hold cells (release 1.1) | at most 42,000 in the block, half of release 1.0's 82,972 | 37,539 (13,531 in the top, 3,001 in each slice) | own check L6 on T8 and R7 |
-| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +67.4 ps at SS | R7, 485e9b6 |
-| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +50.6 ps at SS in every mode | T8, 485e9b6 |
-| Scan shift | 100 MHz | slice +354.5 ps, top +427.3 ps at SS | R7; T8 |
-| Hold | met at every corner | slice +12.3 ps, top +12.6 ps at FF | R7; T8 |
-| Skew in the core domain | 100 ps, measured flat | 83.8 ps flat over the block at SS, 63.1 at TT, 53.5 at FF (release 1.0.1: 102.6 at SS, over the target); slice alone 57.1 ps at SS | L6 on T8 and R7 |
-| Macro clock lead | at most 60 ps | 40.8 ps at SS, 30.2 at TT, 25.0 at FF, flat (slice alone the same) | L6 on R7 and T8 |
-| Power | not above release 1.0's (402.6 mW; a goal in sign-off's configurations) | 392.5 mW at TT over the workload's window, each slice 46.56 mW (estimates) | T8; R7 |
-| Clock insertion delay | handed over | top 808.9 ps at SS, 623.6 at TT, 519.1 at FF (mean at the port registers); slice 254.9 ps at SS | hand-off of T8 and R7 |
-| Slice utilization | 53% at the floorplan | 52.8% of the core in rows at the floorplan | P7; L6 on R7 |
-| Outline | about 7:1 | 7.01:1 (1,349.136 x 192.510 um); die areas 28,274.8 and 259,722.2 um2 against goals of 28,400 and 261,000; rows 0.54 um inside the south and north edges | P7, T8 |
-| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P7, L6 |
-| SLVT share | 35% at most | slice 0.8%, top 4.3%, block 1.2% of cell area | L6 |
-| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops, shifted at 100 MHz through the final netlists | L6; G6 |
-| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.29%; top 0.92% on VDD and 0.85% on VSS at the bump points (estimates) | R7; T8 |
-| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed with zero router violations; drc passes at both levels (the top's on the 540 of its windows that sign-off draws) | R7; T8 |
+| Throughput | 1,000 lookups per 1,000 cycles a slice | 1,000 | sign-off bench of K5 and T9 |
+| Latency | 21 cycles at most | 20 | sign-off bench of K5 and T9 |
+| Scan capture | no unknown bit on the final netlists (release 1.2) | 0 unknown bits in the locked scan bench's capture, slice (7,683 flops) and block (69,255); release 1.1: 192 and 1,408 | G7 |
+| Read-data bypass | captured read-data bits equal the bypass words | 11,840 bits in 18 loads, 0 differ, 0 unknown; on release 1.1 4,751 differ, 1,216 unknown | G7 |
+| BIST through the TAP | under 50,000 cycles, passing on every macro | 7,090 cycles to done on the final netlists, all 80 macros pass; a planted fault sets its own fail bit only | G7 |
+| Cells | about 213,000 | 193,604 synthesized at five stages; 289,201 in the final layout (42,329 in the top, 30,859 in each slice) with tree, hold, repair and ECO cells; release 1.1: 272,953 | S1; T9, K5 |
+| ECO 1 cells | from the patch: 1,723 to 2,380 added a slice, none moved or removed | 2,031 added a slice (1,081 copied, 642 tap buffers, 239 hold cells, 69 repair buffers), 350 in SLVT in place, none moved or removed; the top's cells unchanged | K5, T9 |
+| Hold cells | at most 42,000 in the block | 39,451 (13,531 in the top, 3,240 in each slice); release 1.1: 37,539 | L7 |
+| Core clock, slice | 1.0 GHz in func, capture and mbist | setup +60.8 ps in func and mbist, +45.2 in capture at SS (release 1.1: +67.4) | K5 |
+| Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +49.5 ps at SS (release 1.1: +50.6) | T9 |
+| Scan shift | 100 MHz | slice +330.9 ps at SS (release 1.1: +354.5), top +426.9 ps (+427.3) | K5; T9 |
+| Hold | met at every corner | slice +12.4 ps, top +12.6 ps at FF | K5; T9 |
+| Skew in the core domain | 100 ps, measured flat | 88.9 ps flat over the block at SS, 65.1 at TT, 54.7 at FF (release 1.1: 83.8, 63.1, 53.5); slice alone 61.8 ps at SS | L7 |
+| Macro clock lead | at most 60 ps | 42.3 ps at SS, 31.3 at TT, 25.5 at FF, flat (release 1.1: 40.8, 30.2, 25.0) | L7 |
+| Power | reported with its change | 396.98 mW at TT over the workload's window (release 1.1: 392.46), each slice 47.13 mW (46.56) (estimates) | T9; K5 |
+| Clock insertion delay | handed over | slice 256.8 ps at SS (254.9), top unchanged: 808.9 ps at SS, 623.6 at TT, 519.1 at FF (mean at the port registers) | hand-off of K5 and T9 |
+| Slice utilization | 53% at the floorplan | 52.8% of the core in rows at the floorplan, 55.6% after the ECO | P7; L7 |
+| Outline | about 7:1 | 7.01:1 (1,349.136 x 192.510 um); die areas 28,274.8 and 259,722.2 um2 against goals of 28,400 and 261,000; rows 0.54 um inside the south and north edges | P7, T9 |
+| Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P7, L7 |
+| SLVT share | 35% at most | slice 2.0%, top 4.3%, block 2.3% of cell area (release 1.1: 0.8%, 4.3%, 1.2%) | L7 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops, shifted at 100 MHz through the final netlists | L7; G7 |
+| Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.27%; top 0.93% on VDD and 0.86% on VSS at the bump points (release 1.1: 0.92% and 0.85%) (estimates) | K5; T9 |
+| Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed with zero router violations; drc passes at both levels | K5; T9 |
 
 ## What is open
 
 signoff/pending lists the open items of the project's own checks and runs, each keyed
 `own:` so that sign-off reads none of them.
 
-- The gate-level scan capture: on release 1.1's chain order the locked scan bench reads
-  192 captured bits as unknown in the slice's run and 1,408 in the block's (run G6), first
-  in the macros' read-data registers, whose read data the macro model leaves unknown until
-  a written word is read; no scan pattern writes the macros. A probe beside the bench
-  (`make gatesim-probe-fill`), which loads ones instead of zeros before the capture,
-  reads none on release 1.1's slice and 320 on release 1.0.1's, so the unknown capture is
-  in both releases and follows the loaded bits. The chains and the bench stay as they are;
-  `make gatesim`, and so `make signoff`, fail on it.
+- Release 1.2's bench checks lookups under the read-data bypass, not read-backs: the
+  bench's read-back check pairs results by count, and after the run's earlier resets drop
+  lookups in flight a read-back there fails falsely (run V5).
+- Sign-off's frozen check takes no start equal to the final layout, and the block's final
+  DEF in release 1.2 is T8's byte for byte, so the block's `[frozen]` starts from T8's
+  final netlist (ports, netlist, clock tree, logic); the project's own check holds the DEF
+  to T8's (L7).
+- Release 1.1's own gate-level scan runs (`make gatesim`) still read unknown bits in the
+  capture (192 and 1,408, run G6), since release 1.1 has no bypass; `make signoff` runs
+  the gate-level checks on release 1.2's netlists.
 - Release 1.1's hold-cell work, item 3 (registers joined by a direct path sharing a leaf):
   run H11 (flow/fle_slice/leaf_share.tcl, off) kept 2,873 hold cells a slice at global
-  routing against 3,001, and was not routed or carried into the release; of its 210
+  routing against 3,001, and was not routed or carried into a release; of its 210
   candidates 160 hang below another clock gate.
 - Item 4 (the top's key inputs): analysed in run H8, not changed. With the port budgets
   as they are, a far slice's key skid registers take the clock up to 76 ps after the
   budgets' reference at FF, and the delay cells already give each such bit its delay.
 - The flow's timer and sign-off disagree on the top's port paths by several picoseconds
   either way (release 1.0.1's T5 and T7), so the top's ECO keeps 10 ps of setup in hand by
-  its own timer; at T8 the flow reads -4.7 ps on an output path where sign-off's worst is
-  +50.6 ps.
+  its own timer; the slice's ECO 1 keeps 25 ps by the same reasoning (K5).
 - One slice mutant survives, at the reset synchronizer's test-mode inverter; it is
   equivalent (run V2). The two mutants that enabled a macro with no access needed are
   caught by the bench's access count (run V3).
@@ -95,7 +100,8 @@ signoff/pending lists the open items of the project's own checks and runs, each 
 
 ## Hand-off
 
-`make handoff` writes, for the slice and the top, into `build/handoff/LEVEL/`: the GDS,
+`make handoff` writes, for the slice and the top, into `build/handoff/LEVEL/`, and `make
+handoff-eco1` writes release 1.2's into `build/handoff_eco1/LEVEL/`: the GDS,
 the LEF abstract opened at its pins, Liberty and SPEF at SS, TT and FF on extracted wires,
 the final netlist with and without physical cells, the SDC of each mode, the clock
 insertion delay, the 72 scan chain definitions and, for the top, the pin orders of the
@@ -108,22 +114,25 @@ register map.
 ## RTL freeze
 
 The RTL is frozen at commit ecf7741. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit (runs/index.rst). No RTL
-changed since.
+report, a review finding or a failing test, named in its commit (runs/index.rst). No file
+under `rtl/` changed since; release 1.2's change is the patch `eco/rtl.patch`, applied to a
+copy by `make eco1-source`.
 
 ## Using the repository
 
 `make test` runs what CI runs: the reference model's self-test, sign-off's design,
-bench, coverage and mutant checks at both levels, the slice flow through placement with
-its stage checks and the equivalence of its netlist to the RTL, `signoff run --early` at
-both levels, and the floorplan and scan target check. `make slice-place`, `make
-top-place` and the other stage targets are in `flow/flow.mk`; each stage keeps its
-database under `build/` and reruns only when the content of its inputs changes. `make
-signoff` builds both levels to GDS, writes the hand-off views, runs sign-off on the slice
-and then on the top, then the project's own layout checks (`flow/checks.mk`) and the
-gate-level scan and BIST runs on the final netlists (`make gatesim`);
-`SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` makes each
-level's run a release run, which compares its figures with runs/signoff.csv. `make pictures` draws the layout pictures.
+bench, coverage and mutant checks at release 1.1's levels, its lock, design and bench
+checks at release 1.2's, the slice flow through placement with its stage checks and the
+equivalence of its netlist to the RTL, `signoff run --early` at both levels, and the
+floorplan and scan target check. `make slice-place`, `make top-place` and the other stage
+targets are in `flow/flow.mk`, the ECO's in `flow/eco1/`; each stage keeps its database
+under `build/` and reruns only when the content of its inputs changes. `make signoff`
+builds every level to GDS, ECO 1 included, writes the hand-off views of both releases,
+runs sign-off on the two slices side by side and then on the two blocks, then the
+project's own layout checks of both releases (`flow/checks.mk`) and the gate-level runs on
+release 1.2's final netlists (`make gatesim-eco1`); `SIGNOFF_FLAGS=--record` records the
+figures, and `SIGNOFF_FLAGS=--release` makes each level's run a release run, which
+compares its figures with runs/signoff.csv. `make pictures` draws the layout pictures.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone
 signs a level off, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, ImageMagick
@@ -133,7 +142,8 @@ tools, and the steps each one runs, are described in [tools/README.rst](tools/RE
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/`, `model/`, `tests/` | testbench, reference model, generated cases, faulty-macro run |
+| `tb/`, `model/`, `tests/` | testbench, reference model, generated cases, faulty-macro run, gate-level bypass check |
+| `eco/` | the patches of release 1.2's change (RTL and bench), applied to a copy |
 | `constraints/` | SDC of each level, by mode |
 | `flow/`, `tools/` | floorplan generator, layout and hand-off scripts, tool layer |
 | `scripts/` | the project's own checks (targets, layout, chains, pin orders) |
