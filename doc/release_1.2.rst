@@ -95,7 +95,7 @@ Contents
        SIGNOFF PASS, 30 checks, its 20 recorded figures equal to runs/signoff.csv
    * - block layout (T9), T8's with K5's slice
      - whole sign-off run SIGNOFF PASS, 30 checks, begun at commit 64bbfea, its ``frozen``
-       from T8's netlist and the goals of no cell added or removed; release run begun at 07:13 (runs/release_1_2.rst)
+       from T8's netlist and the goals of no cell added or removed; release run SIGNOFF PASS, 31 checks, its 20 recorded figures equal to runs/signoff.csv
    * - release 1.1's levels (R7, T8), rebuilt from a clean clone
      - both final DEFs equal R7's and T8's byte for byte in a clean clone; the slice's release
        run passed there (29 checks); the block's release run there was stopped to free memory
@@ -124,8 +124,11 @@ From a clean checkout, with the installed tools that the README names::
 What stays open
 ---------------
 
-The open items stand in the README's section What is open and in signoff/pending. Those
-that release 1.2 added: read-backs under the bypass are not checked by the bench (run V5),
+The open items stand in the README's section What is open and in signoff/pending. ``make
+signoff`` has not been seen to pass in full from a clean clone: the clone rebuilt every
+level's DEF byte for byte and passed both slices' release runs, but its block runs were
+lost, first to a configuration fault of ``fle_eco1`` (mended at commit 64bbfea) and then to
+memory (runs/release_1_2.rst). Those that release 1.2 added besides: read-backs under the bypass are not checked by the bench (run V5),
 and the block's ``[frozen]`` in sign-off starts from T8's netlist, since its layout is T8's
 byte for byte and sign-off takes no start equal to the final layout; the project's own
 check holds the DEF to T8's (run L7). Release 1.1's gate-level scan runs (``make gatesim``)

@@ -902,20 +902,20 @@ slice, the mean would be 69,255 / 64 = 1,082 flops. P5 stitched 72 chains of 961
 flops.
 
 Each slice's nine chains are equal within one flop. Placement stitches each slice chain
-through a strip of the slice in placement order. Once the slice's clock tree is built,
-the flow stitches the chains again along it (``flow/fle_slice/scan_leaves.tcl``, on in
-``flow/fle_slice/hold.mk`` since release 1.1): each chain takes every flop of one leaf net,
-nearest neighbour first, before it moves to the next leaf, and changes leaf 285 times in
-7,683 flops instead of at almost every step, which takes most of the slice's hold cells
+through a strip of the slice in placement order. Once the slice's clock tree is built, the
+flow stitches the chains again along it (``flow/fle_slice/scan_leaves.tcl``, on in
+``flow/fle_slice/hold.mk`` since release 1.1): each chain takes every flop of one leaf
+net, nearest neighbour first, before it moves to the next leaf, and changes leaf 285 times
+in 7,683 flops instead of at almost every step, which takes most of the slice's hold cells
 away (runs H2, H5 and R7). With this order the locked scan bench's capture reads unknown
 bits from the macros' read-data registers (runs H5 and G6); with placement's order
 (release 1.0.1) a capture after a load of ones reads them too (the fill probe of run G6).
 Release 1.2 removes the unknown bits with the read-data bypass (section Read-data bypass).
-The chain definitions handed over are those of the final layout. Top flops are dealt to the chains in
-west-to-east placement order, so every chain gets the same share of the top, and a segment
-may lie partly beside the slice to the west of its own. Putting the flops of the west
-column and the decoder on slice 0's chains alone would lift those chains by about an
-eighth of their count, and the decoder alone holds about 145 flops.
+The chain definitions handed over are those of the final layout. Top flops are dealt to
+the chains in west-to-east placement order, so every chain gets the same share of the top,
+and a segment may lie partly beside the slice to the west of its own. Putting the flops of
+the west column and the decoder on slice 0's chains alone would lift those chains by about
+an eighth of their count, and the decoder alone holds about 145 flops.
 
 The scan ports run up to 1.35 mm between the west edge and the slices. The scan returns
 are estimated and routed on M4 to M7, as ``rst_n`` is. The functional constraints hold

@@ -402,6 +402,9 @@ V4 and V5 (verification_v4.rst) are the released bench on the patched RTL and th
 bench with its mutants. release_1_2.rst has the sign-off lines of K5 and T9, the own checks
 of run L7, the gate-level runs of G7 and the clean rebuild.
 
+CI, run C10: ``.ci/run`` on a clean clone of commit eb4b177 with an empty HOME passed in
+9 minutes 4 seconds, beside the block's ECO release run and the own checks L7.
+
 CI, run C9: ``.ci/run`` on a clean clone of commit 93834f4 with an empty HOME passed in
 8 minutes 27 seconds, beside the slice's ECO recording run; it now runs the ECO levels'
 lock, design and bench checks too.

@@ -38,12 +38,13 @@ The clone's two block runs did not finish. ``fle_eco1``'s configuration then sta
 block's first recording run showed it, below); it was stopped, the configuration mended at
 commit 64bbfea and pulled into the clone, and its release run started again at 06:31. With
 that run, the clone's ``fle`` release run and this folder's recording run of ``fle_eco1``,
-three block runs of about 11 GB each shared the machine's 47 GB, and the kernel stopped the
-clone's ``fle_eco1`` run for memory at 06:40 (its log ends after the placement check). The clone's ``fle`` run was then stopped by
-hand, to give this folder's block runs the memory, and the clone's ``make signoff`` with it,
-before its own checks and gate-level runs. So ``make signoff`` has not been seen to pass
-from a clean clone in full; every level's layout was rebuilt there byte for byte, and both
-slices passed their release runs there.
+three block runs of about 11 GB each shared the machine's 47 GB, and the kernel stopped
+the clone's ``fle_eco1`` run for memory at 06:40 (its log ends after the placement check).
+The clone's ``fle`` run was then stopped by hand, to give this folder's block runs the
+memory, and the clone's ``make signoff`` with it, before its own checks and gate-level
+runs. So ``make signoff`` has not been seen to pass from a clean clone in full; every
+level's layout was rebuilt there byte for byte, and both slices passed their release runs
+there.
 
 K5: the slice
 -------------
@@ -116,7 +117,7 @@ sink, and the repair's cells load some leaves.
 T9: the block
 -------------
 
-The block's first whole run with ``--record`` (``-j 8``, begun at 05:01 at commit 420d87a)
+The block's first whole run with ``--record`` (``-j 8``, begun at 05:01 at commit 93834f4)
 passed every check but two that its configuration set wrong::
 
     ERROR frozen       0 of 1 items passed, 23 s
@@ -177,8 +178,14 @@ reads 15.4 fF against 14.8 (a buffer beside its first load, K5), and its Liberty
 with K5's extracted wires.
 
 The block's release run (``signoff run signoff/fle_eco1.toml --release``, ``-j 6``, its own
-``--out``, begun at 07:13 at commit 64bbfea, beside the recording run above) had passed
-every check up to the mutants by 08:37 and was still in its DRC deck.
+``--out``, begun at 07:13 at commit 64bbfea, beside the recording run above, ended at 08:38,
+85 minutes) ends in SIGNOFF PASS, mutants included, its record check comparing the 20
+recorded figures with runs/signoff.csv::
+
+    PASS  mutants      2 of 2 items passed, 3198 s
+    PASS  drc          3 of 3 items passed, 5088 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fle_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 L7: the project's own checks
 ----------------------------

@@ -22,8 +22,9 @@ byte; the change is a patch in `eco/` that make applies to a copy, and a scripte
 on release 1.1's routed slice (run R7) copies the changed fan-in cones into it with every
 start cell held in place (run K5). The block is release 1.1's top layout (run T8) with the
 changed slice in its eight places (run T9). Both ECO levels end in SIGNOFF PASS in their
-whole and release runs, and so do release 1.1's; the locked scan bench now captures no
-unknown bit at either level (run G7), where release 1.1 read 192 and 1,408. Release 1.2
+whole runs (K5 29 checks, T9 30) and in their release runs (30 and 31 checks); the locked
+scan bench now captures no unknown bit at either level (run G7), where release
+1.1 read 192 and 1,408, and the project's own checks pass every item (run L7). Release 1.2
 is described in [doc/release_1.2.rst](doc/release_1.2.rst), release 1.1 in
 [doc/release_1.1.rst](doc/release_1.1.rst), release 1.0.1 in
 [doc/release_1.0.1.rst](doc/release_1.0.1.rst), release 1.0 in
@@ -69,6 +70,12 @@ the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 signoff/pending lists the open items of the project's own checks and runs, each keyed
 `own:` so that sign-off reads none of them.
 
+- `make signoff` has not been seen to pass in full from a clean clone for release 1.2. A
+  clean clone of commit faf7a82 rebuilt every level's DEF byte for byte and passed both
+  slices' release runs; its block runs were lost to a configuration fault (mended at
+  64bbfea) and then to memory, with three block runs on the machine at once, so its own
+  checks and gate-level runs did not run. The block runs, own checks and gate-level runs
+  passed in the working build on the same layouts (runs T9, L7, G7).
 - Release 1.2's bench checks lookups under the read-data bypass, not read-backs: the
   bench's read-back check pairs results by count, and after the run's earlier resets drop
   lookups in flight a read-back there fails falsely (run V5).
