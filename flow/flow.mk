@@ -4,6 +4,12 @@ FLE_FLOW = $(FLE_ROOT)/flow
 FLE_CORES ?= 8
 FLE_PYTHON ?= python3
 
+# The flow's timer takes the port budgets' reference register as it reads it (tool), as the
+# released levels were built. FLE_PORT_REFERENCE = signoff gives its report and ECO stages
+# sign-off's reference instead (flow/port_reference.tcl, run X1).
+FLE_PORT_REFERENCE ?= tool
+export FLE_PORT_REFERENCE
+
 include $(FLE_ROOT)/tools/flow.mk
 include $(FLE_ROOT)/tools/layout.mk
 

@@ -1,5 +1,6 @@
 source $::env(FLE_FLOW)/load_stage.tcl
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLE_FLOW)/port_reference.tcl
 
 # wires as the stage has them, ahead of the constraints, whose port budgets count from the
 # mean clock arrival that the wires give
@@ -21,8 +22,17 @@ switch $::env(FLE_PARASITICS) {
 }
 
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(FLE_MODE)
-read_sdc $::env(FLE_SDC)
+if {[fle_port_reference]} {
+  if {$::env(FLE_PARASITICS) eq "extraction"} {
+    set wires [list read_spef $::env(FLE_REPORT).spef]
+  } else {
+    set wires [list estimate_parasitics -$::env(FLE_PARASITICS)]
+  }
+  fle_read_port_modes $::env(FLE_SDC) $::env(FLE_MODE) {slow fast} $wires
+} else {
+  set ::env(SIGNOFF_MODE) $::env(FLE_MODE)
+  read_sdc $::env(FLE_SDC)
+}
 # loads set by the constraints count only once the wires are read again
 if {$::env(FLE_PARASITICS) eq "extraction"} {
   read_spef $::env(FLE_REPORT).spef
