@@ -6,16 +6,29 @@
 # changes, extracts again and undoes rounds that lose, then fills the rows again.
 source $::env(FLE_FLOW)/load_stage.tcl
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLE_FLOW)/port_reference.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# with sign-off's port reference (flow/port_reference.tcl) each corner of a mode is a mode of
+# its own, read on extracted wires
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc -mode func $::env(FLE_SDC)
-set ::env(SIGNOFF_MODE) shift
-read_sdc -mode shift $::env(FLE_SDC)
+if {[fle_port_reference]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(FLE_ECO_DB).spef
+  fle_read_port_modes $::env(FLE_SDC) func {slow fast} [list read_spef $::env(FLE_ECO_DB).spef]
+  fle_read_port_modes $::env(FLE_SDC) shift {shift_slow shift_fast} [list read_spef $::env(FLE_ECO_DB).spef]
+} else {
+  set ::env(SIGNOFF_MODE) func
+  read_sdc -mode func $::env(FLE_SDC)
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc -mode shift $::env(FLE_SDC)
+}
 unset ::env(SIGNOFF_MODE)
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+if {![fle_port_reference]} {
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+}
 
 define_process_corner -ext_model_index 0 X
 set extract [list -ext_model_file $::env(RCX_RULES)]

@@ -5,23 +5,38 @@
 # With FLE_ECO_STOP=grt the stage ends after global routing of the edits, for judging.
 source $::env(FLE_FLOW)/load_stage.tcl
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLE_FLOW)/port_reference.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# every mode's constraints at both corners
+# every mode's constraints at both corners; with sign-off's port reference
+# (flow/port_reference.tcl) each corner of a mode is a mode of its own, read on extracted wires
 set ::clock_tree_built 1
 set modes $::env(FLE_ECO_MODES)
-foreach mode $modes {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc -mode $mode $::env(FLE_SDC)
+if {[fle_port_reference]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(FLE_ECO_DB).spef
+  set scenes {}
+  foreach mode $modes {
+    set names [expr {$mode eq [lindex $modes 0] ? {slow fast} : [list ${mode}_slow ${mode}_fast]}]
+    fle_read_port_modes $::env(FLE_SDC) $mode $names [list read_spef $::env(FLE_ECO_DB).spef]
+    lappend scenes {*}$names
+  }
+  file delete $::env(FLE_ECO_DB).spef
+} else {
+  foreach mode $modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(FLE_SDC)
+  }
+  set scenes {slow fast}
+  foreach mode [lrange $modes 1 end] {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+    lappend scenes ${mode}_slow ${mode}_fast
+  }
 }
 unset ::env(SIGNOFF_MODE)
-set scenes {slow fast}
-foreach mode [lrange $modes 1 end] {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
-  lappend scenes ${mode}_slow ${mode}_fast
-}
 
 proc eco_slacks {when} {
   global scenes
