@@ -31,7 +31,7 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
  
    // lookups whose rows are rewritten after each BIST run
    localparam int CHOSEN = 8;
-@@ -500,6 +502,34 @@
+@@ -500,6 +502,75 @@
    logic [RW-1:0] log_vector [SLICES][LOG];
    int log_count [SLICES];
  
@@ -47,10 +47,50 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +  logic [HEADER_BITS-1:0] capture_header [SLICES][CAPTURE_DEPTH];
 +  logic [RW-1:0] capture_vector [SLICES][CAPTURE_DEPTH];
 +  int capture_cycle [SLICES][CAPTURE_DEPTH];
++  int capture_taken [SLICES][CAPTURE_DEPTH];
 +  int capture_count [SLICES];
 +
++  // slice 0's write data, which a read changes on slice 0 alone (the other slices drop reads)
++  logic [127:0] bypass_data0 [STAGES];
++
++  // Read-backs under the bypass, each paired with its own command by the packet's tag, so that lookups
++  // that earlier core resets dropped in flight don't matter.
++  localparam int BYPASS_READS = 8;
++  bit burst_read = 1'b0;
++  int read_commands = 0;
++  logic [HEADER_BITS-1:0] read_command_header [BYPASS_READS];
++  logic [TAG_BITS-1:0] read_command_tag [BYPASS_READS];
++  int read_command_taken [BYPASS_READS];
++  int read_command_delivered [BYPASS_READS];
++  logic [RW-1:0] read_command_vector [BYPASS_READS];
++
++  function automatic void note_bypass_read(input logic [HEADER_BITS-1:0] header, input logic [TAG_BITS-1:0] tag,
++                                           input int t);
++    if (read_commands == BYPASS_READS) begin
++      report_error($sformatf("bench: more than %0d read commands under the bypass in one burst", BYPASS_READS));
++      return;
++    end
++    read_command_header[read_commands] = header;
++    read_command_tag[read_commands] = tag;
++    read_command_taken[read_commands] = t;
++    read_command_delivered[read_commands] = NEVER;
++    read_commands++;
++  endfunction
++
++  function automatic void capture_read(input logic [TAG_BITS-1:0] tag, input logic [RW-1:0] vector);
++    for (int index = 0; index < read_commands; index++) begin
++      if (read_command_tag[index] === tag && read_command_delivered[index] == NEVER) begin
++        read_command_delivered[index] = cycle;
++        read_command_vector[index] = vector;
++        return;
++      end
++    end
++    report_error($sformatf("slice 0 returned read-back tag %h in cycle %0d under the bypass, and no read command taken under the bypass with that tag is waiting",
++                           tag, cycle));
++  endfunction
++
 +  function automatic void capture_result(input int slice, input logic [HEADER_BITS-1:0] header,
-+                                         input logic [RW-1:0] vector);
++                                         input logic [RW-1:0] vector, input int taken_at);
 +    int index;
 +    index = capture_count[slice];
 +    if (index == CAPTURE_DEPTH) begin
@@ -60,18 +100,19 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +    capture_header[slice][index] = header;
 +    capture_vector[slice][index] = vector;
 +    capture_cycle[slice][index] = cycle;
++    capture_taken[slice][index] = taken_at;
 +    capture_count[slice]++;
 +  endfunction
 +
    function automatic int queued_packets();
      return (packet_tail - packet_head + QUEUE) % QUEUE;
    endfunction
-@@ -531,6 +561,12 @@
+@@ -531,6 +602,12 @@
      if (pool == POOL_CHOSEN) begin
        return lookup_file[chosen_case[random_below(CHOSEN)]];
      end
 +    if (pool == POOL_BYPASS) begin
-+      return bypass_header();
++      return bypass_header(slice);
 +    end
 +    if (pool == POOL_BYPASS_TABLES) begin
 +      return bypass_lookup[random_below(BYPASS_LOOKUPS)];
@@ -79,21 +120,46 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
      for (int attempt = 0; attempt < 1000; attempt++) begin
        if (pool == POOL_CONFIG) begin
          index = main_cases + random_below(config_cases);
-@@ -763,6 +799,13 @@
+@@ -621,6 +698,9 @@
+     end else if (table_index < 2'd2) begin
+       allowed_table_reads[2 * stage + int'(table_index)]++;
+     end
++    if (bypass_capture && operation == OP_READ && !lost) begin
++      note_bypass_read(header, tag, t);
++    end
+     if (operation == OP_WRITE) begin
+       data = header[127:0];
+       if (table_index == 2'd1) begin
+@@ -690,6 +770,14 @@
+     if ((vector >> 64) !== '0) begin
+       report_error($sformatf("read-back %h returned %h above bit 63, expected zeros", tag, vector >> 64));
+     end
++
++    // under the bypass, checked after the burst against its own command
++    if (bypass_capture) begin
++      capture_read(tag, vector);
++      settle_before(read_packet[read_head], cycle + SETTLE_CYCLES);
++      read_head = (read_head + 1) % READS;
++      return;
++    end
+     if (delivered[0] < read_before[read_head]) begin
+       report_error($sformatf("read-back %h overtook %0d lookups taken before its packet", tag,
+                              read_before[read_head] - delivered[0]));
+@@ -763,6 +851,13 @@
      end
      log_vector[slice][log_count[slice] % LOG] = vector;
      log_count[slice]++;
 +
 +    // bypass results
 +    if (bypass_capture) begin
-+      capture_result(slice, expect_header[slice][slot], vector);
++      capture_result(slice, expect_header[slice][slot], vector, expect_cycle[slice][slot]);
 +      return;
 +    end
 +
      // A lookup that came out at the latency without contention was admitted two cycles after it was
      // taken, ahead of any command from a later packet. One that waited for an output credit may have been
      // admitted after such a command.
-@@ -2225,6 +2268,534 @@
+@@ -2225,6 +2320,699 @@
      end
      bist_once("after the resets in the done crossing", duration);
      check_status("after the resets in the done crossing", 1'b1);
@@ -107,6 +173,8 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +  localparam int COMMAND_LEAD = 24;
 +  localparam int COMMAND_TAIL = 64;
 +  localparam int TABLE_LOOKUPS = 16;
++  localparam int READ_TAIL = 32;
++  localparam int READ_ROUNDS = 3;
 +
 +  // A command's write data reach its stage as it enters the cascade, so slots up to a cascade ahead of it
 +  // may meet either data there.
@@ -121,7 +189,15 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +  int behind_command_range = 0;
 +  int table_checked = 0;
 +  logic [127:0] burst_data [STAGES];
++  logic [127:0] burst_data0 [STAGES];
 +  bit burst_command = 1'b0;
++  int reads_issued = 0;
++  int reads_bypass_checked = 0;
++  int reads_way0 = 0;
++  int reads_way1 = 0;
++  int reads_range = 0;
++  int reads_lookups_ahead = 0;
++  logic [127:0] read_first [STAGES][3];
 +  logic [HEADER_BITS-1:0] burst_packet = '0;
 +  bit table_exact_used [STAGES][ROWS];
 +  bit table_range_used [STAGES][ROWS];
@@ -146,13 +222,13 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +  endfunction
 +
 +  // lookups for the bypass
-+  function automatic logic [HEADER_BITS-1:0] bypass_header();
++  function automatic logic [HEADER_BITS-1:0] bypass_header(input int slice);
 +    logic [HEADER_BITS-1:0] header;
 +    logic [127:0] data;
 +    int choice;
 +    header = random_header(1'b1);
 +    for (int stage = 0; stage < STAGES; stage++) begin
-+      data = bypass_data[stage];
++      data = (slice == 0) ? bypass_data0[stage] : bypass_data[stage];
 +      choice = random_below(100);
 +      if (stage == 0 && bypass_force) begin
 +        header = plant_fields(header, stage, bypass_force_fields);
@@ -183,6 +259,7 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +                                       input logic [127:0] data);
 +    write_row(stage, table_index, row, data, 0);
 +    bypass_data[stage] = data;
++    bypass_data0[stage] = data;
 +  endfunction
 +
 +  // unused row
@@ -299,13 +376,13 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +    follow_cycle = capture_cycle[slice][index] + 1;
 +    behind_lookup = index + 1 < capture_count[slice] && capture_cycle[slice][index + 1] == follow_cycle;
 +    behind_command = index == command_after;
-+    named = burst_command && stage == int'(burst_packet[243:240]);
++    named = burst_command && (!burst_read || slice == 0) && stage == int'(burst_packet[243:240]);
 +    if (!behind_lookup && !(behind_command && named)) begin
 +      return;
 +    end
 +
 +    // write data
-+    data = burst_data[stage];
++    data = (slice == 0) ? burst_data0[stage] : burst_data[stage];
 +    if (named) begin
 +      if (command_after < 0) begin
 +        return;
@@ -388,7 +465,7 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +        end
 +      end
 +      command_after[slice] = -1;
-+      if (!burst_command) begin
++      if (!burst_command || (burst_read && slice != 0)) begin
 +        if (gaps > 0) begin
 +          report_error($sformatf("slice %0d left %0d gaps between results of back-to-back lookups", slice, gaps));
 +        end
@@ -416,6 +493,101 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +        compare_stage(slice, index, item % STAGES, command_after[slice]);
 +      end
 +    end
++    if (burst_read) begin
++      compare_reads();
++    end
++  endfunction
++
++  // A read-back under the bypass holds its way or range word as formed in the slot directly behind it at its
++  // stage, from its own data field (the stage's write data from its slot on). Lookups taken on slice 0 before
++  // its packet leave ahead of it, and at most READ_BOUND taken after it do.
++  function automatic void compare_reads();
++    logic [HEADER_BITS-1:0] command;
++    logic [HEADER_BITS-1:0] follower;
++    logic [RW-1:0] vector;
++    logic [127:0] data;
++    logic [15:0] previous;
++    logic [15:0] field_c;
++    logic [KEY_BITS-1:0] key;
++    logic [127:0] exact_word;
++    logic [63:0] range_word;
++    logic [63:0] expected;
++    logic [1:0] table_index;
++    logic way;
++    int stage;
++    int delivered_at;
++    int follower_index;
++    int ahead;
++    for (int entry = 0; entry < read_commands; entry++) begin
++      command = read_command_header[entry];
++      stage = int'(command[243:240]);
++      table_index = command[245:244];
++      way = command[231];
++      data = command[127:0];
++      delivered_at = read_command_delivered[entry];
++      if (delivered_at == NEVER) begin
++        report_error($sformatf("read command tag %h taken in cycle %0d under the bypass returned no read-back",
++                               read_command_tag[entry], read_command_taken[entry]));
++        continue;
++      end
++      vector = read_command_vector[entry];
++
++      // order against slice 0's lookups, by the cycles in which they were taken
++      ahead = 0;
++      follower_index = -1;
++      for (int index = 0; index < capture_count[0]; index++) begin
++        if (capture_taken[0][index] < read_command_taken[entry] && capture_cycle[0][index] > delivered_at) begin
++          report_error($sformatf("read-back %h delivered in cycle %0d overtook the lookup taken in cycle %0d, before its packet (cycle %0d)",
++                                 read_command_tag[entry], delivered_at, capture_taken[0][index],
++                                 read_command_taken[entry]));
++        end
++        if (capture_taken[0][index] > read_command_taken[entry] && capture_cycle[0][index] < delivered_at) begin
++          ahead++;
++        end
++        if (capture_cycle[0][index] == delivered_at + 1) begin
++          follower_index = index;
++        end
++      end
++      if (ahead > READ_BOUND) begin
++        report_error($sformatf("read-back %h came after %0d lookups taken behind its packet (bound %0d)",
++                               read_command_tag[entry], ahead, READ_BOUND));
++      end
++      reads_lookups_ahead += ahead;
++
++      // slot behind
++      if (follower_index < 0) begin
++        report_error($sformatf("read-back %h delivered in cycle %0d has no lookup directly behind it, so its bypass word is not known",
++                               read_command_tag[entry], delivered_at));
++        continue;
++      end
++      follower = capture_header[0][follower_index];
++      previous = (stage == 0) ? 16'h0000 : capture_vector[0][follower_index][16*(stage-1) +: 16];
++      key = bypass_key(follower, stage, previous);
++      field_c = bypass_field_c(follower, stage);
++      if ($isunknown(key) || $isunknown(field_c)) begin
++        report_error($sformatf("read-back %h: the key of the lookup behind it at stage %0d is unknown (%h)",
++                               read_command_tag[entry], stage, key));
++        continue;
++      end
++      exact_word = exact_bypass_word(data, crc8(key), 1'b1, 1'b0);
++      range_word = range_bypass_word(data[63:0], field_c[15:8], 1'b1, 1'b0);
++      if (table_index == 2'd1) begin
++        expected = range_word;
++        reads_range++;
++      end else if (way) begin
++        expected = exact_word[127:64];
++        reads_way1++;
++      end else begin
++        expected = exact_word[63:0];
++        reads_way0++;
++      end
++      reads_bypass_checked++;
++      if (vector[63:0] !== expected || (vector >> 64) !== '0) begin
++        report_error($sformatf("read-back %h under the bypass (table %0d, stage %0d, way %0d, taken in cycle %0d) returned %h in cycle %0d, expected the bypass word %h of the lookup behind it (exact row %0d, range row %0d, write data %h)",
++                               read_command_tag[entry], table_index, stage, way, read_command_taken[entry], vector,
++                               delivered_at, expected, crc8(key), field_c[15:8], data));
++      end
++    end
 +  endfunction
 +
 +  // one comparison process
@@ -438,6 +610,7 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +      capture_count[slice] = 0;
 +    end
 +    burst_data = bypass_data;
++    burst_data0 = bypass_data0;
 +    burst_command = 1'b0;
 +    bypass_capture = 1'b1;
 +    set_sources(100, POOL_BYPASS);
@@ -458,6 +631,7 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +      capture_count[slice] = 0;
 +    end
 +    burst_data = bypass_data;
++    burst_data0 = bypass_data0;
 +    bypass_force = force_fields;
 +    bypass_capture = 1'b1;
 +    set_sources(100, POOL_BYPASS);
@@ -474,6 +648,37 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +    compare_results();
 +    burst_command = 1'b0;
 +    bypass_data[stage] = data;
++    bypass_data0[stage] = data;
++    wait_settled();
++  endtask
++
++  // A read on slice 0 takes a slot directly behind a lookup, as a write does, and the next lookup follows it.
++  task automatic read_burst(input int stage, input int table_index, input logic way, input logic [127:0] data);
++    for (int slice = 0; slice < SLICES; slice++) begin
++      capture_count[slice] = 0;
++    end
++    read_commands = 0;
++    burst_data = bypass_data;
++    burst_data0 = bypass_data0;
++    bypass_capture = 1'b1;
++    set_sources(100, POOL_BYPASS);
++    tick(COMMAND_LEAD);
++    burst_packet = make_packet(OP_READ, 2'(table_index), 4'(stage), 8'(random_below(ROWS)), way, data, filler());
++    burst_command = 1'b1;
++    burst_read = 1'b1;
++    push_packet(burst_packet, 0, -1);
++    wait_packets_sent(100);
++    tick(READ_TAIL);
++    drain(200);
++    bypass_capture = 1'b0;
++    reads_issued++;
++    if (read_commands != 1) begin
++      report_error($sformatf("bench: %0d read commands taken in a read burst, expected one", read_commands));
++    end
++    compare_results();
++    burst_command = 1'b0;
++    burst_read = 1'b0;
++    bypass_data0[stage] = data;
 +    wait_settled();
 +  endtask
 +
@@ -563,7 +768,7 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +    // shift sets the flag
 +    bypass_shift(stitched);
 +    if (stitched) begin
-+      $display("bypass: the chains are stitched, so the shift has moved every register and no bypass result is compared");
++      $display("bypass: the chains are stitched, so the shift has moved every register and no bypass result or read-back is compared");
 +      return;
 +    end
 +
@@ -585,6 +790,26 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +    command_burst(0, 1, bypass_design(0, fields), 1'b1);
 +    command_burst(2, 0, bypass_design(2, 32'(random64())), 1'b0);
 +    command_burst(4, 1, bypass_design(4, 32'(random64())), 1'b0);
++
++    // Read-backs of both ways and the range row at every stage. A read's data field shows in its read-back:
++    // the first round's are random and the second's their complements, so that each bit that no row bit
++    // folds into is read back as 0 and as 1; the last round's are designed write data.
++    for (int round = 0; round < READ_ROUNDS; round++) begin
++      for (int stage = 0; stage < STAGES; stage++) begin
++        for (int kind = 0; kind < 3; kind++) begin
++          logic [127:0] data;
++          if (round == 0) begin
++            data = {random64(), random64()};
++            read_first[stage][kind] = data;
++          end else if (round == 1) begin
++            data = ~read_first[stage][kind];
++          end else begin
++            data = bypass_design(stage, 32'(random64()));
++          end
++          read_burst(stage, (kind == 2) ? 1 : 0, 1'(kind == 1), data);
++        end
++      end
++    end
 +
 +    // bypass off, flag set
 +    test_mode = 1'b0;
@@ -624,6 +849,12 @@ diff -ruN a/tb/fle_tb.sv b/tb/fle_tb.sv
 +    if (behind_command_way0 < 2 * SLICES || behind_command_range < 2 * SLICES) begin
 +      report_error($sformatf("bench: %0d way 0 hits and %0d range results behind a table command, expected %0d of each",
 +                             behind_command_way0, behind_command_range, 2 * SLICES));
++    end
++    $display("bypass: %0d of %0d read-backs checked with the bypass word of the lookup behind them (%0d exact way 0, %0d exact way 1, %0d range), each paired with its command by tag; %0d lookups taken behind a read left ahead of it",
++             reads_bypass_checked, reads_issued, reads_way0, reads_way1, reads_range, reads_lookups_ahead);
++    if (reads_issued != READ_ROUNDS * STAGES * 3 || reads_bypass_checked != reads_issued) begin
++      report_error($sformatf("%0d of %0d read-backs under the bypass checked, expected %0d", reads_bypass_checked,
++                             reads_issued, READ_ROUNDS * STAGES * 3));
 +    end
    endtask
  
