@@ -52,3 +52,48 @@ own-checks-eco1:
 	  FLE_SIGNOFF_TOP=$(FLE_BUILD)/signoff/fle_eco1 FLE_CHAINS_SLICE=$(FLE_BUILD)/fle_slice_eco1/final/scan_chains.txt \
 	  FLE_OWN_CHECKS=$(FLE_BUILD)/own_checks_eco1 || status=1; \
 	exit $$status
+
+# The core clock's arrival at every sink, flat over the block, in release 1.1 and 1.2 at each
+# corner (scripts/skew_sinks.tcl), from the inputs the own check's flat session reads in func:
+# its Liberty files and clock gate copies, its SDC and both levels' sign-off netlists and
+# parasitics. One timer session at a time, about 4.5 GB each; any session's failure fails the
+# target. scripts/skew_sinks.py compare sets a corner's two releases side by side.
+FLE_SKEW_SINKS ?= $(FLE_BUILD)/skew_sinks
+FLE_SKEW_CORNERS ?= SS TT FF
+FLE_SKEW_THREADS ?= 4
+FLE_SKEW = $(FLE_PYTHON) $(FLE_ROOT)/scripts/skew_sinks.py
+skew_role = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+# $(call skew_sinks_run,release,slice sign-off,top sign-off,configuration,corner)
+define skew_sinks_run
+out=$(FLE_SKEW_SINKS)/$(1)/$(5).csv; log=$(FLE_SKEW_SINKS)/$(1)/$(5).log; \
+mkdir -p $(FLE_SKEW_SINKS)/$(1) && rm -f $$out $$out.tree.csv && : > $$log && \
+libraries=$$($(FLE_SKEW) libraries --platform $(FLE_ASAP7) --corner $(5) --work $(FLE_SKEW_SINKS) 2>> $$log) && \
+sdc=$$($(FLE_SKEW) sdc --configuration $(4) --root $(FLE_ROOT) --mode func 2>> $$log) && \
+echo "skew sinks: release $(1) at $(5)" && \
+FLE_CHECK_MODE=func FLE_CHECK_CORNER=$(5) FLE_CHECK_ROLE=$(call skew_role,$(5)) FLE_CHECK_LIBERTY="$$libraries" \
+  FLE_CHECK_MACROS="$(notdir $(basename $(FLE_MACRO_LIBS)))" FLE_CHECK_SDC=$$sdc \
+  FLE_CHECK_SLICE_NETLIST=$(2)/layout/final.v FLE_CHECK_SLICE_SPEF=$(2)/parasitics/$(5).spef \
+  FLE_CHECK_TOP_NETLIST=$(3)/layout/final.v FLE_CHECK_TOP_SPEF=$(3)/parasitics/$(5).spef FLE_SKEW_OUT=$$out \
+  sta -threads $(FLE_SKEW_THREADS) -exit $(FLE_ROOT)/scripts/skew_sinks.tcl >> $$log 2>&1 && \
+test -s $$out
+endef
+
+.PHONY: skew-sinks
+skew-sinks:
+	@status=0; \
+	$(foreach corner,$(FLE_SKEW_CORNERS),\
+	  ( $(call skew_sinks_run,1.1,$(FLE_SIGNOFF_SLICE),$(FLE_SIGNOFF_TOP),$(FLE_CHECK_TOP_CONFIG),$(corner)) ) || \
+	    { echo "FAIL  skew sinks: release 1.1 at $(corner), see $(FLE_SKEW_SINKS)/1.1/$(corner).log"; status=1; }; \
+	  ( $(call skew_sinks_run,1.2,$(FLE_BUILD)/signoff/fle_slice_eco1,$(FLE_BUILD)/signoff/fle_eco1,$(FLE_ROOT)/signoff/fle_eco1.toml,$(corner)) ) || \
+	    { echo "FAIL  skew sinks: release 1.2 at $(corner), see $(FLE_SKEW_SINKS)/1.2/$(corner).log"; status=1; }; ) \
+	exit $$status
+
+# The slice's clock nets in release 1.1 against 1.2 at SS, from both sign-off SPEFs and final
+# DEFs: capacitance by neighbour kind and which nets' routed wires changed. Reads the SS clock
+# tree table that make skew-sinks writes.
+.PHONY: skew-clock-nets
+skew-clock-nets:
+	$(FLE_SKEW) nets --tree $(FLE_SKEW_SINKS)/1.2/SS.csv.tree.csv \
+	  --before-spef $(FLE_BUILD)/signoff/fle_slice/parasitics/SS.spef --after-spef $(FLE_BUILD)/signoff/fle_slice_eco1/parasitics/SS.spef \
+	  --before-def $(FLE_BUILD)/fle_slice/final/fle_slice.def --after-def $(FLE_BUILD)/fle_slice_eco1/final/fle_slice.def
