@@ -8,6 +8,8 @@ include flow/eco1/source.mk
 include flow/eco1/slice.mk
 include flow/eco1/top.mk
 include flow/checks.mk
+include flow/signoff.mk
+include flow/port_timing.mk
 include tools/gatesim.mk
 include flow/handoff/handoff.mk
 
@@ -23,6 +25,8 @@ help:
 	@echo "make signoff      every level to GDS, ECO 1 included, sign-off of each, then the project's own checks"
 	@echo "make eco1         release 1.2: the patched copy, the ECO on the routed slice, the block, hand-off views"
 	@echo "make handoff      views of both levels for chip integration and test, each read back"
+	@echo "make port-timing  the flow's timer against sign-off on port paths of release 1.2"
+	@echo "make skew-sinks   the core clock's arrival at every sink, releases 1.1 and 1.2"
 
 # three lanes side by side: each level's function checks, and the layout checks
 test:
@@ -42,32 +46,19 @@ lane-eco1: eco1-source
 	$(SIGNOFF) run signoff/fle_eco1.toml --only lock,design,bench -j 2 --out $(CI)/function_fle_eco1
 
 # Every level to GDS: release 1.1's slice and block, then release 1.2's change (ECO 1) on
-# them. Sign-off runs the two slices side by side, then the two blocks, each block after its
-# slice; then the project's own checks of each release side by side, and the gate-level runs on release
-# 1.2's final netlists. Every part runs, and any failure fails the target. SIGNOFF_FLAGS=--record
+# them; then sign-off of the four levels, the project's own checks of each release and the
+# gate-level runs on release 1.2's final netlists, side by side as memory and cores allow
+# (flow/signoff.mk). Every part runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv. Release 1.1's own gate-level runs stay under make
 # gatesim, where its scan capture still reads unknown bits.
-SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 7
-SIGNOFF_RUN = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(FLE_BUILD)/signoff_$(1).log 2>&1; \
-  status=$$?; tail -n 1 $(FLE_BUILD)/signoff_$(1).log; exit $$status
-
-.PHONY: eco1 signoff-fle_slice signoff-fle_slice_eco1 signoff-fle signoff-fle_eco1 signoff-slices signoff-blocks
+.PHONY: eco1
 eco1: slice-eco1-final slice-eco1-abstract top-eco1-final handoff-eco1
 
-signoff-fle_slice signoff-fle_slice_eco1 signoff-fle signoff-fle_eco1: signoff-%:
-	$(call SIGNOFF_RUN,$*)
-
-signoff-slices: signoff-fle_slice signoff-fle_slice_eco1
-
-signoff-blocks: signoff-fle signoff-fle_eco1
-
 signoff: slice-abstract top-final handoff eco1
+	rm -f $(FLE_MEMORY)/runs.jsonl
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-slices || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-blocks || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k own-checks own-checks-eco1 || status=1; \
-	$(MAKE) --no-print-directory gatesim-eco1 || status=1; \
+	$(MAKE) --no-print-directory -j 8 -k signoff-runs || status=1; \
+	$(FLE_PYTHON) scripts/memory_gate.py --summary $(FLE_MEMORY)/runs.jsonl || status=1; \
 	exit $$status
 
 # reference model
