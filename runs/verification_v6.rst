@@ -73,7 +73,7 @@ Sign-off ran from a copy of the project at commit a99e1a2 with this ``eco/tb.pat
 applied by ``make eco1-source``'s steps to the copy's own ``build/eco1/source``, since
 other sign-off runs were reading the main tree's copy at the time::
 
-    signoff run signoff/fle_slice_eco1.toml --only lock,design,bench,mutants -j 3 --out build/helper_bench2/so_mutants
+    signoff run signoff/fle_slice_eco1.toml --only lock,design,bench,mutants -j 3 --out build/bench_v6/so_mutants
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 5 s
     PASS  bench        15 of 15 items passed, 90 s
@@ -81,7 +81,7 @@ other sign-off runs were reading the main tree's copy at the time::
             note: survivor 11 (all): build/eco1/source/rtl/fle_reset_sync.sv:24: u_reset_sync.test_mode stuck at 0 at pin A of u_reset_sync.u_mode_inverter
     (all: 29 of 30 caught, none set aside; control: 20 of 20 caught)
 
-    signoff run signoff/fle_eco1.toml --only lock,design,bench -j 3 --out build/helper_bench2/so_bench_top
+    signoff run signoff/fle_eco1.toml --only lock,design,bench -j 3 --out build/bench_v6/so_bench_top
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 5 s
     PASS  bench        16 of 16 items passed, 59 s

@@ -20,7 +20,7 @@ set macros [get_lib_cells [lmap name $::env(FLE_CHECK_MACROS) { string cat */ $n
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
-# helpers
+# arrival and driver lookups
 set scene [sta::cmd_scene]
 
 proc mean_arrival {pin} {
