@@ -4,8 +4,8 @@
 # (run M1) and the cores that it is given. A run starts only while the memory in use, what
 # the started runs may still take up to their peaks, and its own peak stay within 85% of the
 # machine's memory, and its cores fit beside theirs; until then it waits. Among waiting runs
-# that fit, the blocks go first, since they take longest, then the slices, the own checks and
-# the gate-level runs. Peaks and times go to build/memory/runs.jsonl.
+# that fit, release 1.2's levels, own checks and gate-level runs go first, its block ahead of
+# all, then release 1.1's. Peaks and times go to build/memory/runs.jsonl.
 FLE_MEMORY = $(FLE_BUILD)/memory
 FLE_GATE = $(FLE_PYTHON) $(FLE_ROOT)/scripts/memory_gate.py --state $(FLE_MEMORY)/gate.json \
   --record $(FLE_MEMORY)/runs.jsonl
@@ -14,27 +14,28 @@ FLE_GATE = $(FLE_PYTHON) $(FLE_ROOT)/scripts/memory_gate.py --state $(FLE_MEMORY
 fle_gated = mkdir -p $(FLE_MEMORY) && $(FLE_GATE) --label $(1) --need $(2) --cores $(3) --priority $(4) -- $(5)
 
 # Peak memory in GiB and cores of each run. Run M1 measured whole runs at -j 7: 23.3 GiB for
-# a block and 17.3 for a slice, and a slice's release run at -j 3 at 12.1. About 10 GiB of a
-# block's run is sign-off's own process whatever -j is, and each further check adds 2 GiB or
-# so, so the blocks run at -j 3 and both fit together within 85% of 47 GiB; the slices and
-# the own checks follow them.
-SIGNOFF_NEED_fle = 18
-SIGNOFF_NEED_fle_eco1 = 18
+# a block and 17.3 for a slice, and a slice's release run at -j 3 at 12.1. A block's drc
+# takes its 540 windows one a slot, at 45 to 120 s each, so at -j 3 it took over two hours
+# (run M2). The blocks therefore run at -j 7, one at a time, and the slices, the own checks
+# (two timer sessions of at most 4.5 GiB side by side) and the gate-level runs beside them.
+SIGNOFF_NEED_fle = 24
+SIGNOFF_NEED_fle_eco1 = 24
 SIGNOFF_NEED_fle_slice = 13
 SIGNOFF_NEED_fle_slice_eco1 = 13
-OWN_CHECKS_NEED = 18
+OWN_CHECKS_JOBS = 2
+OWN_CHECKS_NEED = 12
 GATESIM_NEED = 3
 
-SIGNOFF_CORES_fle = 3
-SIGNOFF_CORES_fle_eco1 = 3
+SIGNOFF_CORES_fle = 7
+SIGNOFF_CORES_fle_eco1 = 7
 SIGNOFF_CORES_fle_slice = 3
 SIGNOFF_CORES_fle_slice_eco1 = 3
 
 SIGNOFF_FLAGS ?=
-SIGNOFF_PRIORITY_fle = 1
 SIGNOFF_PRIORITY_fle_eco1 = 1
-SIGNOFF_PRIORITY_fle_slice = 2
 SIGNOFF_PRIORITY_fle_slice_eco1 = 2
+SIGNOFF_PRIORITY_fle = 3
+SIGNOFF_PRIORITY_fle_slice = 3
 SIGNOFF_RUN = $(call fle_gated,signoff_$(1),$(SIGNOFF_NEED_$(1)),$(SIGNOFF_CORES_$(1)),$(SIGNOFF_PRIORITY_$(1)), \
   sh -c '$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) $(SIGNOFF_FLAGS) > $(FLE_BUILD)/signoff_$(1).log 2>&1'); \
   status=$$?; tail -n 1 $(FLE_BUILD)/signoff_$(1).log; exit $$status
@@ -50,12 +51,13 @@ signoff-blocks: signoff-fle signoff-fle_eco1
 
 # each release's own checks read both of its levels' sign-off output
 own-checks-scheduled: signoff-fle_slice signoff-fle
-	$(call fle_gated,own_checks,$(OWN_CHECKS_NEED),$(FLE_CHECK_JOBS),3,$(MAKE) --no-print-directory own-checks)
+	$(call fle_gated,own_checks,$(OWN_CHECKS_NEED),$(OWN_CHECKS_JOBS),4,$(MAKE) --no-print-directory own-checks FLE_CHECK_JOBS=$(OWN_CHECKS_JOBS))
 
 own-checks-eco1-scheduled: signoff-fle_slice_eco1 signoff-fle_eco1
-	$(call fle_gated,own_checks_eco1,$(OWN_CHECKS_NEED),$(FLE_CHECK_JOBS),3,$(MAKE) --no-print-directory own-checks-eco1)
+	$(call fle_gated,own_checks_eco1,$(OWN_CHECKS_NEED),$(OWN_CHECKS_JOBS),2,$(MAKE) --no-print-directory own-checks-eco1 FLE_CHECK_JOBS=$(OWN_CHECKS_JOBS))
 
 gatesim-eco1-scheduled:
-	$(call fle_gated,gatesim_eco1,$(GATESIM_NEED),$(GATESIM_THREADS),4,$(MAKE) --no-print-directory gatesim-eco1)
+	$(call fle_gated,gatesim_eco1,$(GATESIM_NEED),$(GATESIM_THREADS),2,$(MAKE) --no-print-directory gatesim-eco1)
 
-signoff-runs: signoff-blocks signoff-slices own-checks-scheduled own-checks-eco1-scheduled gatesim-eco1-scheduled
+signoff-runs: signoff-fle_eco1 signoff-fle_slice_eco1 own-checks-eco1-scheduled gatesim-eco1-scheduled \
+  signoff-fle signoff-fle_slice own-checks-scheduled

@@ -137,6 +137,8 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(args.state)), exist_ok=True)
     arrived = time.monotonic()
+    # runs that make starts together take their first turn in the order of their priority
+    time.sleep(2.0 * args.priority)
     while True:
         admitted, projected, taken = try_admit(args, args.state, total, cores)
         if admitted is not None:
