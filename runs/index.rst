@@ -373,7 +373,9 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
-Records: release_1_2.rst (K5, T9, L7, G7 and the clean rebuild: release 1.2), eco1_k1_k5.rst (K1 to K5, the ECO stage), verification_v4.rst (V4 and V5, the bench of release 1.2), release_1_1.rst (R7, T8, L6, G6, the fill probe and H11: release 1.1), first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
+Records: release_1_2_1.rst (M1 and M2: release 1.2.1, make signoff from a clean clone),
+verification_v6.rst (V6, read-backs under the bypass), port_timing_x1.rst (X1, the flow's
+timer on port paths), skew_f1.rst (F1, the flat skew sink by sink), release_1_2.rst (K5, T9, L7, G7 and the clean rebuild: release 1.2), eco1_k1_k5.rst (K1 to K5, the ECO stage), verification_v4.rst (V4 and V5, the bench of release 1.2), release_1_1.rst (R7, T8, L6, G6, the fill probe and H11: release 1.1), first_synthesis.rst (S1), placement_p1_p2.rst (P1 and P2), placement_p3_p4.rst
 (P3 and P4), placement_p5.rst (P5), verification_v1.rst (V1, the bench and mutants), slice_route_r1.rst (R1 and G1), slice_route_r2_r3.rst (R2 and R3), top_route_t1.rst (T1), slice_route_r4.rst (R4),
 top_route_t2_t3.rst (T2, T3 and T4), floorplan_p6.rst (P6, the 7:1 floorplan),
 release_1_0_1.rst (P7, R6, T7, H3, L5, G5 and the clean rebuild of release 1.0.1),
@@ -401,6 +403,16 @@ slice; K5 is the release's slice, and T9 is T8's top layout with K5's slice in i
 V4 and V5 (verification_v4.rst) are the released bench on the patched RTL and the patched
 bench with its mutants. release_1_2.rst has the sign-off lines of K5 and T9, the own checks
 of run L7, the gate-level runs of G7 and the clean rebuild.
+
+Release 1.2.1 changes no layout. M1 measured the sign-off runs' peak memory, and M2 is
+``make signoff`` from a clean clone, scheduled by memory (release_1_2_1.rst). V6
+(verification_v6.rst) checks read-backs under the bypass in the bench of release 1.2. X1
+(port_timing_x1.rst) sets the flow's timer beside sign-off on port paths and gives the
+flow sign-off's port reference as a setting. F1 (skew_f1.rst) names the sinks at both ends
+of the flat skew and what moved them. M2 ran the blocks at ``-j 3`` and was stopped when
+their drc showed it would run past the session. M3 failed release 1.2's block in the
+three checks that read the slice's report, since the slice ran beside it, and was stopped;
+``make signoff`` has not yet been seen to pass in full from a clean clone.
 
 CI, run C10: ``.ci/run`` on a clean clone of commit eb4b177 with an empty HOME passed in
 9 minutes 4 seconds, beside the block's ECO release run and the own checks L7.

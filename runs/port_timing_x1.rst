@@ -91,8 +91,15 @@ drops out of the ``set_max_delay -ignore_clock_latency`` paths from ``rst_n`` an
 the arrival into the delay values read those reset paths 900 ps apart in shift mode; a
 second that swapped early and late latencies on one virtual clock was reordered by the
 timer (STA-3435). The scenes of the platform's corners can't be deleted, so they are
-left to a mode without constraints. The released stages leave the setting off, and the
-rebuild of run M2 gave their layouts byte for byte. The ECO stage ran with the setting to
+left to a mode without constraints. In the top's ECO stage, ``flow/fle/eco.tcl`` grows
+each late input delay by the late-early gap of the reference's unshared clock path, sized
+in run T5 for a timer that launched inputs at the reference's early arrival; with the
+setting on, the delays reach it without a reference pin and it leaves them as they are.
+In X1's report sessions the flow's timer launched inputs at the late arrival, as
+sign-off does, so with the setting off that stage may time the key and result inputs
+pessimistic by up to the growth (10 to 52 ps in T5); no ECO session was run to measure
+it. The released stages leave the setting off, and the
+rebuilds of runs M2 and M3 gave their layouts byte for byte. The ECO stage ran with the setting to
 global routing once (slice, ``FLE_ECO_STOP=grt``) and read its eight scenes.
 
 The comparison

@@ -24,8 +24,16 @@ start cell held in place (run K5). The block is release 1.1's top layout (run T8
 changed slice in its eight places (run T9). Both ECO levels end in SIGNOFF PASS in their
 whole runs (K5 29 checks, T9 30) and in their release runs (30 and 31 checks); the locked
 scan bench now captures no unknown bit at either level (run G7), where release
-1.1 read 192 and 1,408, and the project's own checks pass every item (run L7). Release 1.2
-is described in [doc/release_1.2.rst](doc/release_1.2.rst), release 1.1 in
+1.1 read 192 and 1,408, and the project's own checks pass every item (run L7).
+
+Release 1.2.1 changes no layout. `make signoff` schedules its runs by the machine's memory
+and cores. Two clean clones rebuilt every level byte for byte (runs M2 and M3), but `make
+signoff` has not yet been seen to pass in full there (What is open). The bench of the ECO levels checks
+read-backs under the bypass, each paired with its own command (run V6). The flow's timer
+was set beside sign-off on port paths, and `FLE_PORT_REFERENCE=signoff` gives new runs
+sign-off's port reference (run X1). Run F1 names the sinks that bound the flat skew.
+Release 1.2.1 is described in [doc/release_1.2.1.rst](doc/release_1.2.1.rst), release 1.2
+in [doc/release_1.2.rst](doc/release_1.2.rst), release 1.1 in
 [doc/release_1.1.rst](doc/release_1.1.rst), release 1.0.1 in
 [doc/release_1.0.1.rst](doc/release_1.0.1.rst), release 1.0 in
 [doc/release_1.0.rst](doc/release_1.0.rst).
@@ -53,7 +61,7 @@ the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 | Core clock, top | 1.0 GHz in func, capture, mbist and tap | setup +49.5 ps at SS (release 1.1: +50.6) | T9 |
 | Scan shift | 100 MHz | slice +330.9 ps at SS (release 1.1: +354.5), top +426.9 ps (+427.3) | K5; T9 |
 | Hold | met at every corner | slice +12.4 ps, top +12.6 ps at FF | K5; T9 |
-| Skew in the core domain | 100 ps, measured flat | 88.9 ps flat over the block at SS, 65.1 at TT, 54.7 at FF (release 1.1: 83.8, 63.1, 53.5); slice alone 61.8 ps at SS | L7 |
+| Skew in the core domain | 100 ps, measured flat | 88.9 ps flat over the block at SS, 65.1 at TT, 54.7 at FF (release 1.1: 83.8, 63.1, 53.5); slice alone 61.8 ps at SS; 11.1 ps left at SS, bounded by `clkbuf_leaf_103_clk` of slices 0 and 1 | L7; F1 |
 | Macro clock lead | at most 60 ps | 42.3 ps at SS, 31.3 at TT, 25.5 at FF, flat (release 1.1: 40.8, 30.2, 25.0) | L7 |
 | Power | reported with its change | 396.98 mW at TT over the workload's window (release 1.1: 392.46), each slice 47.13 mW (46.56) (estimates) | T9; K5 |
 | Clock insertion delay | handed over | slice 256.8 ps at SS (254.9), top unchanged: 808.9 ps at SS, 623.6 at TT, 519.1 at FF (mean at the port registers) | hand-off of K5 and T9 |
@@ -70,15 +78,22 @@ the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 signoff/pending lists the open items of the project's own checks and runs, each keyed
 `own:` so that sign-off reads none of them.
 
-- `make signoff` has not been seen to pass in full from a clean clone for release 1.2. A
-  clean clone of commit faf7a82 rebuilt every level's DEF byte for byte and passed both
-  slices' release runs; its block runs were lost to a configuration fault (mended at
-  64bbfea) and then to memory, with three block runs on the machine at once, so its own
-  checks and gate-level runs did not run. The block runs, own checks and gate-level runs
-  passed in the working build on the same layouts (runs T9, L7, G7).
-- Release 1.2's bench checks lookups under the read-data bypass, not read-backs: the
-  bench's read-back check pairs results by count, and after the run's earlier resets drop
-  lookups in flight a read-back there fails falsely (run V5).
+- `make signoff` has not yet been seen to pass in full from a clean clone. Two clean
+  clones rebuilt all four levels' DEFs byte for byte (runs M2 and M3), and release 1.2's
+  slice passed its release run in both. M2 ran the blocks at `-j 3`, where their drc would
+  have taken past the session, and was stopped. In M3 release 1.2's block passed every
+  check but power, IR drop and levels, which read the slice's sign-off report while the
+  slice was still running beside it; the schedule had dropped release 1.2's order of each
+  block after its slice. The order is back at commit 352842d, with the slices at `-j 7` and
+  the blocks at `-j 7` one at a time, and that schedule has not been run. The machine's
+  memory in use stayed at or under 30.0 GiB (64%) in both clones. Runs M1 to M3 are in
+  runs/release_1_2_1.rst.
+- The locked bench's read-back check pairs a read-back with its command by counting the
+  lookups taken and delivered before it, and a core reset drops lookups in flight. After
+  the core resets of `test=resets`, slice 0 stays 43 lookups short, so a read-back added
+  late in that run fails although its word is right ("read-back 817a overtook 43 lookups
+  taken before its packet", run V6). The locked bench stays as it is. Release 1.2's bench
+  checks read-backs under the bypass by tag instead (45 in `test=resets`, run V6).
 - Sign-off's frozen check takes no start equal to the final layout, and the block's final
   DEF in release 1.2 is T8's byte for byte, so the block's `[frozen]` starts from T8's
   final netlist (ports, netlist, clock tree, logic); the project's own check holds the DEF
@@ -93,9 +108,23 @@ signoff/pending lists the open items of the project's own checks and runs, each 
 - Item 4 (the top's key inputs): analysed in run H8, not changed. With the port budgets
   as they are, a far slice's key skid registers take the clock up to 76 ps after the
   budgets' reference at FF, and the delay cells already give each such bit its delay.
-- The flow's timer and sign-off disagree on the top's port paths by several picoseconds
-  either way (release 1.0.1's T5 and T7), so the top's ECO keeps 10 ps of setup in hand by
-  its own timer; the slice's ECO 1 keeps 25 ps by the same reasoning (K5).
+- As the released stages run it, the flow's timer reads the port paths of release 1.2 up
+  to 81.6 ps worse than sign-off at the top and 42.9 ps in the slice (setup at SS), and up
+  to 6.2 ps better: it times an output against the early arrival of its reference
+  register with a reconvergence credit, where sign-off takes the late arrival, and it
+  picks one register for both corners (run X1, at `res_valid[3]` -4.7 against +92.2 ps).
+  With `FLE_PORT_REFERENCE=signoff`, a setting for new runs, the flow's reports and ECO
+  stages take sign-off's reference. On sign-off's wires the two then agree within 1.5 ps
+  on every port path but those through a reset synchronizer's bypass gate, where their
+  delay calculation differs by up to 10.5 ps (`own:port_timing:reset_bypass`). On the
+  flow's own extraction, which the ECO stages use, port paths read from 10.2 ps worse to
+  7.1 ps better in the slice and from 17.2 ps worse to 33.2 ps better at the top, the top's
+  long `scan_out` paths (187 ps of slack and more) the most. The top's ECO keeps 10 ps of
+  setup in hand, which covers its binding outputs (`res_valid`, up to 11 ps), and the
+  slice's ECO 1 keeps 25 ps, set for its register paths in capture, which X1 does not
+  measure. The top's ECO stage still grows its late input delays for a timer that
+  launched inputs at the reference's early arrival (run T5); in X1's report sessions the
+  timer launched them at the late one, and no ECO session measured what that costs.
 - One slice mutant survives, at the reset synchronizer's test-mode inverter; it is
   equivalent (run V2). The two mutants that enabled a macro with no access needed are
   caught by the bench's access count (run V3).
@@ -135,11 +164,18 @@ floorplan and scan target check. `make slice-place`, `make top-place` and the ot
 targets are in `flow/flow.mk`, the ECO's in `flow/eco1/`; each stage keeps its database
 under `build/` and reruns only when the content of its inputs changes. `make signoff`
 builds every level to GDS, ECO 1 included, writes the hand-off views of both releases,
-runs sign-off on the two slices side by side and then on the two blocks, then the
-project's own layout checks of both releases (`flow/checks.mk`) and the gate-level runs on
-release 1.2's final netlists (`make gatesim-eco1`); `SIGNOFF_FLAGS=--record` records the
-figures, and `SIGNOFF_FLAGS=--release` makes each level's run a release run, which
-compares its figures with runs/signoff.csv. `make pictures` draws the layout pictures.
+runs sign-off on the four levels, the project's own layout checks of both releases
+(`flow/checks.mk`) and the gate-level runs on release 1.2's final netlists (`make
+gatesim-eco1`); `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release`
+makes each level's run a release run, which compares its figures with runs/signoff.csv.
+It schedules the sign-off runs, own checks and gate-level runs itself (`flow/signoff.mk`):
+each starts only when its measured peak fits within 85% of the machine's memory beside
+the runs already started, and `build/memory/runs.jsonl` records each run's peak. A block's
+sign-off run takes up to 24 GiB, so it needs a machine of at least 29 GiB, and on this
+one (47 GiB, 15 cores) it takes about 25 GB of disk and, by runs M1 to M3, about four
+hours. `make port-timing` sets the flow's timer beside sign-off on port paths (run
+X1), and `make skew-sinks` dumps the core clock's arrival at every sink of both releases
+(run F1). `make pictures` draws the layout pictures.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone
 signs a level off, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, ImageMagick
