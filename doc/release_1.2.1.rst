@@ -98,7 +98,7 @@ What stays open
 ---------------
 
 The open items stand in the README's section What is open and in signoff/pending. ``make
-signoff`` with the schedule of commit 352842d has not been run, so it has not been seen to
+signoff`` with the schedule that follows from it has not been run, so it has not been seen to
 pass in full from a clean clone. Release 1.2.1 adds ``own:port_timing:reset_bypass``: with sign-off's port reference the flow's
 timer still differs from sign-off by up to 10.5 ps on paths through a reset synchronizer's
 bypass gate, where the two timers calculate the delay of the same gates differently. The

@@ -18,9 +18,10 @@ fle_gated = mkdir -p $(FLE_MEMORY) && $(FLE_GATE) --label $(1) --need $(2) --cor
 # -j 7 at 23.3 GiB for a block and 17.3 for a slice; M3 measured a block's release run at
 # -j 7 at 21.1 GiB, and a slice's at -j 3 at up to 13.8 (M1 to M3). A block's drc takes its
 # 540 windows one a slot, at 45 to 120 s each, so at -j 3 it took over two hours (M2), and
-# 67 minutes at -j 7 (M3). The slices therefore run side by side at -j 7, then the blocks at
-# -j 7 one at a time, release 1.2's first, with the own checks (two timer sessions of at most
-# 4.5 GiB side by side) and the gate-level runs beside them.
+# 67 minutes at -j 7 (M3). The slices therefore run side by side at -j 6, whose need leaves
+# room for the spread seen at -j 3 (11.9 to 13.8 GiB), then the blocks at -j 7 one at a
+# time, release 1.2's first, with the own checks (two timer sessions of at most 4.5 GiB
+# side by side) and the gate-level runs beside them.
 SIGNOFF_NEED_fle = 24
 SIGNOFF_NEED_fle_eco1 = 24
 SIGNOFF_NEED_fle_slice = 19
@@ -31,8 +32,8 @@ GATESIM_NEED = 3
 
 SIGNOFF_CORES_fle = 7
 SIGNOFF_CORES_fle_eco1 = 7
-SIGNOFF_CORES_fle_slice = 7
-SIGNOFF_CORES_fle_slice_eco1 = 7
+SIGNOFF_CORES_fle_slice = 6
+SIGNOFF_CORES_fle_slice_eco1 = 6
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_PRIORITY_fle_slice_eco1 = 1

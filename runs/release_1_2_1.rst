@@ -160,8 +160,8 @@ before the own checks. Every other check of ``fle_eco1`` passed, drc in 67 minut
 windows, 12:52 to 14:00) at ``-j 7``. The run's process tree held at most 27.6 GiB and the
 machine's memory in use at most 28.2 GiB (60% of 47.2).
 
-The schedule changed again at commit 352842d: each block's sign-off waits for its slice's;
-the slices run side by side at ``-j 7`` with a need of 19 GiB (M1's 17.3), then the blocks
+The schedule changed again (commits 352842d and the next): each block's sign-off waits for its slice's;
+the slices run side by side at ``-j 6`` with a need of 19 GiB (M1's 17.3 at ``-j 7``), then the blocks
 at ``-j 7`` one at a time (24 GiB), release 1.2's first, with the own checks and the
 gate-level runs beside the second. From M1 to M3 that is about 16 minutes to build, 30 for
 the slices, 90 for each block and 25 for release 1.1's own checks after its block: about

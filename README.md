@@ -84,8 +84,8 @@ signoff/pending lists the open items of the project's own checks and runs, each 
   have taken past the session, and was stopped. In M3 release 1.2's block passed every
   check but power, IR drop and levels, which read the slice's sign-off report while the
   slice was still running beside it; the schedule had dropped release 1.2's order of each
-  block after its slice. The order is back at commit 352842d, with the slices at `-j 7` and
-  the blocks at `-j 7` one at a time, and that schedule has not been run. The machine's
+  block after its slice. The order is back (commit 352842d), with the slices side by side at
+  `-j 6` and then the blocks at `-j 7` one at a time, and that schedule has not been run. The machine's
   memory in use stayed at or under 30.0 GiB (64%) in both clones. Runs M1 to M3 are in
   runs/release_1_2_1.rst.
 - The locked bench's read-back check pairs a read-back with its command by counting the
