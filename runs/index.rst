@@ -414,6 +414,11 @@ their drc showed it would run past the session. M3 failed release 1.2's block in
 three checks that read the slice's report, since the slice ran beside it, and was stopped;
 ``make signoff`` has not yet been seen to pass in full from a clean clone.
 
+CI, run C11: ``.ci/run`` on a clean clone of commit b518104 with an empty HOME passed in
+8 minutes 30 seconds, alone on the machine; it runs the ECO levels' bench with the
+read-back check of V6. The next commit changes only the slices' cores in ``make signoff``'s
+schedule and its records, which CI does not reach.
+
 CI, run C10: ``.ci/run`` on a clean clone of commit eb4b177 with an empty HOME passed in
 9 minutes 4 seconds, beside the block's ECO release run and the own checks L7.
 
