@@ -3,11 +3,12 @@ Pakse-FLE release 1.2.1
 
 Release 1.2.1 is release 1.2 with no change to any layout, the RTL or the locked bench: the
 slice of run K5 and the block of run T9, as released. ``make signoff`` schedules its
-runs by the machine's memory and cores, and two clean clones rebuilt every level byte for
-byte (runs M2 and M3); it has not yet been seen to pass in full from a clean clone. The
-bench of the ECO levels checks read-backs under the read-data bypass (run V6), and the
-flow gains a setting that times port budgets as sign-off does (run X1). Its commit is the
-one that carries this note.
+runs by the machine's memory and cores, and from a clean clone of commit 78fd166, alone on
+the machine, it passed in full in 3 h 23 min (run M4), every level rebuilt byte for byte
+(runs M2 to M4). The bench of the ECO levels checks read-backs under the read-data bypass
+(run V6), and the flow gains a setting that times port budgets as sign-off does (run X1).
+Its commit is the one that carries this note; it differs from commit 78fd166, on which run
+M4 ran, only in records (this note, the README and runs/).
 
 What changed
 ------------
@@ -48,6 +49,11 @@ Findings
        ``-j 7`` release 1.2's block passed every check but the three that read its
        slice's report, run beside it; the order of each block after its slice is back
      - M2, M3
+   * - ``make signoff`` from a clean clone of 78fd166
+     - passed in full in 203.0 minutes: every level byte for byte, SIGNOFF PASS at all four
+       levels, the own checks of both releases and the gate-level runs passing; at most
+       30.0 GiB (64%) of the machine in use, no run over its need
+     - M4
    * - read-backs under the bypass
      - 45 checked in ``test=resets``; two planted faults in the read-back path fail it (15
        errors each), and mutant 5 of the slice's draw, which the first form let pass, is
@@ -78,9 +84,10 @@ Figures
 -------
 
 The layouts are release 1.2's, so its figures stand (doc/release_1.2.rst and the README).
-In the clean clone of run M3, release 1.2's slice gave its 20 recorded figures again,
-equal to runs/signoff.csv; its block's record check passed 18 of 19 items, power not
-measured since the power check could not read the slice's report.
+In the clean clone of run M4 every level's release run passed its record check, and its
+72 recorded figures (18 a level) equal runs/signoff.csv; the README's sign-off, own-check,
+gate-level and hand-off figures were read again there and are the same
+(runs/release_1_2_1.rst, M4).
 
 Rebuilding it
 -------------
@@ -92,14 +99,13 @@ From a clean checkout, with the installed tools that the README names::
                                            # checks and the gate-level runs, scheduled by memory
 
 A block's sign-off run takes up to 24 GiB, so it needs a machine of at least 29 GiB; on
-one of 47 GiB and 15 cores it takes about four hours by runs M1 to M3.
+one of 47 GiB and 15 cores it took 3 h 23 min and 31 GiB of disk (run M4).
 
 What stays open
 ---------------
 
-The open items stand in the README's section What is open and in signoff/pending. ``make
-signoff`` with the schedule that follows from it has not been run, so it has not been seen to
-pass in full from a clean clone. Release 1.2.1 adds ``own:port_timing:reset_bypass``: with sign-off's port reference the flow's
+The open items stand in the README's section What is open and in signoff/pending. Release
+1.2.1 adds ``own:port_timing:reset_bypass``: with sign-off's port reference the flow's
 timer still differs from sign-off by up to 10.5 ps on paths through a reset synchronizer's
 bypass gate, where the two timers calculate the delay of the same gates differently. The
 top's ECO stage grows its late input delays for a timer that launched inputs early; X1's

@@ -1,12 +1,13 @@
-Release 1.2.1: runs M1 and M2, make signoff from a clean clone
-==============================================================
+Release 1.2.1: runs M1 to M4, make signoff from a clean clone
+=============================================================
 
 Release 1.2.1 changes no layout. Release 1.2's ``make signoff`` had not been seen to pass
 in full from a clean clone: its block runs were lost there, the last time to the kernel's
 memory killer with three block runs on the machine at once (release_1_2.rst). Run M1
 measured what each sign-off run takes, ``make signoff`` now schedules its runs by memory
-and cores (``flow/signoff.mk``, ``scripts/memory_gate.py``), and run M2 is ``make
-signoff`` from a clean clone of the release commit, alone on the machine.
+and cores (``flow/signoff.mk``, ``scripts/memory_gate.py``), and runs M2 to M4 are ``make
+signoff`` from a clean clone, alone on the machine. M2 and M3 were stopped, each for a
+fault of the schedule; M4, on commit 78fd166, passed in full.
 
 M1: peak memory of the sign-off runs
 ------------------------------------
@@ -165,11 +166,79 @@ the slices run side by side at ``-j 6`` with a need of 19 GiB (M1's 17.3 at ``-j
 at ``-j 7`` one at a time (24 GiB), release 1.2's first, with the own checks and the
 gate-level runs beside the second. From M1 to M3 that is about 16 minutes to build, 30 for
 the slices, 90 for each block and 25 for release 1.1's own checks after its block: about
-four hours. That schedule has not been run yet, so ``make signoff`` has not been seen to
-pass in full from a clean clone, and the item stays open.
+four hours. Run M4 ran that schedule.
 
 What the clones showed: every level rebuilds byte for byte from a clean checkout (M2 and
 M3), release 1.2's slice passes its release run there (twice), and release 1.2's block
 passes every check there but the three that read the slice's report, which its release
 run in this build folder passed at release 1.2 (T9). The machine's memory in use stayed at
 or under 30.0 GiB (64%) in both.
+
+M4: make signoff from a clean clone, passed
+-------------------------------------------
+
+A clean clone of commit 78fd166 (no build folder; the schedule of commits 352842d and
+24e5dfe, nothing changed since in what ``make signoff`` reads) ran ``make signoff
+SIGNOFF_FLAGS=--release`` under ``scripts/peak_memory.py``, alone on the machine: no other
+flow, sign-off or CI run, and no other work on the machine beyond reading files and logs. It
+started at 14:21:53 UTC on 2026-12-27 and ended at 17:44:54, exit status 0, in 203.0
+minutes (3 h 23 min). Its process tree held at most 29.45 GiB; the machine's memory in use
+was at most 30.01 GiB, 64% of 47.19 GiB, under the 85% that the schedule keeps to. The
+clone's build folder held 31 GiB at the end.
+
+It built every level to GDS, ECO 1 included, and both releases' hand-off views by 14:37:41
+(15.8 minutes). The four final DEFs are byte for byte those of R7, T8, K5 and T9, as in M2
+and M3::
+
+    3d276687ddbf86953a44ddae769f754a  build/fle_slice/final/fle_slice.def        (R7)
+    ee3549af2cab746dfaf0a8ef664bfaaa  build/fle/final/fle.def                    (T8)
+    5b99c75e915e7383e9490b72fc8eae9c  build/fle_slice_eco1/final/fle_slice.def   (K5)
+    ee3549af2cab746dfaf0a8ef664bfaaa  build/fle_eco1/final/fle.def               (T9, T8's)
+
+The memory gate's table, as ``make signoff`` printed it at the end (``build/memory/runs.jsonl``;
+times UTC, waits and durations in minutes, memory in GiB), and ``scripts/peak_memory.py``'s
+line for the whole command::
+
+    run                              start  waited  minutes   need   peak  machine  exit
+    gatesim_eco1                  14:37:43     0.1      0.3    3.0   0.88     6.31  0
+    signoff_fle_slice             14:38:13     0.6     19.2   19.0  13.57    25.98  0
+    signoff_fle_slice_eco1        14:37:41     0.0     22.3   19.0  14.45    26.09  0
+    signoff_fle_eco1              15:00:03     0.0     66.0   24.0  22.55    23.40  0
+    own_checks_eco1               16:06:09     0.1     36.8   12.0   9.58    30.02  0
+    signoff_fle                   16:06:08    68.7     65.1   24.0  20.76    30.02  0
+    own_checks                    17:11:19     0.1     33.5   12.0   9.14     9.94  0
+    from 2026-12-27T14:37:41+00:00 to 2026-12-27T17:44:52+00:00; at most 30.02 GiB in use on the machine, 64% of 47.19 GiB; 0 run(s) over their need
+    peak memory make signoff SIGNOFF_FLAGS=--release (clean clone of 78fd166): 29.45 GiB in the run's processes, 30.01 GiB in use on the machine, 203.0 min, exit 0
+
+No run went over its need. The two slices ran side by side at ``-j 6``; ``fle_eco1``
+started as release 1.2's slice ended, ``fle`` waited 68.7 minutes for it (two blocks
+would not fit together), and release 1.2's own checks ran beside ``fle``. The blocks took
+65 to 66 minutes each at ``-j 7``, drc most of it, against 90.4 in M3.
+
+Every part passed. Sign-off's closing lines of the four release runs::
+
+    SIGNOFF PASS fle_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fle_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fle_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks of both releases ended with ``PASS  slice: 0 items failed`` and ``PASS
+top: 0 items failed``, and ``make gatesim-eco1`` with ``gatesim-eco1: every run passed``.
+
+Recorded figures against runs/signoff.csv and the README. Each release run's record check
+passed: no figure unlisted, none unmeasured, each within its band. Read from the four
+``report.json`` files against runs/signoff.csv, all 72 rows (18 a level) are equal to the
+six significant digits that the file keeps (largest relative difference 9.5e-7). The
+README's figures that rest on sign-off and the own checks were read again in M4's reports
+and logs, and each is the same: slice setup +60.8 ps in func and mbist and +45.2 in
+capture at SS, top +49.5; shift +330.9 ps (slice) and +426.9 (top); hold +12.4 and +12.6
+ps at FF; power 47.13 mW a slice and 396.98 mW for the block; IR drop 0.27% in the slice,
+0.93% on VDD and 0.86% on VSS at the top; flat skew 88.9, 65.1 and 54.7 ps at SS, TT and
+FF; macro clock lead 42.3, 31.3 and 25.5 ps; hold cells 39,451; SLVT 2.3% of the block's
+cell area; 72 chains of 961 to 963 flops. The gate-level runs gave G7's figures again: 0
+unknown bits in the scan capture of the slice (7,683 flops) and the block (69,255), 11,840
+read-data bits compared under the bypass with 0 differing and 0 unknown, BIST done 7,090
+cycles after the start bit with all 80 macros passing, and a planted fault in slice 3's
+macro 8 setting its own fail bit only. The hand-off's clock insertion records of both
+releases are byte for byte those of the working build folder (slice 256.8 ps at SS; top 808.9,
+623.6 and 519.1 ps at SS, TT and FF).

@@ -27,8 +27,10 @@ scan bench now captures no unknown bit at either level (run G7), where release
 1.1 read 192 and 1,408, and the project's own checks pass every item (run L7).
 
 Release 1.2.1 changes no layout. `make signoff` schedules its runs by the machine's memory
-and cores. Two clean clones rebuilt every level byte for byte (runs M2 and M3), but `make
-signoff` has not yet been seen to pass in full there (What is open). The bench of the ECO levels checks
+and cores, and from a clean clone of commit 78fd166, alone on the machine, it passed in
+full in 3 h 23 min (run M4): every level rebuilt byte for byte, SIGNOFF PASS at all four
+levels, the own checks and the gate-level runs passing, with at most 30.0 GiB (64%) of the
+machine's memory in use. The bench of the ECO levels checks
 read-backs under the bypass, each paired with its own command (run V6). The flow's timer
 was set beside sign-off on port paths, and `FLE_PORT_REFERENCE=signoff` gives new runs
 sign-off's port reference (run X1). Run F1 names the sinks that bound the flat skew.
@@ -78,16 +80,6 @@ the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 signoff/pending lists the open items of the project's own checks and runs, each keyed
 `own:` so that sign-off reads none of them.
 
-- `make signoff` has not yet been seen to pass in full from a clean clone. Two clean
-  clones rebuilt all four levels' DEFs byte for byte (runs M2 and M3), and release 1.2's
-  slice passed its release run in both. M2 ran the blocks at `-j 3`, where their drc would
-  have taken past the session, and was stopped. In M3 release 1.2's block passed every
-  check but power, IR drop and levels, which read the slice's sign-off report while the
-  slice was still running beside it; the schedule had dropped release 1.2's order of each
-  block after its slice. The order is back (commit 352842d), with the slices side by side at
-  `-j 6` and then the blocks at `-j 7` one at a time, and that schedule has not been run. The machine's
-  memory in use stayed at or under 30.0 GiB (64%) in both clones. Runs M1 to M3 are in
-  runs/release_1_2_1.rst.
 - The locked bench's read-back check pairs a read-back with its command by counting the
   lookups taken and delivered before it, and a core reset drops lookups in flight. After
   the core resets of `test=resets`, slice 0 stays 43 lookups short, so a read-back added
@@ -172,8 +164,9 @@ It schedules the sign-off runs, own checks and gate-level runs itself (`flow/sig
 each starts only when its measured peak fits within 85% of the machine's memory beside
 the runs already started, and `build/memory/runs.jsonl` records each run's peak. A block's
 sign-off run takes up to 24 GiB, so it needs a machine of at least 29 GiB, and on this
-one (47 GiB, 15 cores) it takes about 25 GB of disk and, by runs M1 to M3, about four
-hours. `make port-timing` sets the flow's timer beside sign-off on port paths (run
+one (47 GiB, 15 cores) it takes 31 GiB of disk and 3 h 23 min (run M4: 16 minutes
+to build, 22 for the two slices side by side, 65 to 66 for each block in turn, and 34 for
+release 1.1's own checks after its block). `make port-timing` sets the flow's timer beside sign-off on port paths (run
 X1), and `make skew-sinks` dumps the core clock's arrival at every sink of both releases
 (run F1). `make pictures` draws the layout pictures.
 
