@@ -432,6 +432,9 @@ CI, run C11: ``.ci/run`` on a clean clone of commit b518104 with an empty HOME p
 read-back check of V6. The next commit changes only the slices' cores in ``make signoff``'s
 schedule and its records, which CI does not reach.
 
+CI, run C12: ``.ci/run`` on a clean clone of commit c4461f0 (the records of run M4) with an
+empty HOME passed in 6 minutes 35 seconds, alone on the machine, after run M4 had ended.
+
 CI, run C10: ``.ci/run`` on a clean clone of commit eb4b177 with an empty HOME passed in
 9 minutes 4 seconds, beside the block's ECO release run and the own checks L7.
 
