@@ -183,3 +183,95 @@ gatesim-eco1:
 	done; \
 	if [ -n "$$failed" ]; then echo "gatesim-eco1: failed:$$failed"; exit 1; fi; \
 	echo "gatesim-eco1: every run passed"
+
+# Timed shift runs of release 1.2: a scan bench through each level's final netlists with the
+# delays that flow/sdf.mk writes, the maximum delays at SS and the minimum at FF. The bench is
+# the project's timed one (tests/gatesim/fle_scan_timed_tb.sv), which drives the inputs and
+# strobes the outputs within the shift mode's budgets; make gatesim-timed-locked runs the
+# locked scan bench the same way. Each run goes twice, with the cells' own setup and hold
+# limits and with every limit bounded from below (scripts/sdf_bound.py), since the
+# simulator's delayed signals for negative limits can leave a check looser than its own
+# limit. A timing check violation sets its flop unknown. A run passes on GATESIM PASS and an
+# annotation summary in which every entry is applied and no check is violated
+# (tools/gatesim_sdf.py). gatesim-timed goes on past a failed run and fails if any did.
+GATESIM_TIMED_BENCH ?= $(FLE_ROOT)/tests/gatesim/fle_scan_timed_tb.sv
+GATESIM_TIMED_BUILD ?= $(FLE_BUILD)/gatesim_timed
+GATESIM_TIMED_CORNERS ?= SS FF
+GATESIM_TIMED_SLICE_CHAINS ?= $(FLE_BUILD)/fle_slice_eco1/final/scan_chains.txt
+GATESIM_TIMED_TOP_CHAINS ?= $(FLE_BUILD)/fle_eco1/final/scan_chains.txt
+GATESIM_TIMED_RUNS = $(foreach level,slice top,$(foreach corner,$(GATESIM_TIMED_CORNERS),$(foreach limits,own bound,$(level)_$(corner)_$(limits))))
+GATESIM_TIMED_OPTIONS = --timescale 1ns/1ps --threads $(GATESIM_THREADS) --error-exit 1 \
+  -sdf_macro fakeram_256x128,fakeram_256x64 -tchk_xgen -tchk_report tchk.txt
+gatesim_timed_mtm = $(if $(filter SS,$(1)),max,min)
+gatesim_timed_bench_top = $(basename $(notdir $(GATESIM_TIMED_BENCH)))
+gatesim_timed_scope = $(gatesim_timed_bench_top).$(if $(filter top,$(1)),g_top,g_slice).dut
+gatesim_timed_cell = $(if $(filter top,$(1)),fle,fle_slice)
+gatesim_timed_macros = $(if $(filter top,$(1)),80,10)
+gatesim_timed_netlists = $(FLE_SDF_SLICE_NETLIST) $(if $(filter top,$(1)),$(FLE_SDF_TOP_NETLIST))
+gatesim_timed_chains = $(if $(filter top,$(1)),--chains $(GATESIM_TIMED_TOP_CHAINS) --slice-chains \
+  $(GATESIM_TIMED_SLICE_CHAINS),--chains $(GATESIM_TIMED_SLICE_CHAINS))
+
+gatesim_timed_folder = $(GATESIM_TIMED_BUILD)/scan_$(1)_$(2)_$(3)
+gatesim_timed_sdf = $(if $(filter own,$(3)),$(FLE_SDF)/$(call gatesim_timed_cell,$(1))_$(2).sdf,$(call gatesim_timed_folder,$(1),$(2),$(3))/$(3).sdf)
+gatesim_timed_copy = $(if $(filter bound,$(1)),$(FLE_ROOT)/scripts/sdf_bound.py,$(FLE_ROOT)/tests/gatesim/sdf_faults.py --fault $(1))
+
+# $(call gatesim_timed_run,level,corner,limits)
+define gatesim_timed_run
+rm -rf $(call gatesim_timed_folder,$(1),$(2),$(3)) && mkdir -p $(call gatesim_timed_folder,$(1),$(2),$(3)) && \
+$(if $(filter-out own,$(3)),$(FLE_PYTHON) $(call gatesim_timed_copy,$(3)) --sdf $(FLE_SDF)/$(call gatesim_timed_cell,$(1))_$(2).sdf \
+  --out $(call gatesim_timed_sdf,$(1),$(2),$(3)) && ) \
+$(GATESIM_CHAINS) $(call gatesim_timed_chains,$(1)) --out $(call gatesim_timed_folder,$(1),$(2),$(3))/chains.hex \
+  $(if $(filter top,$(1)),--netlist $(FLE_SDF_TOP_NETLIST)) --netlist $(FLE_SDF_SLICE_NETLIST) $$(sed 's/^-v/--cells/' $(GATESIM_CELL_LIST)) && \
+( $(call gatesim_run,$(call gatesim_timed_folder,$(1),$(2),$(3)),$(GATESIM_TIMED_OPTIONS) \
+  -sdf $(call gatesim_timed_mtm,$(2)):$(call gatesim_timed_scope,$(1))=$(call gatesim_timed_sdf,$(1),$(2),$(3)),\
+  $(GATESIM_SOURCES) $(call gatesim_timed_netlists,$(1)) $(GATESIM_TIMED_BENCH) -G TOP=$(if $(filter top,$(1)),1,0),\
+  $(gatesim_timed_bench_top),+chains=chains.hex) ); status=$$?; \
+$(FLE_PYTHON) $(FLE_ROOT)/tools/gatesim_sdf.py --log $(call gatesim_timed_folder,$(1),$(2),$(3))/run.log \
+  --macros $(call gatesim_timed_macros,$(1)) || status=1; \
+exit $$status
+endef
+
+gatesim_timed_part = $(word $(1),$(subst _, ,$(2)))
+
+# the negative runs: the slice at FF with a hold limit of 5 ns on one scan flop's scan input,
+# and with a cell entry for an instance that the netlist does not hold (tests/gatesim/sdf_faults.py)
+GATESIM_TIMED_FAULTS = slice_FF_hold slice_FF_missing
+
+.PHONY: gatesim-timed gatesim-timed-negative $(addprefix gatesim-timed-,$(GATESIM_TIMED_RUNS) $(GATESIM_TIMED_FAULTS))
+$(addprefix gatesim-timed-,$(GATESIM_TIMED_RUNS) $(GATESIM_TIMED_FAULTS)): gatesim-timed-%: $(GATESIM_CELL_LIST)
+	@$(call gatesim_timed_run,$(call gatesim_timed_part,1,$*),$(call gatesim_timed_part,2,$*),$(call gatesim_timed_part,3,$*))
+
+# the locked scan bench, which drives its inputs and strobes its outputs 7.5 ns after each
+# rising edge, later than the shift mode's input budget of 4.5 ns
+.PHONY: gatesim-timed-locked
+gatesim-timed-locked:
+	@$(MAKE) --no-print-directory gatesim-timed GATESIM_TIMED_BENCH=$(FLE_ROOT)/tb/fle_scan_tb.sv \
+	  GATESIM_TIMED_BUILD=$(FLE_BUILD)/gatesim_timed_locked
+
+gatesim-timed: $(GATESIM_CELL_LIST)
+	@failed=; \
+	for run in $(GATESIM_TIMED_RUNS); do \
+	  $(MAKE) --no-print-directory gatesim-timed-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gatesim-timed: failed:$$failed"; exit 1; fi; \
+	echo "gatesim-timed: every run passed"
+
+# passes only when both faulty runs fail for their fault: the first by misses in the shifted
+# pattern and by timing check violations, the second by the cell that is not found
+gatesim-timed-negative: $(GATESIM_CELL_LIST)
+	@mkdir -p $(GATESIM_TIMED_BUILD); status=0; \
+	$(MAKE) --no-print-directory gatesim-timed-slice_FF_hold > $(GATESIM_TIMED_BUILD)/negative_hold.log 2>&1 && status=1; \
+	log=$(call gatesim_timed_folder,slice,FF,hold)/run.log; \
+	if [ "$$(grep -E '^GATESIM' $$log | tail -n 1)" = "GATESIM FAIL" ] && grep -qE 'scan_out\[[0-9]+\]: [0-9]+ of [0-9]+ shifted bits differ' $$log && \
+	   grep -qE '^timed: [1-9][0-9]* timing check violations' $(GATESIM_TIMED_BUILD)/negative_hold.log; then \
+	  echo "slice_FF_hold: the run fails as it must ($$(grep -E '^timed: [0-9]+ timing check violations' $(GATESIM_TIMED_BUILD)/negative_hold.log))"; \
+	else \
+	  echo "slice_FF_hold: the run doesn't fail by shifted bits and violations"; status=1; \
+	fi; \
+	$(MAKE) --no-print-directory gatesim-timed-slice_FF_missing > $(GATESIM_TIMED_BUILD)/negative_missing.log 2>&1 && status=1; \
+	if grep -qE '^timed: missing: 1$$' $(GATESIM_TIMED_BUILD)/negative_missing.log; then \
+	  echo "slice_FF_missing: the run fails as it must (a cell entry not found)"; \
+	else \
+	  echo "slice_FF_missing: the run doesn't fail by the cell entry not found"; status=1; \
+	fi; \
+	exit $$status
