@@ -10,7 +10,9 @@ include flow/eco1/top.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/port_timing.mk
+include flow/sdf.mk
 include tools/gatesim.mk
+include tools/probe.mk
 include flow/handoff/handoff.mk
 
 LEVELS = fle_slice fle
@@ -25,6 +27,7 @@ help:
 	@echo "make signoff      every level to GDS, ECO 1 included, sign-off of each, then the project's own checks"
 	@echo "make eco1         release 1.2: the patched copy, the ECO on the routed slice, the block, hand-off views"
 	@echo "make handoff      views of both levels for chip integration and test, each read back"
+	@echo "make timed-shift  the scan shift through release 1.2's final netlists with sign-off's delays"
 	@echo "make port-timing  the flow's timer against sign-off on port paths of release 1.2"
 	@echo "make skew-sinks   the core clock's arrival at every sink, releases 1.1 and 1.2"
 
@@ -47,7 +50,8 @@ lane-eco1: eco1-source
 
 # Every level to GDS: release 1.1's slice and block, then release 1.2's change (ECO 1) on
 # them; then sign-off of the four levels, the project's own checks of each release and the
-# gate-level runs on release 1.2's final netlists, side by side as memory and cores allow
+# gate-level runs on release 1.2's final netlists, without delays and, for the timed shift
+# runs, with the delays of the sign-off parasitics, side by side as memory and cores allow
 # (flow/signoff.mk). Every part runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv. Release 1.1's own gate-level runs stay under make
 # gatesim, where its scan capture still reads unknown bits.

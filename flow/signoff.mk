@@ -21,7 +21,9 @@ fle_gated = mkdir -p $(FLE_MEMORY) && $(FLE_GATE) --label $(1) --need $(2) --cor
 # 67 minutes at -j 7 (M3). The slices therefore run side by side at -j 6, whose need leaves
 # room for the spread seen at -j 3 (11.9 to 13.8 GiB), then the blocks at -j 7 one at a
 # time, release 1.2's first, with the own checks (two timer sessions of at most 4.5 GiB
-# side by side) and the gate-level runs beside them.
+# side by side) and the gate-level runs beside them. The timed shift runs follow release
+# 1.2's block: one timer session of up to 4.2 GB a level and corner, then the simulator at
+# up to 1.6 GB (run G8).
 SIGNOFF_NEED_fle = 24
 SIGNOFF_NEED_fle_eco1 = 24
 SIGNOFF_NEED_fle_slice = 19
@@ -29,6 +31,7 @@ SIGNOFF_NEED_fle_slice_eco1 = 19
 OWN_CHECKS_JOBS = 2
 OWN_CHECKS_NEED = 12
 GATESIM_NEED = 3
+TIMED_SHIFT_NEED = 6
 
 SIGNOFF_CORES_fle = 7
 SIGNOFF_CORES_fle_eco1 = 7
@@ -45,7 +48,7 @@ SIGNOFF_RUN = $(call fle_gated,signoff_$(1),$(SIGNOFF_NEED_$(1)),$(SIGNOFF_CORES
   status=$$?; tail -n 1 $(FLE_BUILD)/signoff_$(1).log; exit $$status
 
 .PHONY: signoff-fle_slice signoff-fle_slice_eco1 signoff-fle signoff-fle_eco1 signoff-slices signoff-blocks \
-  signoff-runs own-checks-scheduled own-checks-eco1-scheduled gatesim-eco1-scheduled
+  signoff-runs own-checks-scheduled own-checks-eco1-scheduled gatesim-eco1-scheduled timed-shift-scheduled
 signoff-fle_slice signoff-fle_slice_eco1 signoff-fle signoff-fle_eco1: signoff-%:
 	$(call SIGNOFF_RUN,$*)
 
@@ -67,5 +70,9 @@ own-checks-eco1-scheduled: signoff-fle_slice_eco1 signoff-fle_eco1
 gatesim-eco1-scheduled:
 	$(call fle_gated,gatesim_eco1,$(GATESIM_NEED),$(GATESIM_THREADS),2,$(MAKE) --no-print-directory gatesim-eco1)
 
-signoff-runs: signoff-fle_eco1 signoff-fle_slice_eco1 own-checks-eco1-scheduled gatesim-eco1-scheduled \
+# the timed shift runs read both release 1.2 levels' sign-off parasitics
+timed-shift-scheduled: signoff-fle_slice_eco1 signoff-fle_eco1
+	$(call fle_gated,timed_shift,$(TIMED_SHIFT_NEED),$(GATESIM_THREADS),2,$(MAKE) --no-print-directory timed-shift)
+
+signoff-runs: signoff-fle_eco1 signoff-fle_slice_eco1 own-checks-eco1-scheduled gatesim-eco1-scheduled timed-shift-scheduled \
   signoff-fle signoff-fle_slice own-checks-scheduled
