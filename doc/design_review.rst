@@ -195,8 +195,8 @@ changed the plan, and the interface and the specification state the result.
      - A core reset during a broadcast leaves slices with different tables, and
        read-back hides it
      - serious
-     - None in hardware. Rows named by a packet taken in the 48 cycles before a core
-       reset are undefined in every slice and must be rewritten
+     - None in hardware. Rows named by a packet whose window had not ended when
+       ``rst_n`` fell are undefined in every slice and must be rewritten
      - settled in the interface and the reference model, and ``test=reset_broadcast``
        passing
 
@@ -226,8 +226,9 @@ the command bus and the queues, so slices 4 to 7 keep the old row, and a read-ba
 runs on slice 0 alone, shows the new one. Making the broadcast survive a reset would need
 state kept across it in every slice. The interface, section Resets, instead makes such
 rows undefined until software rewrites them. The reference model gives the rows and field
-selects named by writes in the 48 cycles before a core reset undefined contents, as it
-does every row and field select after a BIST run.
+selects named by writes whose window (the interface, section Commands and ordering) had not
+ended when ``rst_n`` fell undefined contents, as it does every row and field select after
+a BIST run.
 
 Review of the 7:1 floorplan
 ---------------------------

@@ -316,7 +316,9 @@ The decoder takes packets into a two-entry buffer and issues one command at a ti
 command bus, which has one register stage at each slice. It holds two credits for each
 slice's two-entry command queue, spends one of each on every command, and issues only
 while every slice has a credit. A slice returns a credit with each ``cfg_applied`` pulse.
-``key_ready[0]`` is low while the decoder's buffer is full.
+``key_ready[0]`` is low while the decoder's buffer is full and, as on every slice, while
+slice 0 can take no lookup (result back-pressure, the BIST hold, reset), so back-pressure
+on slice 0's results also holds back configuration packets.
 
 A slice applies the command at the head of its queue in its next idle input slot, a cycle
 in which it admits no lookup. A read also needs an output credit. A command that has
@@ -340,9 +342,8 @@ The outcomes where requests meet:
      - old contents, except for a lookup still waiting in the slice's input buffer for an
        output credit when the command reaches the slice, which may see either
    * - the same, as seen at the ports
-     - free for lookups taken within 48 cycles after the packet, when the packet found the
-       decoder's buffer empty and every credit home; lookups taken later see the new
-       contents
+     - free for lookups taken before the packet's window ends, and the new contents from
+       then on (the window is defined below the table)
    * - commands against each other
      - applied in packet order in every slice
    * - a read-back behind a write
@@ -359,6 +360,14 @@ The outcomes where requests meet:
      - the capture shows the done flag and fail map of the last completed run, or done
        low; never done with a map cleared by the reset
 
+A packet's window ends at the latest of these times, in clk cycles: 48 cycles after the
+packet was taken, 24 cycles after the window of the packet before it ended, and 24 cycles
+after the read-back of every earlier read packet was taken on slice 0's result bus. A window
+therefore stays open while an earlier read-back is outstanding. Where the hold of a BIST
+run begins before that time, the window ends no earlier than 48 cycles after the hold's
+release (``key_ready[0]`` high again). The same window names the rows that a core reset
+can leave undefined (section Resets).
+
 Resets
 ------
 
@@ -369,13 +378,15 @@ leaves reset after every slice, provided ``rst_n`` reaches every synchronizer wi
 clk cycle. Slice 0's key path stays in reset while either its strip or the west column is.
 ``test_mode`` bypasses the synchronizers. A core reset empties every pipeline, queue,
 buffer and FIFO, returns every credit, aborts a BIST run and clears the done flag. It
-keeps the tables, the field selects and the BIST fail map. While the core is in reset,
+keeps the tables, the field selects and the BIST fail map. A run that a core reset aborts
+leaves every row and field select undefined, as a completed run does. While the core is in reset,
 ``key_ready`` and ``res_valid`` are low, from the time ``rst_n`` reaches the
 synchronizers. The core reset must be held low for at least four clk cycles.
 
-Any row or field select named by a configuration packet taken in the 48 cycles before a
-core reset, or still waiting in the decoder, is undefined in every slice after the reset
-and must be rewritten, whatever a read-back shows. Slice 0 may hold the new row while
+Any row or field select named by a configuration packet whose window (section Commands
+and ordering) had not ended when ``rst_n`` fell, or that was still waiting in the decoder,
+is undefined in every slice after the reset and must be rewritten, whatever a read-back
+shows. Slice 0 may hold the new row while
 other slices hold the old one.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction register to
@@ -682,7 +693,8 @@ BIST
 A run starts when the synchronized start bit rises, after the scheduler has seen it low
 since the last core reset and since the last run ended. A start bit taken low and high
 again during a run therefore starts nothing, and software must write it low and then high
-after done to start the next run. The scheduler clears done, raises ``mbist_hold``, waits
+after done to start the next run. A rise of the start bit in the first eight clk cycles
+after ``rst_n`` rises may start no run. The scheduler clears done, raises ``mbist_hold``, waits
 until every slice reports ``mbist_idle``, pulses ``mbist_start``, and waits until every
 slice reports ``mbist_done``. It then sets done and releases the hold. Hold and start run
 east through one register at each slice, so slice k sees them k + 1 cycles after the
@@ -802,10 +814,11 @@ bit. In a slot that a stage spends on a lookup, both of its macros are enabled, 
 writes, the exact macro's row is the CRC of the stage key and the range macro's row is
 bits 15:8 of field C. In a slot that holds a table command for that stage, the macro of
 the named table is enabled, writes if the command is a write, and both macros take the
-command's row; the other macro is not enabled. An idle slot enables neither macro and
-leaves the rows undefined. A stage's write data, for both macros, is the data field of the
-last table command that the slice applied to that stage (a read's as well as a write's;
-the range macro takes bits 63:0). It changes when the slice applies the command, in the
+command's row; the other macro is neither enabled nor written. An idle slot enables
+neither macro and leaves the rows undefined, and a field-select command's slot is an idle
+slot at every stage. A stage's write data, for both macros, is the data field of the last
+table command that the slice applied to that stage (a read's as well as a write's; the
+range macro takes bits 63:0). A read that the slice drops changes nothing. It changes when the slice applies the command, in the
 slot that the command takes at the cascade's input (section Commands and ordering), before
 the slot reaches the stage, so a lookup whose following slot at that stage lies up to 20
 slots ahead of the command's may read either data. A field-select command changes neither.

@@ -181,10 +181,10 @@ on each command and issues only while every slice has one left. A slice pulses
 ``cfg_applied`` as a command leaves its queue, and the pulse is registered westward in
 the south strip, again one register beside each slice, back to the decoder, where it
 returns one credit. No command can therefore reach a full queue, however long the bus is.
-The round trip to an idle slice 7 is about 19 cycles (eight registers each way, the
-queue, the slot and the credit count), so two credits carry about two commands in that
-time. ``key_ready[0]`` is low only while the decoder's buffer is full, so a burst of
-packets slows slice 0's key bus to the rate at which every slice applies commands.
+``key_ready[0]`` is low while the decoder's buffer is full and, as on every slice, while
+slice 0 can take no lookup (result back-pressure, the BIST hold, reset). Back-pressure on
+slice 0's results therefore also holds back configuration packets, and a burst of packets
+slows slice 0's key bus to the rate at which every slice applies commands.
 
 A slice applies the command at the head of its queue in its next idle input slot, and the
 command then travels down the cascade in that slot. A table write is performed in the
@@ -201,11 +201,11 @@ every such case.
 
 A counter at the head of each queue counts the cycles that the command has waited. After
 16 cycles the slice stops admitting lookups until the command has its slot and, for a
-read, the next output credit as well. A slice at full rate then applies about one command
-in 17 cycles. Stopping admission is needed for reads. Under steady result back-pressure,
-every returned output credit would otherwise go to a waiting lookup, and a read, which
-needs a slot and a credit in the same cycle, could wait forever, with every later command
-on every slice behind it.
+read, the next output credit as well, so under full-rate lookups the slot is made at the
+17th edge after the command reached the head. Stopping admission is needed for reads.
+Under steady result back-pressure, every returned output credit would otherwise go to a
+waiting lookup, and a read, which needs a slot and a credit in the same cycle, could wait
+forever, with every later command on every slice behind it.
 
 Reads are executed by slice 0 alone, whose ``cfg_readback_en`` is tied high at the top
 while the others' are tied low. A read takes an output credit like a lookup, rides slice
@@ -213,17 +213,71 @@ while the others' are tied low. A read takes an output credit like a lookup, rid
 read that reaches the head of their queues and pulse ``cfg_applied`` for it.
 
 Each slice applies a command in its own slot, so slices change their tables at different
-times. The last is slice 7 under full-rate traffic. Its slot enters key select about 30
-cycles after the packet was taken, made up of about 3 cycles through the top's retiming
-and decoder, 8 broadcast registers, one cycle into the queue, 16 cycles at the head and 2
-until the slot is made. The write reaches stage 4's macro 3 x 4 + 2 = 14 cycles later,
-about 44 cycles after the packet. The 48-cycle window of the interface, section Commands
-and ordering, covers both with room for the RTL's own register count. The same window
-names the rows that a core reset leaves undefined (the interface, section Resets),
-because a reset empties the queues and the broadcast bus and so cuts a command off in
-some slices only. The reference model gives the rows and field selects named by writes in
-that window undefined contents at a core reset, and every row and field select after a
-BIST run.
+times, and a core reset, which empties the queues and the broadcast bus, can cut a command
+off in some slices only. The window of the interface, section Commands and ordering,
+bounds both: lookups taken after it see the new contents, and a core reset leaves the rows
+named by a packet undefined only while its window is open. The window must cover the last
+write of a command, which under full-rate lookups is slice 7's at stage 4. A packet that
+finds the decoder idle and every credit home is applied as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle, from the edge T that takes the packet
+   * - the decoder's buffer entry loads at T, and the command issues at the next edge
+     - T + 1
+   * - eight broadcast registers, then slice 7's queue
+     - T + 10
+   * - 16 cycles of waiting at the head, then the slot at the 17th edge
+     - T + 27
+   * - the write at stage s's macro, 1 + 3 x s edges after the slot (13 for stage 4)
+     - T + 40
+
+The window's four terms cover the ways in which a command can wait longer. A command
+behind another waits for it. Slice 7 pops a command at some edge P, and its credit is back
+at the decoder at P + 9. The next command issues at P + 10 and reaches the queue at
+P + 19, two cycles after the command already queued has left it at P + 17, so under
+full-rate lookups slice 7 applies a burst's commands 17 and 19 cycles apart in turn. A
+read waits on slice 0 for an output credit, and every later command waits behind it, in
+slice 0's queue and, once slice 0's credits are spent, in the decoder. The read-back is
+taken at the result port at the earliest 18 cycles after the read's slot, and the write
+behind the read reaches its last macro in slice 0 up to 12 cycles after that. The
+command after that write is covered by the term for the window before it. A BIST hold
+keeps the command at the head of each queue, whose wait counter has by then run out, so
+the command takes the first slot after the slice's hold ends, up to 20 cycles after
+``key_ready[0]`` rises at the release. Run W1 measured each term over 37,174 write
+packets on the RTL, under full-rate and random traffic, in bursts of up to 16 packets,
+behind reads under result back-pressure and across BIST runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term of the window
+     - Window
+     - Needed in W1
+     - Margin
+   * - after the packet was taken
+     - 48
+     - 40
+     - 8
+   * - after the window of the packet before it
+     - 24
+     - 18
+     - 6
+   * - after the read-back of an earlier read
+     - 24
+     - 12
+     - 12
+   * - after the release of a BIST hold
+     - 48
+     - 20
+     - 28
+
+Each figure is the least value of its term that covers every packet measured, with the
+other terms as given. The reference model gives the rows and field selects named by writes
+whose window is open at a core reset undefined contents, and every row and field select
+after a BIST run, including one that a core reset aborts.
 
 Memories
 --------
@@ -609,13 +663,20 @@ spread, which its timing holds.
      - -25 ps
      - 50 (offset) + 70 (clock to output at SS, derated) + 10 (strip wire) = 130, and
        -50 + 29 (clock to output at FF) = -21
-   * - ``key_ready``, ``res_valid``, ``res_vector``, ``res_tag``, ``cfg_applied``,
-       ``mbist_idle``, ``mbist_done``, ``mbist_fail``
+   * - ``res_vector``, ``res_tag``, ``cfg_applied``, ``mbist_idle``, ``mbist_done``,
+       ``mbist_fail``
      - out
      - 100 ps
      - -50 ps
      - 50 + 40 (setup at SS) + 10 = 100, and the 50 ps offset after the edge, since the
        register's hold is under 1 ps
+   * - ``key_ready``, ``res_valid``
+     - out
+     - 450 ps
+     - -50 ps
+     - 50 + 110 (the top's skid register logic to the enables of its clock gates) + 130
+       (those gates' clock pins ahead of the registers that they gate) + 70 (the gate's
+       setup at SS) = 360, taken as 450, and -50 as above
    * - ``scan_in``, ``scan_en``, ``test_mode`` in shift
      - in
      - 5,250 ps

@@ -11,7 +11,12 @@ KEY_BITS = 48
 ROWS = 256
 EMPTY_RESULT = 0xFFFF
 CONFIG_TYPE = 0xFF
-SETTLE_CYCLES = 48
+
+# a configuration packet's window, in clk cycles after each event that can end it
+WINDOW_AFTER_TAKEN = 48
+WINDOW_AFTER_PREVIOUS = 24
+WINDOW_AFTER_READBACK = 24
+WINDOW_AFTER_BIST = 48
 
 OP_WRITE = 0
 OP_READ = 1
@@ -120,6 +125,37 @@ def make_packet(operation, table, stage, row=0, way=0, data=0, filler=0):
     return header
 
 
+def window_ends(packets, holds=()):
+    """The cycle at which each packet's window ends, in packet order, or None while it waits on an
+    outstanding read-back. Each packet gives the cycle it was taken at key port 0 ("taken") and,
+    for a read, the cycle its read-back was taken at result port 0 ("readback", None while
+    outstanding). holds lists the (start, release) cycles of BIST holds at key port 0."""
+    ends = []
+    previous = None
+    readback = None
+    outstanding = False
+    for packet in packets:
+        if outstanding or (ends and ends[-1] is None):
+            ends.append(None)
+            continue
+        end = packet["taken"] + WINDOW_AFTER_TAKEN
+        if previous is not None:
+            end = max(end, previous + WINDOW_AFTER_PREVIOUS)
+        if readback is not None:
+            end = max(end, readback + WINDOW_AFTER_READBACK)
+        for start, release in holds:
+            if start < end:
+                end = max(end, release + WINDOW_AFTER_BIST)
+        ends.append(end)
+        previous = end
+        if "readback" in packet:
+            if packet["readback"] is None:
+                outstanding = True
+            else:
+                readback = packet["readback"] if readback is None else max(readback, packet["readback"])
+    return ends
+
+
 class Engine:
     def __init__(self, stages):
         self.stages = stages
@@ -199,10 +235,16 @@ class Engine:
             return self.range[stage][row]
         return self.selects[stage]
 
-    def core_reset(self, recent_packets):
-        """A core reset keeps the tables, but every row or field select named by a packet
-        taken in the 48 cycles before it, or still waiting in the decoder, is undefined."""
-        for header in recent_packets:
+    def core_reset(self, packets, reset, waiting=(), bist_aborted=False):
+        """A core reset keeps the tables, but every row or field select named by a packet whose
+        window had not ended when rst_n fell, or that was still waiting in the decoder, is
+        undefined, and a BIST run that the reset aborts leaves every one undefined."""
+        if bist_aborted:
+            self.memory_test()
+            return
+        ends = window_ends(packets)
+        cut = [packet["header"] for packet, end in zip(packets, ends) if end is None or end > reset]
+        for header in cut + list(waiting):
             command = self.decode(header)
             if command is None or command["operation"] != OP_WRITE:
                 continue
@@ -275,10 +317,35 @@ def self_test(corrupt=False):
     expect("range after reserved", engine.range[0][0x5A], pack_range(7, 0, 0, 0))
 
     engine.exact[0][row] = pack_way(key, 0x0404) | (pack_way(key, 0x0505) << 64)
-    engine.core_reset([make_packet(OP_READ, TABLE_EXACT, 0, row)])
+    read = {"header": make_packet(OP_READ, TABLE_EXACT, 0, row), "taken": 100, "readback": 130}
+    engine.core_reset([read], 120)
     expect("read before a reset", engine.lookup(header), 0x0404)
-    engine.core_reset([make_packet(OP_WRITE, TABLE_EXACT, 0, row, data=0)])
-    expect("row written before a reset", engine.lookup(header) is None, True)
+    written = {"header": make_packet(OP_WRITE, TABLE_EXACT, 0, row, data=0), "taken": 100}
+    engine.core_reset([written], 148)
+    expect("row written 48 cycles before a reset", engine.lookup(header), 0x0404)
+    engine.core_reset([written], 147)
+    expect("row written 47 cycles before a reset", engine.lookup(header) is None, True)
+
+    # windows of a burst, behind a read-back and across a BIST hold
+    burst = [{"taken": 0}, {"taken": 1}, {"taken": 2}]
+    expect("burst windows", window_ends(burst) == [48, 72, 96], True)
+    behind = [{"taken": 0, "readback": 300}, {"taken": 1}, {"taken": 2}]
+    expect("windows behind a read-back", window_ends(behind) == [48, 324, 348], True)
+    waiting = [{"taken": 0, "readback": None}, {"taken": 1}]
+    expect("window behind an outstanding read-back", window_ends(waiting) == [48, None], True)
+    expect("window across a hold", window_ends([{"taken": 0}], [(40, 5200)]) == [5248], True)
+    expect("window before a hold", window_ends([{"taken": 0}], [(48, 5200)]) == [48], True)
+    engine.exact[0][row] = pack_way(key, 0x0404) | (pack_way(key, 0x0505) << 64)
+    engine.core_reset([{"header": make_packet(OP_WRITE, TABLE_EXACT, 0, row, data=0), "taken": 1000},
+                       {"header": make_packet(OP_WRITE, TABLE_RANGE, 0, 0x5A, data=0), "taken": 1001}], 1060)
+    expect("first row of a burst before a reset", engine.lookup(header), 0x0404)
+    expect("second row of a burst before a reset", engine.range[0][0x5A] is None, True)
+    engine.core_reset([], 0, waiting=[make_packet(OP_WRITE, TABLE_EXACT, 0, row, data=0)])
+    expect("row waiting in the decoder at a reset", engine.lookup(header) is None, True)
+    engine.exact[0][row] = pack_way(key, 0x0404) | (pack_way(key, 0x0505) << 64)
+    engine.range[0][0x5A] = pack_range(7, 0, 0, 0)
+    engine.core_reset([], 0, bist_aborted=True)
+    expect("rows after a reset that aborts a BIST run", engine.exact[0][row] is None, True)
     engine.memory_test()
     expect("range after a memory test", engine.range[0][0x5A] is None, True)
     expect("selects after a memory test", engine.selects[0] is None, True)
