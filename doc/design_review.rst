@@ -51,9 +51,10 @@ Review of the plan
      - Far chains miss the ``scan_out`` budget through the slice's output latch
      - serious
      - Each chain leaves through top flops beside its slice
-     - the shift simulation through every chain of the final netlists at 100 MHz, passing
-       (runs G2 and G3, ``make gatesim``), and shift-mode timing at SS in sign-off,
-       +294.2 ps in the slice (R4) and +389.1 ps at the top (T3)
+     - the shift simulation through every chain of the final netlists at 100 MHz, without
+       delays (runs G2 and G3, ``make gatesim``) and with sign-off's delays at SS and FF in
+       the timed scan bench (run G8, ``make timed-shift``), passing, and shift-mode timing
+       at SS in sign-off, +294.2 ps in the slice (R4) and +389.1 ps at the top (T3)
    * - R6
      - The checkerboard bumps break the top's share of the IR drop
      - serious

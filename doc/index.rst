@@ -17,6 +17,8 @@ has its record among the run records. Testbench figures name the bench run and i
   budgets and what the chip provides
 - `Pakse-FLE design review <design_review.rst>`_, the faults found in the plan, their
   fixes and the tests that cover them
+- `Pakse-FLE release 1.2.2 <release_1.2.2.rst>`_, the scan shift simulated with sign-off's
+  delays, one configuration window for every packet
 - `Pakse-FLE release 1.2.1 <release_1.2.1.rst>`_, release 1.2 rebuilt and signed off from a
   clean clone, read-backs under the bypass checked, the flow's port reference
 - `Pakse-FLE release 1.2 <release_1.2.rst>`_, ECO 1, the read-data bypass in scan test, on

@@ -372,8 +372,11 @@ last capture edge by the same. ``scan_out`` is not strobed between the capture e
 The tester applies ``scan_in`` and strobes every ``scan_out`` once a shift cycle. By the
 shift budgets, ``scan_in`` may arrive up to 4.5 ns after the rising edge at the block's
 registers, and ``scan_out`` is valid from 4.5 ns before the next rising edge until that
-edge. The scan testbench applies and strobes 7.5 ns after each rising edge, in the low
-phase, in which each lockup latch has passed its bit. The first strobe after the capture
+edge. The locked scan testbench applies and strobes 7.5 ns after each rising edge, in the
+low phase, in which each lockup latch has passed its bit. That is later than the input
+budget, and with sign-off's delays its capture misses in the block at SS. The timed scan testbench (``tests/gatesim/fle_scan_timed_tb.sv``) applies 2 ns
+after each rising edge and strobes at 7.5 ns, and passes through the final netlists with
+sign-off's delays at SS and FF (run G8). The first strobe after the capture
 shows the captured value of the flop nearest ``scan_out``, and each later one the next
 flop towards ``scan_in``, complemented where its polarity out is 1. The next pattern loads
 while the last one unloads. A shift leaves the registers, the tables and the BIST fail map

@@ -34,7 +34,14 @@ machine's memory in use. The bench of the ECO levels checks
 read-backs under the bypass, each paired with its own command (run V6). The flow's timer
 was set beside sign-off on port paths, and `FLE_PORT_REFERENCE=signoff` gives new runs
 sign-off's port reference (run X1). Run F1 names the sinks that bound the flat skew.
-Release 1.2.1 is described in [doc/release_1.2.1.rst](doc/release_1.2.1.rst), release 1.2
+
+Release 1.2.2 changes no layout either. The scan shift is simulated through both levels'
+final netlists with the delays of sign-off's parasitics at SS and FF, and `make signoff`
+runs it (run G8). The configuration window of the interface now covers every packet, as
+measured on the RTL (run W1).
+
+Release 1.2.2 is described in [doc/release_1.2.2.rst](doc/release_1.2.2.rst), release
+1.2.1 in [doc/release_1.2.1.rst](doc/release_1.2.1.rst), release 1.2
 in [doc/release_1.2.rst](doc/release_1.2.rst), release 1.1 in
 [doc/release_1.1.rst](doc/release_1.1.rst), release 1.0.1 in
 [doc/release_1.0.1.rst](doc/release_1.0.1.rst), release 1.0 in
@@ -71,7 +78,8 @@ the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 | Outline | about 7:1 | 7.01:1 (1,349.136 x 192.510 um); die areas 28,274.8 and 259,722.2 um2 against goals of 28,400 and 261,000; rows 0.54 um inside the south and north edges | P7, T9 |
 | Top channels | 12 um at most | 11.66 (west), 10.8 (south), 8.1 (north), 4.32 (between slices) | P7, L7 |
 | SLVT share | 35% at most | slice 2.0%, top 4.3%, block 2.3% of cell area (release 1.1: 0.8%, 4.3%, 1.2%) | L7 |
-| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops, shifted at 100 MHz through the final netlists | L7; G7 |
+| Scan chains | none over 1,000 flops, within 2% of the mean | 72 chains of 961 to 963 flops | L7 |
+| Scan shift simulation | a shift through every chain at 100 MHz on the final netlists | every chain of both levels shifted and captured once at 100 MHz with sign-off's delays at SS and FF, 0 bits wrong or unknown, no timing check violated, in the timed scan bench; the locked bench passes at FF and in the slice, and at SS reads 2,201 unknown bits in the block's capture (see What is open) | G8 |
 | Static IR drop | 3% at 1.25 times the workload's power (slice share 0.4%) | slice 0.27%; top 0.93% on VDD and 0.86% on VSS at the bump points (release 1.1: 0.92% and 0.85%) (estimates) | K5; T9 |
 | Routing | slice M2 to M6, top to M7, power on M8 and M9, no router violation | both levels routed with zero router violations; drc passes at both levels | K5; T9 |
 
@@ -79,6 +87,18 @@ the Liberty view's 2.85 mW for the 256x64), so they are estimates.
 
 signoff/pending lists the open items of the project's own checks and runs, each keyed
 `own:` so that sign-off reads none of them.
+
+- The locked scan bench drives `scan_en` and `scan_in` and strobes `scan_out` at one
+  time, 7.5 ns after each rising edge, 3 ns later than the shift mode's input budget. With
+  sign-off's delays at SS, `scan_en` reaches slice 7's far flops about 3.27 ns after the
+  port, inside their setup window at the capture edge, so the block's timed run of the
+  locked bench reads 2,201 unknown captured bits, although every shifted bit is right
+  (`make gatesim-timed-locked`, run G8, `own:gatesim_timed:locked_bench_inputs`). The
+  locked bench stays as it is; the timed scan bench, which drives at 2 ns, passes at both
+  levels and corners, and `make signoff` runs it.
+- The gate-level BIST runs, the bypass check and the at-speed capture still run without
+  delays, and the SDF files leave out the constraints' derates and clock uncertainty, so
+  the shift's margins are those of static timing (run G8).
 
 - The locked bench's read-back check pairs a read-back with its command by counting the
   lookups taken and delivered before it, and a core reset drops lookups in flight. After
@@ -157,8 +177,9 @@ targets are in `flow/flow.mk`, the ECO's in `flow/eco1/`; each stage keeps its d
 under `build/` and reruns only when the content of its inputs changes. `make signoff`
 builds every level to GDS, ECO 1 included, writes the hand-off views of both releases,
 runs sign-off on the four levels, the project's own layout checks of both releases
-(`flow/checks.mk`) and the gate-level runs on release 1.2's final netlists (`make
-gatesim-eco1`); `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release`
+(`flow/checks.mk`), the gate-level runs on release 1.2's final netlists (`make
+gatesim-eco1`) and the timed shift runs with the delays of sign-off's parasitics (`make
+timed-shift`, `flow/sdf.mk`); `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release`
 makes each level's run a release run, which compares its figures with runs/signoff.csv.
 It schedules the sign-off runs, own checks and gate-level runs itself (`flow/signoff.mk`):
 each starts only when its measured peak fits within 85% of the machine's memory beside
