@@ -2,8 +2,8 @@ module fle_window_probe_tb;
 
   import fle_pkg::*;
 
-  localparam int PACKETS = 4096;
-  localparam int RUNS = 64;
+  localparam int PACKETS = 16384;
+  localparam int RUNS = 512;
   localparam int QUEUE = 64;
   localparam int LOOKUP_TAGS = 1 << (TAG_BITS - 1);
   localparam int UNSEEN = -1;
@@ -22,6 +22,10 @@ module fle_window_probe_tb;
   // clk cycles from the start of a data scan to the start bit's update
   localparam int TAP_UPDATE = 110;
 
+  // packets of a reset scenario, and clk cycles allowed for leaving reset
+  localparam int NAMED = 16;
+  localparam int RESET_LIMIT = 100;
+
   localparam int KIND_IDLE = 0;
   localparam int KIND_SINGLE = 1;
   localparam int KIND_BURST = 2;
@@ -30,7 +34,12 @@ module fle_window_probe_tb;
   localparam int KIND_BIST = 5;
   localparam int KIND_LEAD = 6;
   localparam int KIND_BACKUP = 7;
-  localparam int KINDS = 8;
+  localparam int KIND_RESET = 8;
+  localparam int KINDS = 9;
+
+  // Mixed runs rotate through idle to lead only. A reset kind in the rotation would move
+  // every later scenario of a seed to another kind and change the runs already measured.
+  localparam int ROTATION = KIND_LEAD + 1;
 
   localparam int MIX_RANDOM = 0;
   localparam int MIX_LAST_STAGE = 1;
@@ -48,6 +57,7 @@ module fle_window_probe_tb;
       KIND_RANDOM: return "random";
       KIND_BIST: return "bist";
       KIND_LEAD: return "lead";
+      KIND_RESET: return "reset";
       default: return "backup";
     endcase
   endfunction
@@ -176,6 +186,12 @@ module fle_window_probe_tb;
   wire [SLICES-1:0][STAGES-1:0][ROW_BITS-1:0] range_address_pin;
   wire [SLICES-1:0][STAGES-1:0][63:0]         range_data_pin;
 
+  // one row of every macro model, and the field-select registers
+  logic [ROW_BITS-1:0]                        peek_row = '0;
+  wire [SLICES-1:0][STAGES-1:0][127:0]        exact_row_pin;
+  wire [SLICES-1:0][STAGES-1:0][63:0]         range_row_pin;
+  wire [SLICES-1:0][STAGES-1:0][SELECT_BITS-1:0] select_pin;
+
   assign command_valid_pin = dut.u_cfg_decoder.command_valid;
   assign command_tag_pin = dut.u_cfg_decoder.command_tag;
   assign entry_valid_pin = dut.u_cfg_decoder.entry_valid;
@@ -195,6 +211,7 @@ module fle_window_probe_tb;
     assign select_write_pin[k] = dut.g_slice[k].u_slice.u_select.select_write;
     assign select_stage_pin[k] = dut.g_slice[k].u_slice.u_select.select_stage;
     assign select_data_pin[k] = dut.g_slice[k].u_slice.u_select.select_data;
+    assign select_pin[k] = dut.g_slice[k].u_slice.u_select.field_selects;
 
     for (genvar s = 0; s < STAGES; s++) begin : g_stage_probe
       assign lookup_pin[k][s] = dut.g_slice[k].u_slice.g_stage[s].u_stage.in_valid;
@@ -208,6 +225,8 @@ module fle_window_probe_tb;
       assign range_write_pin[k][s] = dut.g_slice[k].u_slice.g_stage[s].u_stage.u_range.write;
       assign range_address_pin[k][s] = dut.g_slice[k].u_slice.g_stage[s].u_stage.u_range.address;
       assign range_data_pin[k][s] = dut.g_slice[k].u_slice.g_stage[s].u_stage.u_range.write_data;
+      assign exact_row_pin[k][s] = dut.g_slice[k].u_slice.g_stage[s].u_stage.u_exact.u_macro.memory[peek_row];
+      assign range_row_pin[k][s] = dut.g_slice[k].u_slice.g_stage[s].u_stage.u_range.u_macro.memory[peek_row];
     end
   end
 
@@ -263,6 +282,12 @@ module fle_window_probe_tb;
   bit slice_hold_seen = 1'b0;
   bit release_wanted = 1'b0;
   bit slice_release_wanted = 1'b0;
+
+  // core resets
+  int reset_edge = UNSEEN;
+  int reset_release = UNSEEN;
+  bit reset_low = 1'b0;
+  int reset_of [int];
 
   // lookup distances, the key select edge at index STAGES
   int lookup_taken [SLICES][LOOKUP_TAGS];
@@ -406,6 +431,15 @@ module fle_window_probe_tb;
     int index;
     bit credits_home;
     cycle = cycle + 1;
+
+    // core reset, named by the first edge that sees rst_n low
+    if (rst_n !== 1'b1 && !reset_low) begin
+      reset_edge = cycle;
+    end
+    if (rst_n === 1'b1 && reset_low) begin
+      reset_release = cycle;
+    end
+    reset_low = rst_n !== 1'b1;
 
     // port transfers
     for (int k = 0; k < SLICES; k++) begin
@@ -677,6 +711,116 @@ module fle_window_probe_tb;
     @(posedge tck);
   endtask
 
+  // reset scenarios
+  bit named_target [int];
+  string named_before [NAMED];
+  string named_after [NAMED];
+
+  function automatic int target_key(input int index);
+    logic [HEADER_BITS-1:0] header;
+    header = packet_header[index];
+    return (int'(header[245:244]) * STAGES + int'(header[243:240])) * 256
+           + ((header[245:244] == TABLE_SELECT) ? 0 : int'(header[239:232]));
+  endfunction
+
+  // Every packet of a reset scenario names its own row or select stage, so that a slice's
+  // contents after the reset tell which packets reached it.
+  function automatic int distinct_packet(input int scenario, input int mix, input int position, input int reads,
+                                         input logic [1:0] fixed_table);
+    int index;
+    index = random_packet(scenario, mix, position, reads, 25, 0, fixed_table);
+    if (index == UNSEEN) begin
+      return UNSEEN;
+    end
+    if (packet_header[index][245:244] == TABLE_SELECT && named_target.exists(target_key(index))) begin
+      packet_header[index][245:244] = chance(50) ? TABLE_RANGE : TABLE_EXACT;
+    end
+    while (named_target.exists(target_key(index))) begin
+      packet_header[index][239:232] = 8'(random_below(256));
+    end
+    named_target[target_key(index)] = 1'b1;
+    return index;
+  endfunction
+
+  function automatic string data_text(input int index);
+    case (packet_header[index][245:244])
+      TABLE_EXACT: return $sformatf("%h", packet_header[index][127:0]);
+      TABLE_RANGE: return $sformatf("%h", packet_header[index][63:0]);
+      default: return $sformatf("%h", packet_header[index][SELECT_BITS-1:0]);
+    endcase
+  endfunction
+
+  function automatic string content_text(input int index, input int k);
+    int stage;
+    stage = int'(packet_header[index][243:240]);
+    case (packet_header[index][245:244])
+      TABLE_EXACT: return $sformatf("%h", exact_row_pin[k][stage]);
+      TABLE_RANGE: return $sformatf("%h", range_row_pin[k][stage]);
+      default: return $sformatf("%h", select_pin[k][stage]);
+    endcase
+  endfunction
+
+  // one row a cycle, taken at the edge after peek_row has moved to it
+  task automatic read_named(input int first, input int count, input bit after);
+    string text;
+    for (int position = 0; position < count; position++) begin
+      peek_row = packet_header[first + position][239:232];
+      tick(1);
+      text = "";
+      for (int k = 0; k < SLICES; k++) begin
+        text = {text, (k == 0) ? "" : ",", content_text(first + position, k)};
+      end
+      if (after) begin
+        named_after[position] = text;
+      end else begin
+        named_before[position] = text;
+      end
+    end
+  endtask
+
+  function automatic bit named_complete(input int first, input int count);
+    if (queue_head != queue_tail || (offer_active[0] && offer_packet[0])) begin
+      return 1'b0;
+    end
+    for (int index = first; index < first + count; index++) begin
+      if (!packet_complete(index)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // rst_n falls phase hundredths of a period after a clk edge, never on one, and takes the
+  // packets that the bench has not yet handed to slice 0 with it
+  task automatic drop_reset(input int target, input int phase, input int low_cycles);
+    do begin
+      tick(1);
+    end while (cycle < target - 1);
+    #(PERIOD_NS * real'(phase) / 100.0);
+    rst_n = 1'b0;
+    queue_head = queue_tail;
+    if (offer_active[0] && offer_packet[0]) begin
+      offer_active[0] = 1'b0;
+    end
+    #(PERIOD_NS * real'(low_cycles));
+    rst_n = 1'b1;
+  endtask
+
+  // nothing is left to apply after a reset, so the scenario ends once the decoder is quiet
+  task automatic settle(input int scenario);
+    int start;
+    set_traffic(0, 100);
+    start = cycle;
+    while (!decoder_quiet() && cycle - start < DRAIN_LIMIT) begin
+      tick(1);
+    end
+    if (!decoder_quiet()) begin
+      $display("scenario %0d incomplete, the decoder not quiet after %0d cycles", scenario, DRAIN_LIMIT);
+    end
+    $display("scenario %0d end %0d", scenario, cycle);
+    tick(GAP);
+  endtask
+
   // scenarios
   int side_lines = 0;
   int tap_update = UNSEEN;
@@ -839,6 +983,184 @@ module fle_window_probe_tb;
         tick(settle);
         burst(scenario, count, MIX_READ_LEAD, 40, 20, 0, 0, 1);
       end
+      KIND_RESET: begin
+        int first;
+        int index;
+        int place;
+        int reference;
+        int lead;
+        int target;
+        int phase;
+        int low_cycles;
+        int tap_delay;
+        int burst_delay;
+        int burst_lead;
+        int update;
+        int first_run;
+        int ready;
+        int not_before;
+        bit bist;
+        bit tap_done;
+        logic [1:0] fixed_table;
+        string place_name;
+        set_traffic(100, 100);
+        if (chance(30)) begin
+          for (int k = 0; k < SLICES; k++) begin
+            source_rate[k] = random_range(0, 100);
+            sink_rate[k] = random_range(20, 100);
+          end
+        end
+        count = random_range(1, NAMED);
+        reads = chance(35) ? random_range(20, 60) : 0;
+        low = (reads == 0 || chance(25)) ? 0 : random_range(1, 300);
+        offset = random_range(-60, 120);
+        if (reads != 0 && chance(30)) begin
+          mix = MIX_READ_LEAD;
+        end
+        if (reads != 0 && chance(30)) begin
+          sink_rate[0] = random_range(20, 90);
+        end
+        bist = chance(15);
+        tap_delay = random_range(0, 100);
+        burst_delay = bist ? tap_delay + TAP_UPDATE + random_range(-120, 60) : 60;
+        if (burst_delay < 0) begin
+          burst_delay = 0;
+        end
+
+        // reset edge: early in the burst, at a packet's window, after a hold's release or after the last write
+        place = random_below(100);
+        reference = random_below(count);
+        burst_lead = 0;
+        if (bist && place < 50) begin
+          place_name = "release";
+          lead = random_range(0, 80);
+        end else if (place < 10) begin
+          place_name = "early";
+          burst_lead = 4;
+          lead = random_range(1, 44);
+        end else if (place < 75) begin
+          place_name = "packet";
+          lead = random_range(30, 80);
+        end else if (place < 85) begin
+          place_name = "wide";
+          lead = random_range(0, 300);
+        end else begin
+          place_name = "after";
+          lead = random_range(0, 300);
+        end
+        phase = random_range(5, 95);
+        if (phase == 50) begin
+          phase = 51;
+        end
+        low_cycles = random_range(4, 8);
+        fixed_table = 2'(random_below(3));
+        $display("scenario %0d kind %s seed %0d start %0d packets %0d mix %0d fill %0d source0 %0d sink0 %0d reads %0d low %0d from %0d bist %0d tap %0d burst %0d place %s reference %0d lead %0d phase %0d reset_length %0d",
+                 scenario, kind_name(kind), seed, start, count, mix, fill_policy, source_rate[0], sink_rate[0], reads,
+                 low, offset, bist, tap_delay, burst_delay, place_name, reference, lead, phase, low_cycles);
+
+        // packets and the contents they replace
+        named_target.delete();
+        first = packet_count;
+        for (int position = 0; position < count; position++) begin
+          void'(distinct_packet(scenario, mix, position, reads, fixed_table));
+        end
+        read_named(first, count, 1'b0);
+
+        first_run = run_count;
+        update = UNSEEN;
+        tap_done = !bist;
+        if (bist) begin
+          tap_start(1'b0, update);
+        end
+        start = cycle;
+        fork
+          begin
+            if (bist) begin
+              while (cycle - start < tap_delay) begin
+                tick(1);
+              end
+              tap_start(1'b1, update);
+              tap_update = update;
+              tap_done = 1'b1;
+            end
+          end
+          begin
+            while (cycle - start < burst_delay) begin
+              tick(1);
+            end
+            if (low > 0) begin
+              sink_low_from[0] = cycle + offset;
+              sink_low_until[0] = cycle + offset + low;
+            end
+            not_before = cycle + burst_lead;
+            for (int position = 0; position < count; position++) begin
+              if (chance(15)) begin
+                not_before += random_range(1, 30);
+              end
+              queue_packet(first + position, not_before);
+            end
+            target = cycle + lead;
+            if (place_name == "packet" || place_name == "wide") begin
+              while (packet_taken[first + reference] == UNSEEN && cycle - start < BIST_LIMIT) begin
+                tick(1);
+              end
+              target = ((packet_taken[first + reference] == UNSEEN) ? cycle : packet_taken[first + reference]) + lead;
+            end else if (place_name == "release") begin
+              while (!tap_done || (scheduler_hold_pin !== 1'b1 && cycle - start < BIST_LIMIT)) begin
+                tick(1);
+              end
+              while ((scheduler_hold_pin === 1'b1 || key_ready[0] !== 1'b1) && cycle - start < BIST_LIMIT) begin
+                tick(1);
+              end
+              target = cycle + lead;
+            end else if (place_name == "after") begin
+              while (!named_complete(first, count) && cycle - start < BIST_LIMIT) begin
+                tick(1);
+              end
+              target = cycle + lead;
+            end
+
+            // A start bit that updates after the reset would launch a run over the rows
+            // before they are read, so the reset waits for the update.
+            while (!tap_done) begin
+              tick(1);
+            end
+            if (bist && target <= update) begin
+              target = update + 1;
+            end
+            drop_reset(target, phase, low_cycles);
+          end
+        join
+
+        // contents once every slice and the top are out of reset
+        ready = cycle;
+        while (key_ready !== {SLICES{1'b1}} && cycle - ready < RESET_LIMIT) begin
+          tick(1);
+        end
+        if (key_ready !== {SLICES{1'b1}}) begin
+          $display("scenario %0d incomplete, key_ready low %0d cycles after the reset", scenario, RESET_LIMIT);
+        end
+        reset_of[scenario] = reset_edge;
+        $display("reset scenario=%0d edge=%0d phase=%0d length=%0d release=%0d ready=%0d", scenario, reset_edge, phase,
+                 low_cycles, reset_release, cycle);
+        read_named(first, count, 1'b1);
+        for (int position = 0; position < count; position++) begin
+          string operation;
+          string row;
+          string data;
+          index = first + position;
+          operation = packet_read(index) ? "read" : "write";
+          row = (packet_header[index][245:244] == TABLE_SELECT) ? "-" : $sformatf("%0d", packet_header[index][239:232]);
+          data = packet_read(index) ? "-" : data_text(index);
+          $display("content id=%0d scenario=%0d op=%s table=%s stage=%0d row=%s data=%s before=%s after=%s", index,
+                   scenario, operation, table_name(index), packet_header[index][243:240], row, data,
+                   named_before[position], named_after[position]);
+        end
+        for (int run = first_run; run < run_count; run++) begin
+          run_scenario[run] = scenario;
+          run_update[run] = update;
+        end
+      end
       default: begin
         int offered;
         int backed;
@@ -880,7 +1202,11 @@ module fle_window_probe_tb;
         side_lines++;
       end
     endcase
-    drain(scenario, (kind == KIND_BIST) ? BIST_LIMIT : DRAIN_LIMIT);
+    if (kind == KIND_RESET) begin
+      settle(scenario);
+    end else begin
+      drain(scenario, (kind == KIND_BIST) ? BIST_LIMIT : DRAIN_LIMIT);
+    end
   endtask
 
   function automatic string table_name(input int index);
@@ -900,6 +1226,7 @@ module fle_window_probe_tb;
     string slots;
     string writes;
     string operation;
+    string reset;
     int last;
     slots = "";
     writes = "";
@@ -915,11 +1242,12 @@ module fle_window_probe_tb;
       end
     end
     operation = !packet_legal(index) ? "reserved" : (packet_read(index) ? "read" : "write");
-    $display("packet id=%0d scenario=%0d tag=%h op=%s table=%s stage=%0d row=%0d taken=%s idle=%0d issued=%s slots=%s writes=%s last=%s readback=%s complete=%0d",
+    reset = reset_of.exists(packet_scenario[index]) ? $sformatf(" reset=%0d", reset_of[packet_scenario[index]]) : "";
+    $display("packet id=%0d scenario=%0d tag=%h op=%s table=%s stage=%0d row=%0d taken=%s idle=%0d issued=%s slots=%s writes=%s last=%s readback=%s complete=%0d%s",
              index, packet_scenario[index], {1'b1, 15'(index)}, operation, table_name(index),
              packet_header[index][243:240], packet_header[index][239:232], cycle_text(packet_taken[index]),
              packet_idle[index], cycle_text(packet_issued[index]), slots, writes,
-             (last == FAR) ? "-" : cycle_text(last), cycle_text(packet_readback[index]), packet_complete(index));
+             (last == FAR) ? "-" : cycle_text(last), cycle_text(packet_readback[index]), packet_complete(index), reset);
   endfunction
 
   function automatic int kind_of(input string name);
@@ -987,7 +1315,7 @@ module fle_window_probe_tb;
     tick(GAP);
 
     for (int scenario = 0; scenario < scenarios; scenario++) begin
-      kind = (only_kind != UNSEEN) ? only_kind : (seed + scenario) % (KINDS - 1);
+      kind = (only_kind != UNSEEN) ? only_kind : (seed + scenario) % ROTATION;
       play_scenario(scenario, kind, seed * 1000 + scenario);
     end
     if (only_kind == UNSEEN && side_lines == 0) begin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reads the window probe's logs and works out the least window constants the measurements need."""
+"""Reads the window probe's logs, works out the least window constants the measurements need and
+checks the contents that a core reset left against the windows of the packets before it."""
 
 import argparse
 import math
@@ -55,6 +56,8 @@ class Run:
         self.end = None
         self.notes = []
         self.stages = None
+        self.resets = {}
+        self.contents = {}
         for line in path.read_text().splitlines():
             word = line.split(" ", 1)[0]
             if word == "packet":
@@ -71,6 +74,12 @@ class Run:
                 self.stages = int(line.split()[-1])
             elif word == "end":
                 self.end = fields(line)
+            elif word == "reset":
+                values = fields(line)
+                self.resets[int(values["scenario"])] = {key: number(value) for key, value in values.items()}
+            elif word == "content":
+                values = fields(line)
+                self.contents[int(values["id"])] = values
             elif word == "scenario":
                 match = re.match(r"scenario (\d+) kind (\S+) seed (\d+)(.*)", line)
                 if match:
@@ -80,6 +89,13 @@ class Run:
                     self.notes.append(line)
             elif line.startswith("probe "):
                 self.notes.append(line)
+
+        # reset scenarios are judged by their contents, apart from the window constants
+        self.reset_scenarios = {scenario for scenario, kind in self.kinds.items() if kind == "reset"}
+        self.reset_packets = [packet for packet in self.packets if packet.scenario in self.reset_scenarios]
+        self.packets = [packet for packet in self.packets if packet.scenario not in self.reset_scenarios]
+        self.reset_holds = [run for run in self.runs if run["scenario"] in self.reset_scenarios]
+        self.runs = [run for run in self.runs if run["scenario"] not in self.reset_scenarios]
         self.packets.sort(key=lambda packet: (packet.taken is None, packet.taken or 0, packet.id))
         for packet in self.packets:
             if packet.taken is None:
@@ -187,6 +203,225 @@ def describe(item):
             f"W {packet.last}, window end {end} by {term}; {packet.run.settings.get(packet.scenario, '')})")
 
 
+def reset_windows(packets, holds, edge):
+    """Window end by the rule and the term that set it, for each packet taken before the reset.
+    The chain starts afresh in each reset scenario, since the reset before it emptied the block."""
+    a, b, c, d = (PROPOSAL[key] for key in "ABCD")
+    result = {}
+    previous = None
+    readbacks = []
+    taken = sorted((packet for packet in packets if packet.taken is not None and packet.taken < edge),
+                   key=lambda packet: (packet.taken, packet.id))
+    for packet in taken:
+        terms = {"A": packet.taken + a}
+        if previous is not None:
+            terms["B"] = previous + b
+        if readbacks:
+            terms["C"] = max(readbacks) + c
+        before_hold = max(terms.values())
+        for hold in holds:
+            if hold["hold"] is None or hold["hold"] > edge or hold["hold"] >= before_hold:
+                continue
+            # a run that the reset aborted has no release before it
+            ended = hold["hold_end"] is not None and hold["hold_end"] <= edge and hold["release"] is not None
+            release = hold["release"] if ended else math.inf
+            terms["D"] = max(terms.get("D", -math.inf), release + d)
+        term = max(terms, key=lambda key: terms[key])
+        result[packet.id] = (terms[term], term)
+        previous = terms[term]
+        if packet.operation == "read":
+            readbacks.append(math.inf if packet.readback is None or packet.readback > edge else packet.readback)
+    return result
+
+
+def target_of_content(content):
+    table = content["table"]
+    return (table, content["stage"], "-" if table == "select" else content["row"])
+
+
+class ResetOutcome:
+    def __init__(self, run, packet, edge, end, term, content, holds):
+        self.run = run
+        self.packet = packet
+        self.edge = edge
+        self.end = end
+        self.term = term
+        self.content = content
+        self.states = None
+        self.rewritten = None
+        self.in_decoder = packet.issued is None or packet.issued >= edge
+        self.held = any(hold["hold"] is not None and packet.taken < hold["hold"] <= edge for hold in holds)
+        if content is None:
+            return
+        before = content["before"].split(",")
+        after = content["after"].split(",")
+        data = content["data"]
+        if len(before) != SLICES or len(after) != SLICES:
+            return
+        self.states = []
+        for old, new in zip(before, after):
+            if old == data:
+                self.states.append("same")
+            elif new == data:
+                self.states.append("new")
+            elif new == old:
+                self.states.append("old")
+            else:
+                self.states.append("other")
+        writes = [write for write in packet.writes if write is not None]
+        for hold in holds:
+            if hold["hold"] is None or hold["hold"] > edge:
+                continue
+            hold_end = math.inf if hold["hold_end"] is None or hold["hold_end"] > edge else hold["hold_end"]
+            if end <= hold["hold"] or any(write < hold_end for write in writes):
+                self.rewritten = f"BIST run {hold['id']} (hold {hold['hold']} to {hold['hold_end']})"
+
+    def readable(self):
+        return self.states is not None and "same" not in self.states
+
+    def outcome(self):
+        new = self.states.count("new")
+        return "full" if new == SLICES else ("stale" if new == 0 else "split")
+
+    def ended(self):
+        return self.end <= self.edge
+
+    def agrees_with_writes(self):
+        """The contents against the write edges that the bench saw at the macro and select pins."""
+        for state, write in zip(self.states, self.packet.writes):
+            if (state == "new") != (write is not None and write <= self.edge):
+                return False
+        return True
+
+    def describe(self):
+        packet = self.packet
+        end = "open" if self.end == math.inf else str(self.end)
+        place = "-" if packet.table == "select" else self.content["row"]
+        return (f"{packet.name()} ({packet.table} stage {packet.stage} row {place}, taken {packet.taken}, "
+                f"issued {packet.issued}, window end {end} by {self.term}, reset edge {self.edge}; "
+                f"slices {' '.join(self.states)}; writes {','.join('-' if write is None else str(write) for write in packet.writes)}; "
+                f"{self.run.settings.get(packet.scenario, '')})")
+
+
+def reset_report(runs):
+    outcomes = []
+    notes = []
+    scenarios = 0
+    untaken = 0
+    aborted = 0
+    completed = 0
+    for run in runs:
+        for scenario in sorted(run.reset_scenarios):
+            scenarios += 1
+            packets = [packet for packet in run.reset_packets if packet.scenario == scenario]
+            reset = run.resets.get(scenario)
+            if reset is None or reset.get("edge") is None:
+                notes.append(f"{run.name} scenario {scenario}: no reset line, its contents cannot be judged")
+                continue
+            edge = reset["edge"]
+            holds = [hold for hold in run.reset_holds if hold["scenario"] == scenario]
+            for hold in holds:
+                if hold["hold"] is not None and hold["hold"] <= edge:
+                    if hold["hold_end"] is None or hold["hold_end"] > edge:
+                        aborted += 1
+                    else:
+                        completed += 1
+            ends = reset_windows(packets, holds, edge)
+            named = {}
+            for packet in packets:
+                content = run.contents.get(packet.id)
+                if content is not None:
+                    named.setdefault(target_of_content(content), []).append(packet)
+            for target, sharing in named.items():
+                if len(sharing) > 1:
+                    notes.append(f"{run.name} scenario {scenario}: packets {', '.join(str(packet.id) for packet in sharing)} "
+                                 f"name the same {target[0]} target, so none of them is judged")
+            for packet in packets:
+                if packet.taken is None or packet.taken >= edge:
+                    untaken += 1
+                    continue
+                if packet.operation != "write":
+                    continue
+                content = run.contents.get(packet.id)
+                end, term = ends[packet.id]
+                outcome = ResetOutcome(run, packet, edge, end, term, content, holds)
+                if content is not None and len(named.get(target_of_content(content), [])) > 1:
+                    outcome.rewritten = "another packet of the scenario"
+                outcomes.append(outcome)
+
+    print("\ncore reset: contents after the reset against the window at the reset edge")
+    print("  the reset edge is the first rising clk edge at or after the fall of rst_n; a window has ended "
+          "when its end is at or before that edge; windows are chained within each reset scenario")
+    if scenarios == 0:
+        print("  no reset scenario in these logs")
+        return
+    for note in notes:
+        print(f"  {note}")
+    resets = sum(len(run.resets) for run in runs)
+    taken = len(outcomes)
+    unreadable = [outcome for outcome in outcomes if not outcome.readable()]
+    rewritten = [outcome for outcome in outcomes if outcome.readable() and outcome.rewritten]
+    checked = [outcome for outcome in outcomes if outcome.readable() and not outcome.rewritten]
+    ended = [outcome for outcome in checked if outcome.ended()]
+    open_window = [outcome for outcome in checked if not outcome.ended()]
+    violations = [outcome for outcome in ended if outcome.outcome() != "full"]
+    print(f"  scenarios {scenarios}, resets {resets}, BIST runs aborted by the reset {aborted}, completed before it "
+          f"{completed}")
+    print(f"  write packets taken before the reset {taken}; packets not taken before it {untaken}")
+    print(f"  contents not readable or not telling (old contents equal to the data) {len(unreadable)}")
+    for outcome in unreadable[:10]:
+        print(f"    {outcome.packet.name()}")
+    print(f"  rewritten after the write, not judged {len(rewritten)}")
+    print(f"  checked {len(checked)}: window ended {len(ended)}, open {len(open_window)}")
+    if not ended:
+        print("  no packet with an ended window was checked, so these logs do not show the reset rule")
+    print(f"  violations (window ended, some slice without the data) {len(violations)}")
+    for outcome in violations[:20]:
+        print(f"    {outcome.describe()}")
+
+    disagree = [outcome for outcome in checked if not outcome.agrees_with_writes()]
+    print(f"  contents that differ from the write edges seen at the pins {len(disagree)}")
+    for outcome in disagree[:10]:
+        print(f"    {outcome.describe()}")
+
+    decoder = [outcome for outcome in checked if outcome.in_decoder]
+    print(f"  still waiting in the decoder at the reset {len(decoder)}, of them with the window ended "
+          f"{sum(outcome.ended() for outcome in decoder)}")
+
+    counts = {}
+    for outcome in open_window:
+        counts[outcome.outcome()] = counts.get(outcome.outcome(), 0) + 1
+    print(f"  open windows: full {counts.get('full', 0)}, split {counts.get('split', 0)}, "
+          f"stale {counts.get('stale', 0)}")
+    counts = {}
+    for outcome in ended:
+        counts[outcome.term] = counts.get(outcome.term, 0) + 1
+    print(f"  ended windows by the term that set them: {dict(sorted(counts.items()))}; taken before a BIST hold "
+          f"and written after it {sum(outcome.held for outcome in ended)}")
+
+    cut = [outcome for outcome in checked if outcome.outcome() != "full"]
+    finite = [outcome for outcome in cut if outcome.end != math.inf]
+    if finite:
+        closest = max(finite, key=lambda outcome: outcome.edge - outcome.end)
+        print(f"  split or stale packets {len(cut)}, of them with a finite window end {len(finite)}; largest reset "
+              f"edge - window end among them {closest.edge - closest.end}: {closest.describe()}")
+        for term in "ABCD":
+            among = [outcome for outcome in finite if outcome.term == term]
+            if among:
+                top = max(among, key=lambda outcome: outcome.edge - outcome.end)
+                print(f"    window set by {term}: {len(among)} split or stale, largest reset edge - window end "
+                      f"{top.edge - top.end}")
+    else:
+        print(f"  split or stale packets {len(cut)}, none with a finite window end")
+    near = [outcome.edge - outcome.end for outcome in checked if outcome.end != math.inf]
+    for low, high in ((-20, -1), (0, 0), (1, 20)):
+        print(f"  checked packets with reset edge - window end in {low}..{high}: "
+              f"{sum(low <= value <= high for value in near)}")
+    if ended:
+        least = min(ended, key=lambda outcome: outcome.edge - outcome.end)
+        print(f"  least reset edge - window end among ended windows {least.edge - least.end}: {least.describe()}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logs", nargs="+", type=pathlib.Path)
@@ -196,7 +431,10 @@ def main():
 
     runs = [Run(path) for path in arguments.logs]
     distance = {}
+    # d_min from runs without a core reset
     for run in runs:
+        if run.reset_scenarios:
+            continue
         for key, value in run.distance.items():
             if value is not None:
                 distance[key] = min(distance.get(key, value), value)
@@ -341,6 +579,8 @@ def main():
                   f"{side['low_until']}, key_ready[0] low from {side['backed']}, packet offered {side['offered']}, "
                   f"key_ready[0] high on {side['ready_high_while_low']} cycles while res_ready[0] was low, "
                   f"packet taken {side['taken']}")
+
+    reset_report(runs)
     return 0
 
 
