@@ -386,8 +386,8 @@ synchronizers. The core reset must be held low for at least four clk cycles.
 Any row or field select named by a configuration packet whose window (section Commands
 and ordering) had not ended when ``rst_n`` fell, or that was still waiting in the decoder,
 is undefined in every slice after the reset and must be rewritten, whatever a read-back
-shows. Slice 0 may hold the new row while
-other slices hold the old one.
+shows. Slices may then hold different rows, slice 0 the new one and others the old one or
+the other way round.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction register to
 IDCODE, the MBIST_CTRL register to zero and the TAP's copy of MBIST_STATUS to zero. It

@@ -5,8 +5,8 @@ Release 1.2.2 is release 1.2 with no change to any layout, the RTL or the locked
 the slice of run K5 and the block of run T9, as released. The scan shift is simulated
 through the final netlists of both levels with the delays of sign-off's parasitics, and
 ``make signoff`` runs it (run G8). The interface and the specification give one
-configuration window for every packet, measured on the RTL (run W1), and state four
-outcomes that they left open.
+configuration window for every packet, measured on the RTL and held against core resets
+(runs W1 and W2), and state four outcomes that they left open.
 
 What changed
 ------------
@@ -33,7 +33,8 @@ What changed
   command's slot is idle at every stage, that a start bit rising in the first eight clk
   cycles after ``rst_n`` rises may start no run, and that a BIST run aborted by a core
   reset leaves every row and field select undefined. The reference model takes the last.
-- ``make probe-window`` runs the configuration window probe on the RTL (run W1).
+- ``make probe-window`` runs the configuration window probe on the RTL, with core resets
+  in its ``reset`` scenarios (runs W1 and W2).
 
 Findings
 --------
@@ -53,6 +54,11 @@ Findings
      - the command issues one edge after its packet, slice 7's slot is made at T + 27 and
        stage 4 is written at T + 40, not at about T + 44
      - W1
+   * - core resets against the window
+     - of 22,340 write packets checked after 4,000 resets, each of the 9,562 whose window had
+       ended kept its row in every slice; 2,123 with an open window came out split, in
+       either direction between slice 0 and the others
+     - W2
    * - ``key_ready[0]`` under result back-pressure
      - low for as long as ``res_ready[0]`` holds slice 0's lookups back, in 32 of 32 runs
      - W1

@@ -275,7 +275,9 @@ behind reads under result back-pressure and across BIST runs:
      - 28
 
 Each figure is the least value of its term that covers every packet measured, with the
-other terms as given. The reference model gives the rows and field selects named by writes
+other terms as given. Run W2 drove 4,000 core resets into the same traffic: each of the
+9,562 write packets whose window had ended kept its row in every slice, and 2,123 whose
+window was still open came out split between slices. The reference model gives the rows and field selects named by writes
 whose window is open at a core reset undefined contents, and every row and field select
 after a BIST run, including one that a core reset aborts.
 

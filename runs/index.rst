@@ -384,7 +384,7 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
-Records: window_w1.rst (W1, the configuration window on the RTL), gatesim_timed_g8.rst
+Records: window_w1_w2.rst (W1 and W2, the configuration window on the RTL, and core resets against it), gatesim_timed_g8.rst
 (G8, the scan shift with sign-off's delays), release_1_2_1.rst (M1
 to M4: release 1.2.1, make signoff from a clean clone),
 verification_v6.rst (V6, read-backs under the bypass), port_timing_x1.rst (X1, the flow's
@@ -429,12 +429,13 @@ M4, on a clean clone of commit 78fd166 with each block after its slice, passed i
 203.0 minutes: all four DEFs byte for byte, SIGNOFF PASS at every level (release runs), the
 own checks and gate-level runs passing, at most 30.0 GiB (64%) of the machine in use.
 
-Release 1.2.2 changes no layout. W1 (window_w1.rst) measured on the RTL when every write of
-every configuration packet lands, and sets the configuration window of the interface. G8
-(gatesim_timed_g8.rst) shifts and captures every chain of release 1.2's final netlists at
-100 MHz with sign-off's delays at SS and FF: the timed scan bench passes at both levels
-and corners; the locked bench, which drives its inputs later than their budget, misses in
-the block's capture at SS.
+Release 1.2.2 changes no layout. W1 (window_w1_w2.rst) measured on the RTL when every write
+of every configuration packet lands, and sets the configuration window of the interface;
+W2 drove 4,000 core resets against it and found every row whose window had ended kept in
+every slice. G8 (gatesim_timed_g8.rst) shifts and captures every chain of release 1.2's
+final netlists at 100 MHz with sign-off's delays at SS and FF: the timed scan bench passes
+at both levels and corners; the locked bench, which drives its inputs later than their
+budget, misses in the block's capture at SS.
 
 CI, run C11: ``.ci/run`` on a clean clone of commit b518104 with an empty HOME passed in
 8 minutes 30 seconds, alone on the machine; it runs the ECO levels' bench with the

@@ -1,5 +1,5 @@
-W1: the configuration window, measured on the RTL
-==================================================
+W1 and W2: the configuration window, measured on the RTL
+========================================================
 
 The interface gave a window of 48 cycles after a configuration packet for lookups that may
 see either contents and for the rows that a core reset leaves undefined, derived for a
@@ -84,10 +84,45 @@ With ``res_ready[0]`` held low until slice 0's lookups back up, ``key_ready[0]``
 cycles after ``res_ready[0]`` and stayed low for as long as it did (32 runs), so a packet
 offered then was taken only 7 cycles after ``res_ready[0]`` rose again.
 
+W2: core resets against the window
+----------------------------------
+
+W1 judged the reset rule from the edges at which the writes land. Run W2, the probe's
+``reset`` scenarios (eight seeds of 500, in the same ``make probe-window``), drives a core
+reset into the same traffic and reads every named row and field select of every slice
+from the macro models and the field-select registers after the release, without sending
+a packet. Each scenario offers a burst of 1 to 16 write packets, each naming its own row
+or stage, under full-rate or random lookups, with reads under result back-pressure on
+slice 0 in 35% of them and a BIST run started around the burst in 15%. ``rst_n`` falls
+between clk edges, from early in the burst to 300 cycles after its last write, densely
+around the window ends, and stays low for 4 to 8 cycles. The reset edge is the first
+rising clk edge at or after the fall, and a window has ended when its end is at or before
+that edge. A packet counts as full when every slice holds its data, split when some do,
+and stale when none does.
+
+::
+
+    scenarios 4000, resets 4000, BIST runs aborted by the reset 106, completed before it 485
+    write packets taken before the reset 23446; packets not taken before it 6290
+    rewritten after the write, not judged 1106
+    checked 22340: window ended 9562, open 12778
+    violations (window ended, some slice without the data) 0
+    still waiting in the decoder at the reset 2832, of them with the window ended 0
+    open windows: full 5908, split 2123, stale 4747
+
+Every packet whose window had ended kept its data in every slice. The reset closest
+before a window's end that still left a slice without the new row came 9 edges before it
+(term A: an exact-match write to stage 4 with the decoder idle, reset one edge before
+slice 7's write), and 1,903 checked packets had their reset within 20 edges before their
+window's end. In 106 split packets slice 0 lacked the new row while another slice held
+it, so the interface gives both directions.
+
 Not measured
 ------------
 
-No core reset was driven: the reset form is judged from the edges at which the writes
-land, not from tables read back after a reset. No read was held back for more than 300
-cycles, no burst was longer than 16 packets, and no TAP reset or core reset came during a
-BIST run. Only five stages were run, on the RTL and not on a netlist.
+W1 drove no core reset; W2 read back no lookup or read-back after one. No read was held
+back for more than 300 cycles, no burst was longer than 16 packets, no reset lasted more
+than 8 cycles or fell on a clk edge, no reset came before the start bit's update in a BIST
+scenario, and no TAP reset was combined with a core reset. The skew of up to one cycle
+that the specification allows between the reset synchronizers was not exercised, and
+``test_mode`` stayed low. Only five stages were run, on the RTL and not on a netlist.
