@@ -362,11 +362,11 @@ The outcomes where requests meet:
 
 A packet's window ends at the latest of these times, in clk cycles: 48 cycles after the
 packet was taken, 24 cycles after the window of the packet before it ended, and 24 cycles
-after the read-back of every earlier read packet was taken on slice 0's result bus. A window
-therefore stays open while an earlier read-back is outstanding. Where the hold of a BIST
-run begins before that time, the window ends no earlier than 48 cycles after the hold's
-release (``key_ready[0]`` high again). The same window names the rows that a core reset
-can leave undefined (section Resets).
+after the read-back of every earlier read packet was taken on slice 0's result bus. A
+window therefore stays open while an earlier read-back is outstanding. Where the hold of a
+BIST run begins before that time, the window ends no earlier than 48 cycles after the
+hold's release (``key_ready[0]`` high again). The same window names the rows that a core
+reset can leave undefined (section Resets).
 
 Resets
 ------
