@@ -75,8 +75,15 @@ Findings
 Rebuilding
 ----------
 
-``make signoff`` rebuilds and signs off every level as in release 1.2.1, and now ends with
-the timed shift runs beside release 1.1's block.
+``make signoff`` rebuilds and signs off every level as in release 1.2.1, and runs the timed
+shift runs once release 1.2's levels are signed off. From a clean clone of commit f3b1429
+(run M5) it rebuilt all four layouts byte for byte, and the release runs of the slice and
+block of both releases ended in SIGNOFF PASS; the own checks of release 1.2, its
+gate-level runs and the timed shift runs passed, the timed runs with the SDF files of run
+G8 byte for byte. Release 1.1's own checks had not finished when the run was recorded
+(the slice's part passed). Its commit is the one that carries this note; it differs from
+commit f3b1429 in documents, records and the window probe's reset scenarios, which make
+signoff does not run.
 
 What stays open
 ---------------

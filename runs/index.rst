@@ -380,11 +380,23 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      -
      - 0 (drc passes)
      -
+   * - M5
+     - f3b1429
+     - all four
+     - ``make signoff`` from a clean clone with the timed shift runs: R7, T8, K5 and T9
+       rebuilt byte for byte, release runs SIGNOFF PASS at all four levels, timed shift
+       runs pass (release 1.1's own checks unfinished)
+     - +49.5 (top), +45.2 (slice)
+     - 0
+     - +12.4
+     -
+     - 0 (drc passes)
+     -
 
 An edge listed at global routing is over its adjusted capacity with free tracks, as the
 router reports it; no edge was short of tracks.
 
-Records: window_w1_w2.rst (W1 and W2, the configuration window on the RTL, and core resets against it), gatesim_timed_g8.rst
+Records: release_1_2_2.rst (M5, make signoff with the timed shift runs), window_w1_w2.rst (W1 and W2, the configuration window on the RTL, and core resets against it), gatesim_timed_g8.rst
 (G8, the scan shift with sign-off's delays), release_1_2_1.rst (M1
 to M4: release 1.2.1, make signoff from a clean clone),
 verification_v6.rst (V6, read-backs under the bypass), port_timing_x1.rst (X1, the flow's
@@ -435,7 +447,15 @@ W2 drove 4,000 core resets against it and found every row whose window had ended
 every slice. G8 (gatesim_timed_g8.rst) shifts and captures every chain of release 1.2's
 final netlists at 100 MHz with sign-off's delays at SS and FF: the timed scan bench passes
 at both levels and corners; the locked bench, which drives its inputs later than their
-budget, misses in the block's capture at SS.
+budget, misses in the block's capture at SS. M5 (release_1_2_2.rst) is ``make signoff`` on
+a clean clone of commit f3b1429, with the timed shift runs scheduled after release 1.2's
+levels. It rebuilt every layout byte for byte, and every sign-off run (release runs),
+release 1.2's own checks, the gate-level runs and the timed shift runs passed; release
+1.1's own checks had not finished when it was recorded.
+
+CI, run C13: ``.ci/run`` on a clean clone of commit ff5281c with an empty HOME passed in
+10 minutes 13 seconds, beside run M5's release 1.2 block. The commits after it change
+documents and records only.
 
 CI, run C11: ``.ci/run`` on a clean clone of commit b518104 with an empty HOME passed in
 8 minutes 30 seconds, alone on the machine; it runs the ECO levels' bench with the

@@ -38,7 +38,11 @@ sign-off's port reference (run X1). Run F1 names the sinks that bound the flat s
 Release 1.2.2 changes no layout either. The scan shift is simulated through both levels'
 final netlists with the delays of sign-off's parasitics at SS and FF, and `make signoff`
 runs it (run G8). The configuration window of the interface now covers every packet, as
-measured on the RTL and held against core resets (runs W1 and W2).
+measured on the RTL and held against core resets (runs W1 and W2). From a clean clone of
+commit f3b1429, `make signoff` rebuilt every level byte for byte, signed off all four
+levels in release runs and passed release 1.2's own checks, its gate-level runs and the
+timed shift runs; release 1.1's own checks had not finished when the run was recorded
+(run M5).
 
 Release 1.2.2 is described in [doc/release_1.2.2.rst](doc/release_1.2.2.rst), release
 1.2.1 in [doc/release_1.2.1.rst](doc/release_1.2.1.rst), release 1.2
