@@ -80,8 +80,8 @@ shift runs once release 1.2's levels are signed off. From a clean clone of commi
 (run M5) it rebuilt all four layouts byte for byte, and the release runs of the slice and
 block of both releases ended in SIGNOFF PASS; the own checks of release 1.2, its
 gate-level runs and the timed shift runs passed, the timed runs with the SDF files of run
-G8 byte for byte. Release 1.1's own checks had not finished when the run was recorded
-(the slice's part passed). Its commit is the one that carries this note; it differs from
+G8 byte for byte. The own checks of release 1.1 passed too, and the run ended with exit 0
+after 4 h 39 min, beside other work in its first two hours. Its commit is the one that carries this note; it differs from
 commit f3b1429 in documents, records and the window probe's reset scenarios, which make
 signoff does not run.
 

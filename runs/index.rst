@@ -385,7 +385,7 @@ Overflow is the placer's final overflow. DRC counts are empty until a routed run
      - all four
      - ``make signoff`` from a clean clone with the timed shift runs: R7, T8, K5 and T9
        rebuilt byte for byte, release runs SIGNOFF PASS at all four levels, timed shift
-       runs pass (release 1.1's own checks unfinished)
+       runs and both releases' own checks pass
      - +49.5 (top), +45.2 (slice)
      - 0
      - +12.4
@@ -449,9 +449,8 @@ final netlists at 100 MHz with sign-off's delays at SS and FF: the timed scan be
 at both levels and corners; the locked bench, which drives its inputs later than their
 budget, misses in the block's capture at SS. M5 (release_1_2_2.rst) is ``make signoff`` on
 a clean clone of commit f3b1429, with the timed shift runs scheduled after release 1.2's
-levels. It rebuilt every layout byte for byte, and every sign-off run (release runs),
-release 1.2's own checks, the gate-level runs and the timed shift runs passed; release
-1.1's own checks had not finished when it was recorded.
+levels. It rebuilt every layout byte for byte, and every sign-off run (release runs), both
+releases' own checks, the gate-level runs and the timed shift runs passed, in 4 h 39 min.
 
 CI, run C13: ``.ci/run`` on a clean clone of commit ff5281c with an empty HOME passed in
 10 minutes 13 seconds, beside run M5's release 1.2 block. The commits after it change

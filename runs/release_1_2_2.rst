@@ -70,9 +70,9 @@ From ``build/memory/runs.jsonl``:
      - SIGNOFF PASS, 30 checks
    * - own checks, release 1.1
      - 0.1
-     - still running when this record was written
-     -
-     - slice: 0 items failed; top not finished
+     - 43.4
+     - 9.16
+     - slice and top: 0 items failed
 
 The timed shift runs waited for release 1.2's block and own checks, since the memory gate
 let release 1.1's block start first. The four SDF files that ``make timed-shift`` wrote
@@ -80,9 +80,5 @@ from the sign-off runs' parasitics are byte for byte those of run G8, which were
 from ``signoff run --only parasitics``, and each of the eight timed runs and both negative
 runs gave G8's result again.
 
-Release 1.1's own checks, which this release does not change, started at 04:58 and had
-passed the slice's part (0 items failed) but not finished the top's when this record was
-written, about 37 minutes later; M4 took 33.5 minutes for them alone on the machine. So M5
-is not a full pass of ``make signoff``: every sign-off run, release 1.2's own checks, the
-gate-level runs and the timed shift runs passed, and the release 1.1 top's own checks did
-not finish within the session's time.
+``make signoff`` exited 0 after 16,761 s (4 h 39 min), with at most 31.93 GiB of the
+machine's 47.19 GiB in use (during release 1.2's block) and no run over its need.
