@@ -360,13 +360,14 @@ The outcomes where requests meet:
      - the capture shows the done flag and fail map of the last completed run, or done
        low; never done with a map cleared by the reset
 
-A packet's window ends at the latest of these times, in clk cycles: 48 cycles after the
-packet was taken, 24 cycles after the window of the packet before it ended, and 24 cycles
-after the read-back of every earlier read packet was taken on slice 0's result bus. A
-window therefore stays open while an earlier read-back is outstanding. Where the hold of a
-BIST run begins before that time, the window ends no earlier than 48 cycles after the
-hold's release (``key_ready[0]`` high again). The same window names the rows that a core
-reset can leave undefined (section Resets).
+A packet's window ends at the latest of these times, in clk cycles, counting only packets
+taken since the last core reset: 48 cycles after the packet was taken, 24 cycles after the
+window of the packet before it ended, and 24 cycles after the read-back of every earlier
+read packet was taken on slice 0's result bus. A window therefore stays open while an
+earlier read-back is outstanding. Where the hold of a BIST run begins before that time,
+the window ends no earlier than 48 cycles after the hold's release (``key_ready[0]`` high
+again). The same window names the rows that a core reset can leave undefined (section
+Resets).
 
 Resets
 ------
@@ -818,10 +819,11 @@ command's row; the other macro is neither enabled nor written. An idle slot enab
 neither macro and leaves the rows undefined, and a field-select command's slot is an idle
 slot at every stage. A stage's write data, for both macros, is the data field of the last
 table command that the slice applied to that stage (a read's as well as a write's; the
-range macro takes bits 63:0). A read that the slice drops changes nothing. It changes when the slice applies the command, in the
-slot that the command takes at the cascade's input (section Commands and ordering), before
-the slot reaches the stage, so a lookup whose following slot at that stage lies up to 20
-slots ahead of the command's may read either data. A field-select command changes neither.
+range macro takes bits 63:0). A read that the slice drops changes nothing. The write data
+change when the slice applies the command, in the slot that the command takes at the
+cascade's input (section Commands and ordering), before the slot reaches the stage, so a
+lookup whose following slot at that stage lies up to 20 slots ahead of the command's may
+read either data. A field-select command changes neither.
 
 A lookup therefore takes, at stage s, the words formed in the slot that follows it at
 stage s, one cycle later. Where that slot is another lookup, the rows are that lookup's

@@ -126,10 +126,11 @@ def make_packet(operation, table, stage, row=0, way=0, data=0, filler=0):
 
 
 def window_ends(packets, holds=()):
-    """The cycle at which each packet's window ends, in packet order, or None while it waits on an
-    outstanding read-back. Each packet gives the cycle it was taken at key port 0 ("taken") and,
-    for a read, the cycle its read-back was taken at result port 0 ("readback", None while
-    outstanding). holds lists the (start, release) cycles of BIST holds at key port 0."""
+    """The cycle at which each packet's window ends, in packet order, counting only packets taken
+    since the last core reset, or None while it waits on an outstanding read-back. packets lists
+    those packets; each gives the cycle it was taken at key port 0 ("taken") and, for a read,
+    the cycle its read-back was taken at result port 0 ("readback", None while outstanding).
+    holds lists the (start, release) cycles of BIST holds at key port 0."""
     ends = []
     previous = None
     readback = None
@@ -238,7 +239,9 @@ class Engine:
     def core_reset(self, packets, reset, waiting=(), bist_aborted=False):
         """A core reset keeps the tables, but every row or field select named by a packet whose
         window had not ended when rst_n fell, or that was still waiting in the decoder, is
-        undefined, and a BIST run that the reset aborts leaves every one undefined."""
+        undefined, and a BIST run that the reset aborts leaves every one undefined. The windows are
+        those of window_ends, counting only packets taken since the last core reset before this
+        one, and packets lists those packets."""
         if bist_aborted:
             self.memory_test()
             return
