@@ -452,6 +452,10 @@ a clean clone of commit f3b1429, with the timed shift runs scheduled after relea
 levels. It rebuilt every layout byte for byte, and every sign-off run (release runs), both
 releases' own checks, the gate-level runs and the timed shift runs passed, in 4 h 39 min.
 
+CI, run C14: ``.ci/run`` on a clean clone of commit 2a02365 (the window rule counted from
+the last core reset, and the subject of the bypass paragraph's sentence) with an empty HOME
+passed in 9 minutes 57 seconds, alone on the machine.
+
 CI, run C13: ``.ci/run`` on a clean clone of commit ff5281c with an empty HOME passed in
 10 minutes 13 seconds, beside run M5's release 1.2 block. The commits after it change
 documents and records only.
